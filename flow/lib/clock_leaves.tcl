@@ -109,3 +109,95 @@ proc split_spread_leaves { block buffer_master leaf_reach group_radius } {
   puts "Clock tree: $split_count register leaves split"
   return $split_count
 }
+
+# Repeat long clock nets
+# For each clock net driven by a buffer, while a load lies more than reach from
+# the driver, the farthest load and every load within group_radius of it move
+# behind a new buffer placed midway between the driver and their centroid. The
+# tree builder leaves level nets that span over 100 um, and split_spread_leaves
+# adds far loads to them: in run 13 one such net, 121 um from its BUFx12 to its
+# farthest load, read 0.394 ns of slew at sign-off against 0.32. Distances are in
+# microns, and the count of repeaters added is returned. The balance that
+# follows evens out the added depth.
+proc repeat_long_clock_nets { block buffer_master reach group_radius } {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { round($reach * $dbu) }]
+  set group_radius [expr { round($group_radius * $dbu) }]
+  set added 0
+  set nets [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] } } } [$block getNets]]
+  foreach net $nets {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } elseif { ![string match clkload* [[$iterm getInst] getName]] } {
+        lappend loads $iterm
+      }
+    }
+    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set loads [lsort -command { apply {{a b} {
+      string compare [[$a getInst] getName] [[$b getInst] getName] } } } $loads]
+    set repeat_index 0
+    while { 1 } {
+      set seed ""
+      set seed_distance $reach
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+        if { $distance > $seed_distance } {
+          set seed $iterm
+          set seed_distance $distance
+        }
+      }
+      if { $seed eq "" } {
+        break
+      }
+      lassign [[$seed getInst] getLocation] seed_x seed_y
+      set members {}
+      set rest {}
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        if { abs($x - $seed_x) + abs($y - $seed_y) <= $group_radius } {
+          lappend members $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set loads $rest
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $members {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set centre_x [expr { $sum_x / [llength $members] }]
+      set centre_y [expr { $sum_y / [llength $members] }]
+      set name "[$net getName]_repeat_$repeat_index"
+      set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+      set output [odb::dbNet_create $block $name]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation [expr { ($driver_x + $centre_x) / 2 }] [expr { ($driver_y + $centre_y) / 2 }]
+      $buffer setPlacementStatus PLACED
+      puts [format "Clock tree: %s, %d loads up to %.1f um from its driver behind a repeater" \
+        [$net getName] [llength $members] [expr { $seed_distance / double($dbu) }]]
+      incr repeat_index
+      incr added
+    }
+  }
+  puts "Clock tree: $added clock net repeaters"
+  return $added
+}

@@ -28,3 +28,6 @@ export SLICE_CLOCK_WIRE_CAP = 0.14
 # Extra hold margin on the outputs after the tree, in ps
 export SLICE_OUTPUT_HOLD_CELL  = HB1xp67_ASAP7_75t_R
 export SLICE_OUTPUT_HOLD_EXTRA = 10
+
+# Farthest load of a clock tree net from its driver, in um, beyond which loads go behind a repeater
+export SLICE_CLOCK_REACH = 90

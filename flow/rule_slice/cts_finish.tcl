@@ -18,6 +18,11 @@ hang_sram_clocks $block $buffer_master [lmap entry $::sram_clock_pins { lindex $
 source $::env(PROJECT_DIR)/flow/lib/clock_leaves.tcl
 split_spread_leaves $block $buffer_master 50 20
 
+# Repeat long tree nets
+# Run 13's sign-off read 0.394 ns of slew against 0.32 on the two farthest loads of a level net of
+# lane group 1's key clock, 121 um from its BUFx12; nets up to 116 um read under the limit.
+repeat_long_clock_nets $block $buffer_master $::env(SLICE_CLOCK_REACH) 40
+
 global_connect
 detailed_placement
 
