@@ -85,8 +85,10 @@ export TOP_DELAY_CELL         = BUFx2_ASAP7_75t_L
 export TOP_MAX_DELAY_CELLS    = 40
 export TOP_LEAF_TOLERANCE     = 10
 export TOP_PORT_SKEW_TARGET   = 25
-export TOP_LEAF_ROUNDS        = 12
+export TOP_LEAF_ROUNDS        = 30
+export TOP_SPREAD_TARGET      = 70
 export TOP_LIFT_LIMIT         = 24
+export TOP_CLOCK_REACH        = 90
 export TOP_SRAM_HOLD_MARGIN   = 20
 
 # Clock wire RC for balance and repair after the tree, per um

@@ -32,6 +32,13 @@ hang_sram_clocks $block $buffer_master $::sram_clock_pins $gate_nets
 # after routing, against 60.
 source $::env(PROJECT_DIR)/flow/lib/clock_leaves.tcl
 split_spread_leaves $block $buffer_master 50 20
+
+# Repeat long register tree nets
+# The tree builder left level nets of the register tree over 140 um long with registers on
+# them, which read 119.7 ps of clock slew at those registers against 60 (run 14's first top).
+# The trunk to the partitions keeps its depth.
+set register_roots [lmap input [root_inputs $block clk_registers_root] { [[$input getInst] findITerm Y] getNet }]
+repeat_long_clock_nets $block $buffer_master $::env(TOP_CLOCK_REACH) 40 $register_roots
 global_connect
 detailed_placement
 
@@ -51,65 +58,33 @@ source $::env(TOP_DIR)/delay_cells.tcl
 set delay_master [[ord::get_db] findMaster $::env(TOP_DELAY_CELL)]
 set delay_cells 0
 
-# Bring early register leaves up to the mean arrival
-# The tree builder does not balance the ungated registers against the gated
-# subtrees, which sit an ICG and a subtree deeper, and port registers must lie
-# within 5% of the period of the mean. Each leaf of clk registers that arrives
-# more than TOP_LEAF_TOLERANCE early at SS gets delay cells ahead of its driver.
-# Every round raises the mean, so the rounds stop once the port registers lie
-# within TOP_PORT_SKEW_TARGET of it. The cells are legalized in each round, so
-# that the next round times them where they will stay.
-proc leaf_arrival { net } {
-  set times {}
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if { ![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]] } {
-      continue
-    }
-    if { ![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] } {
-      return ""
-    }
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if { [dict exists $arrival clk WC] } {
-      lappend times [sta::time_sta_ui [dict get $arrival clk WC]]
-    }
+# Balance the register tree at the slow corner
+# The tree builder balances the ungated registers against the gated subtrees only roughly. Run 14's
+# first top delayed early leaves alone (572 delay cells over 12 rounds), which raised the mean by
+# 49 ps and left the intake's port registers 50 ps after it at SS and 55.7 at FF, against 41.65.
+# The partition's balance instead delays early subtrees and takes a buffer out above late ones,
+# leaving alone the subtrees with a macro below, so the trunk and the SRAMs keep their place.
+source $::env(PROJECT_DIR)/flow/lib/clock_balance.tcl
+
+# Keep the repeaters
+# A late subtree loses the buffer above it, and a repeater is such a buffer: at the first try the
+# balance took out the repeater ahead of a leaf 150 um from its level driver, whose registers then
+# read 125 ps of clock slew against 60. The partition's build keeps the shared procedure as it is.
+rename bypass_clock_buffer bypass_any_clock_buffer
+proc bypass_clock_buffer { block iterm } {
+  set driver [[$iterm getNet] getFirstOutput]
+  if { $driver ne "NULL" && [string match *_repeat_*_buffer [[$driver getInst] getName]] } {
+    return 0
   }
-  if { [llength $times] == 0 } {
-    return ""
-  }
-  return [mean $times]
+  return [bypass_any_clock_buffer $block $iterm]
 }
 
-# Only nets that feed registers alone, so a delay moves no other branch
-proc leaf_arrivals { block } {
-  sta::worst_slack_cmd max
-  set leaves {}
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "CLOCK" } {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      continue
-    }
-    set driver_master [[$driver getInst] getMaster]
-    if { [string match BUF* [$driver_master getName]] } {
-      set input [[$driver getInst] findITerm A]
-    } elseif { [string match ICG* [$driver_master getName]] } {
-      set input [[$driver getInst] findITerm CLK]
-    } else {
-      continue
-    }
-    set arrival [leaf_arrival $net]
-    if { $arrival eq "" } {
-      continue
-    }
-    lappend leaves [list $input $arrival $net]
-  }
-  return $leaves
-}
-
+set arrivals [register_arrivals clk WC]
+set port_names [port_registers $arrivals]
+balance_clock_subtrees $block [$block findNet clk] $delay_master WC $port_names \
+  $::env(TOP_LEAF_TOLERANCE) $::env(TOP_PORT_SKEW_TARGET) $::env(TOP_SPREAD_TARGET) $::env(TOP_LEAF_ROUNDS)
+detailed_placement
+estimate_parasitics -placement
 # Lift late port registers one level
 # The split leaves of the intake key registers, all on unit ports, arrived 30 ps
 # after the mean on M5 estimates and 46 ps after it on global-route parasitics,
@@ -177,7 +152,8 @@ proc lift_late_port_registers { block pins } {
       set parent [$parent getInst]
       set name [$parent getName]
       if { ![string match BUF* [[$parent getMaster] getName]] || [string match *clk_registers_root $name]
-           || [string match clk_delay_* $name] } {
+           || [string match clk_delay_* $name] || [string match clk_balance_* $name]
+           || [string match *_repeat_*_buffer $name] } {
         break
       }
       set net [$input getNet]
@@ -205,49 +181,11 @@ proc lift_late_port_registers { block pins } {
   return $lifted
 }
 
-proc delay_early_leaves { block master pins } {
-  for { set round 0 } { $round < $::env(TOP_LEAF_ROUNDS) } { incr round } {
-    set target [mean_clock_arrival clk WC]
-    lassign [port_excess $pins] excess worst
-    if { abs($worst) <= $::env(TOP_PORT_SKEW_TARGET) } {
-      puts [format "Clock tree: round %d, register mean %.1f ps at SS, port registers within %.1f ps of it" \
-        $round $target [expr { abs($worst) }]]
-      set early {}
-      break
-    }
-    set early {}
-    foreach leaf [leaf_arrivals $block] {
-      lassign $leaf input arrival
-      if { $target - $arrival > $::env(TOP_LEAF_TOLERANCE) } {
-        lappend early $leaf
-      }
-    }
-    puts [format "Clock tree: round %d, register mean %.1f ps at SS, %d leaves early" \
-      $round $target [llength $early]]
-    if { [llength $early] == 0 } {
-      break
-    }
-    foreach leaf $early {
-      add_delay_cell $block $master [lindex $leaf 0] "leaf_$::leaf_cells"
-      incr ::leaf_cells
-    }
-    detailed_placement
-    estimate_parasitics -placement
-  }
-  if { [llength $early] > 0 } {
-    utl::warn FLW 406 "[llength $early] register leaves are still early after $::env(TOP_LEAF_ROUNDS) rounds."
-  }
-}
 
-# Delay early leaves, lift late port registers, then delay what the lifts left early
-set ::leaf_cells 0
-set port_pins [port_register_pins]
-delay_early_leaves $block $delay_master $port_pins
-set lifted [lift_late_port_registers $block $port_pins]
+# Lift what the balance left late, which a delay cell cannot make earlier
+# Delay cells, balance cells and repeaters are never lifted over.
+set lifted [lift_late_port_registers $block [port_register_pins]]
 puts "Clock tree: $lifted lifts kept"
-if { $lifted > 0 } {
-  delay_early_leaves $block $delay_master $port_pins
-}
 
 # Remove buffers that the lifts left with no load
 set idle {}
@@ -268,16 +206,11 @@ foreach net $idle {
   odb::dbInst_destroy [[$net getFirstOutput] getInst]
   odb::dbNet_destroy $net
 }
+puts "Clock tree: [llength $idle] idle buffers removed"
 estimate_parasitics -placement
-set late 0
-set target [mean_clock_arrival clk WC]
-foreach leaf [leaf_arrivals $block] {
-  if { [lindex $leaf 1] - $target > $::env(TOP_LEAF_TOLERANCE) } {
-    incr late
-  }
+foreach corner {WC BC} {
+  report_clock_spread "Clock tree at $corner" [register_arrivals clk $corner] $port_names
 }
-puts [format "Clock tree: %d leaf delay cells, %d idle buffers removed, register mean %.1f ps at SS, %d leaves later than %s ps after it" \
-  $::leaf_cells [llength $idle] $target $late $::env(TOP_LEAF_TOLERANCE)]
 
 # Balance the register tree against the partitions' own tree
 # The partitions' registers sit at their pin arrival plus the arrival recorded

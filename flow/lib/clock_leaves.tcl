@@ -118,13 +118,19 @@ proc split_spread_leaves { block buffer_master leaf_reach group_radius } {
 # adds far loads to them: in run 13 one such net, 121 um from its BUFx12 to its
 # farthest load, read 0.394 ns of slew at sign-off against 0.32. Distances are in
 # microns, and the count of repeaters added is returned. The balance that
-# follows evens out the added depth.
-proc repeat_long_clock_nets { block buffer_master reach group_radius } {
+# follows evens out the added depth. With a list of root nets, only the nets
+# below them are repeated.
+proc repeat_long_clock_nets { block buffer_master reach group_radius { roots {} } } {
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr { round($reach * $dbu) }]
   set group_radius [expr { round($group_radius * $dbu) }]
   set added 0
-  set nets [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] } } } [$block getNets]]
+  if { [llength $roots] > 0 } {
+    set nets [clock_nets_below $roots]
+  } else {
+    set nets [$block getNets]
+  }
+  set nets [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] } } } $nets]
   foreach net $nets {
     if { [$net getSigType] ne "CLOCK" } {
       continue
@@ -200,4 +206,33 @@ proc repeat_long_clock_nets { block buffer_master reach group_radius } {
   }
   puts "Clock tree: $added clock net repeaters"
   return $added
+}
+
+# Clock nets below the given nets, through buffers and clock gates, the given ones included
+proc clock_nets_below { roots } {
+  set found {}
+  set pending $roots
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if { [dict exists $found [$net getName]] } {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if { ![string match BUF* $master_name] && ![string match ICG* $master_name] } {
+        continue
+      }
+      foreach other [[$iterm getInst] getITerms] {
+        if { [$other isOutputSignal] && [$other getNet] ne "NULL" } {
+          lappend pending [$other getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
 }

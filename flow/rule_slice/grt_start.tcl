@@ -1,5 +1,8 @@
-# Global route: setup repair margin of its own
-# Run 13's repair at global route left +11.4 ps on the lane 11 SRAM address, which
-# read -0.3 ps after detailed routing, so repair here aims further than after the tree.
+# Global route: repair margins of its own
+# Run 13's repair at global route left +11.4 ps of setup on the lane 11 SRAM address, which
+# read -0.3 ps after detailed routing. With repeaters on the long tree nets (run 14), hold on a
+# scan hop from lane group 0 into lane group 1's key registers went from +10.1 ps at global
+# route to -2.8 ps after detailed routing. Repair here therefore aims further than after the tree.
 set ::env(SETUP_SLACK_MARGIN) $::env(SLICE_ROUTE_SETUP_MARGIN)
-puts "Global route: setup repair margin $::env(SETUP_SLACK_MARGIN) ps"
+set ::env(HOLD_SLACK_MARGIN) $::env(SLICE_ROUTE_HOLD_MARGIN)
+puts "Global route: repair margins $::env(SETUP_SLACK_MARGIN) ps setup, $::env(HOLD_SLACK_MARGIN) ps hold"

@@ -7,6 +7,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# Setup repair margin at global route, in ps (grt_start.tcl)
+# Repair margins at global route, in ps (grt_start.tcl)
 export PRE_GLOBAL_ROUTE_TCL     = $(SLICE_DIR)/grt_start.tcl
 export SLICE_ROUTE_SETUP_MARGIN = 25
+export SLICE_ROUTE_HOLD_MARGIN  = 20
