@@ -117,17 +117,49 @@ set_propagated_clock [all_clocks]
 record input top_sdc $::env(FLAT_TOP_SDC)
 step "read $::env(FLAT_TOP_SDC) in $::env(FLAT_MODE)"
 
-# Check that the held scan_en reaches each partition
-foreach instance $instances {
-    set values {}
-    set connected [[get_pins $instance/scan_en] connected_pin_iterator]
-    while {[$connected has_next]} {
-        set pin [$connected next]
-        if {[$pin is_leaf] && [$pin is_load] && [string match "$instance/*" [get_full_name $pin]]} {
-            lappend values [sta::pin_sim_logic_value $pin]
+# Shift mode: hold the scan flops' enables rather than the port
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so with the port held
+# every register behind a gate, and every port path of the partitions, went untimed in shift.
+# Holding each scan flop's SE pin at 1 times the shift paths, and leaves the gates' SE free,
+# so that they pass the clock as they do in silicon while scan_en is high.
+if {$::env(FLAT_MODE) eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set held 0
+    foreach cell [all_registers -cells] {
+        if {[string match ICG* [get_name [$cell liberty_cell]]]} continue
+        set pin [get_pins -quiet [get_full_name $cell]/SE]
+        if {[llength $pin] == 1} {
+            set_case_analysis 1 $pin
+            incr held
         }
     }
-    $connected finish
+    if {!$held} { error "no scan flop SE pin found to hold in shift" }
+    # scan_en is a constant of the mode, so the paths that start at the freed port do not exist in it
+    set_false_path -from [get_ports scan_en]
+    record se_held $held
+    step "held $held scan flop SE pins at 1 in place of the scan_en port"
+}
+
+# Check that the held scan_en reaches each partition
+# In func, the loads of each instance's scan_en pin; in shift, the SE pins of its scan flops.
+foreach instance $instances {
+    set values {}
+    if {$::env(FLAT_MODE) eq "shift"} {
+        foreach cell [all_registers -cells] {
+            if {![string match "$instance/*" [get_full_name $cell]]} continue
+            set pin [get_pins -quiet [get_full_name $cell]/SE]
+            if {[llength $pin] == 1} { lappend values [sta::pin_sim_logic_value $pin] }
+        }
+    } else {
+        set connected [[get_pins $instance/scan_en] connected_pin_iterator]
+        while {[$connected has_next]} {
+            set pin [$connected next]
+            if {[$pin is_leaf] && [$pin is_load] && [string match "$instance/*" [get_full_name $pin]]} {
+                lappend values [sta::pin_sim_logic_value $pin]
+            }
+        }
+        $connected finish
+    }
     record scan_en $instance {*}[lsort -unique $values]
 }
 

@@ -203,7 +203,7 @@ def number(text, where):
 def check_load(rows, args, lines):
     """Judge the common load records; a shortfall stops the run."""
     known = {"corner", "mode", "threads", "input", "blackbox", "annotation", "reference", "exception_pins", "scan_en",
-             "end"}
+             "se_held", "end"}
     problems = []
     annotated_levels = set()
     for row in rows:
@@ -227,6 +227,10 @@ def check_load(rows, args, lines):
             if row[2:] != [held]:
                 raise CannotRun(f"scan_en inside {row[1]} reads {row[2:]}, not the held {held}")
             lines.append(f"scan_en held at {held} inside {row[1]}")
+        elif kind == "se_held":
+            lines.append(f"shift: {row[1]} scan flop SE pins held at 1 in place of the scan_en port, so that the clock "
+                         "gates pass the clock (OpenSTA passes no edge through a gate whose SE is held at 1); paths from the "
+                         "scan_en port, a constant of the mode, are not timed")
         elif kind == "threads":
             lines.append(f"sta threads: {row[1]}")
     if annotated_levels != set(["top"] + INSTANCES):
