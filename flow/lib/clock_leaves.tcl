@@ -1,5 +1,59 @@
 # Spread register leaves
 
+# The load farthest from (x, y) and its distance, if farther than beyond, else an empty seed
+proc farthest_load { loads x0 y0 beyond } {
+  set seed ""
+  set seed_distance $beyond
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr { abs($x - $x0) + abs($y - $y0) }]
+    if { $distance > $seed_distance } {
+      set seed $iterm
+      set seed_distance $distance
+    }
+  }
+  return [list $seed $seed_distance]
+}
+
+# A buffer named NAME_buffer at (x, y), fed from feed, driving the members on a new clock net NAME
+proc buffer_members { block buffer_master name feed members x y } {
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Loads within group_radius of the seed load, the rest, and the members' centroid
+proc group_around_seed { loads seed group_radius } {
+  lassign [[$seed getInst] getLocation] seed_x seed_y
+  set members {}
+  set rest {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    if { abs($x - $seed_x) + abs($y - $seed_y) <= $group_radius } {
+      lappend members $iterm
+    } else {
+      lappend rest $iterm
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $members {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list $members $rest [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]]
+}
+
 # Replace each leaf buffer whose registers lie more than leaf_reach from it by a
 # buffer for each group of registers within group_radius of one another, fed
 # from the leaf buffer's own input, so the registers keep their depth in the
@@ -50,47 +104,9 @@ proc split_spread_leaves { block buffer_master leaf_reach group_radius } {
       string compare [[$a getInst] getName] [[$b getInst] getName] } } } $sinks]
     set group_index 0
     while { [llength $pending] > 0 } {
-      set seed ""
-      set seed_distance -1
-      foreach iterm $pending {
-        lassign [[$iterm getInst] getLocation] x y
-        set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
-        if { $distance > $seed_distance } {
-          set seed $iterm
-          set seed_distance $distance
-        }
-      }
-      lassign [[$seed getInst] getLocation] seed_x seed_y
-      set members {}
-      set rest {}
-      foreach iterm $pending {
-        lassign [[$iterm getInst] getLocation] x y
-        if { abs($x - $seed_x) + abs($y - $seed_y) <= $group_radius } {
-          lappend members $iterm
-        } else {
-          lappend rest $iterm
-        }
-      }
-      set pending $rest
-      set sum_x 0
-      set sum_y 0
-      foreach iterm $members {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set name "[$net getName]_group_$group_index"
-      set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
-      set output [odb::dbNet_create $block $name]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $output
-      foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $output
-      }
-      $buffer setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
-      $buffer setPlacementStatus PLACED
+      lassign [farthest_load $pending $driver_x $driver_y -1] seed
+      lassign [group_around_seed $pending $seed $group_radius] members pending centre_x centre_y
+      buffer_members $block $buffer_master "[$net getName]_group_$group_index" $feed $members $centre_x $centre_y
       incr group_index
     }
 
@@ -152,52 +168,13 @@ proc repeat_long_clock_nets { block buffer_master reach group_radius { roots {} 
       string compare [[$a getInst] getName] [[$b getInst] getName] } } } $loads]
     set repeat_index 0
     while { 1 } {
-      set seed ""
-      set seed_distance $reach
-      foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
-        if { $distance > $seed_distance } {
-          set seed $iterm
-          set seed_distance $distance
-        }
-      }
+      lassign [farthest_load $loads $driver_x $driver_y $reach] seed seed_distance
       if { $seed eq "" } {
         break
       }
-      lassign [[$seed getInst] getLocation] seed_x seed_y
-      set members {}
-      set rest {}
-      foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        if { abs($x - $seed_x) + abs($y - $seed_y) <= $group_radius } {
-          lappend members $iterm
-        } else {
-          lappend rest $iterm
-        }
-      }
-      set loads $rest
-      set sum_x 0
-      set sum_y 0
-      foreach iterm $members {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set centre_x [expr { $sum_x / [llength $members] }]
-      set centre_y [expr { $sum_y / [llength $members] }]
-      set name "[$net getName]_repeat_$repeat_index"
-      set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
-      set output [odb::dbNet_create $block $name]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $output
-      }
-      $buffer setLocation [expr { ($driver_x + $centre_x) / 2 }] [expr { ($driver_y + $centre_y) / 2 }]
-      $buffer setPlacementStatus PLACED
+      lassign [group_around_seed $loads $seed $group_radius] members loads centre_x centre_y
+      buffer_members $block $buffer_master "[$net getName]_repeat_$repeat_index" $net $members \
+        [expr { ($driver_x + $centre_x) / 2 }] [expr { ($driver_y + $centre_y) / 2 }]
       puts [format "Clock tree: %s, %d loads up to %.1f um from its driver behind a repeater" \
         [$net getName] [llength $members] [expr { $seed_distance / double($dbu) }]]
       incr repeat_index
