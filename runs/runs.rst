@@ -138,6 +138,25 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 0 (router)
      - 456.084 x 420.660
 
+   * - 14
+     - ``rule_slice``
+     - GDS, SIGNOFF PASS
+     - +20.1
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0
+     - 224.532 x 178.74
+   * - 14
+     - ``fmu_top``
+     - GDS, sign-off
+     - -12.4
+     - -12.4
+     - met
+     - 0
+     - see record
+     - 456.084 x 420.660
+
 .. list-table:: Function runs
    :header-rows: 1
 

@@ -14,7 +14,7 @@ FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_RESULTS)/6_final.v
 FLAT_SLICE_SPEF    ?= $(FLAT_SLICE_RESULTS)/6_final.spef
 FLAT_CORNERS       ?= SS FF
 FLAT_CLOCK_CORNERS ?= SS FF
-FLAT_MODES         ?= func
+FLAT_MODES         ?= func shift
 FLAT_RUN           ?= before
 FLAT_THREADS       := 2
 

@@ -6,7 +6,7 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/fmu_top_routed.png" width="320" alt="fmu_top routed: four partitions around the spine"> <img src="runs/rule_slice_routed.png" width="300" alt="rule_slice routed">
 
-**Status: not signed off.** Both levels are routed to GDS. The slice (run 13, commit 0c8a44c) reads SIGNOFF FAIL on two items only: setup -0.3 ps at SS on one endpoint and two clock-buffer inputs at 0.394 ns of slew against 0.32 ns; DRC, IR, port-register skew and hold pass. The top was rebuilt on that slice (run 13); its flow figures are in, flat timing of the pair in func meets every path at SS and FF, but clock insertion at SS misses (687.7 ps against 595, skew across partitions 185.7 ps against 100), and the top's sign-off without DRC reads SIGNOFF FAIL, its items not yet read (run 13, record in runs/). The RTL is frozen (design plan, section "RTL freeze").
+**Status: the partition is signed off; the unit is not.** `rule_slice` reads SIGNOFF PASS on every check (run 14, commit e45369c): setup +20.1 ps at SS, hold +1.8 ps at FF, DRC, IR, clock slew and port-register skew met. The top, rebuilt on that partition (run 14), fails sign-off on one setup endpoint (-12.4 ps), port-register skew (44.5 ps against 41.65), one register's clock slew (67.4 ps against 60) and eight partition scan pins that equivalence and the RTL check find rewired; its IR drop, hold, electrical and LVS checks now pass (all of its checks but DRC read; DRC still running when this was written). Flat timing of the pair meets every port path of every instance at SS and FF in func and shift, but clock insertion at SS misses (643.8 ps against 595, skew across partitions 135.0 ps against 100). The RTL is frozen (design plan, section "RTL freeze").
 
 ## Targets and measured results
 
@@ -14,18 +14,18 @@ Figures from the runs recorded in `runs/` (Runs, and each run's record); the com
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: -0.3 ps on 1 of 7,213 endpoints (run 13; -3.5 ps in run 09); top, flow: +11.6 ps (run 13, not signed off); top, sign-off: -282.9 ps on 12 paths from the unit's `scan_in` ports into the partitions, other paths met; flat: every port path met but the `scan_in` paths (least margin +40.2 ps, east pair outputs) | 13, 0c8a44c; 09, 28e1a5c; 10, 48e7787; 11, 17d39ea |
-| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 10, 48e7787 |
-| Hold at SS and FF | no violation | slice, sign-off: met, +2.0 ps at FF, outputs +3.2 ps, 1,312 hold buffers (run 13; run 09 read -12.3 ps); top, sign-off: -7.6 ps at FF on 15 SRAM address pins, 1,484 hold buffers; flat: every port path met at FF (at least +56.7 ps), partitions inside +4.2 ps | 13, 0c8a44c; 09, 28e1a5c; 10, 48e7787; 11, 17d39ea |
+| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +20.1 ps (run 14; -0.3 ps in run 13); top, sign-off: -12.4 ps on 1 of 6,800 endpoints (`u_context.read_index[0]` to `u_combine.res_desc[51]`), the `scan_in` misses of run 10 gone; flat: every port path of every instance met (least +20.1 ps, into `u_slice_sw`), inside the partitions +21.3 ps, inside the top -23.3 ps (`key_desc[25]`) | 14, e45369c |
+| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 14, e45369c |
+| Hold at SS and FF | no violation | slice, sign-off: met, +1.8 ps at FF, outputs +8.2 ps, 2,066 hold buffers; top, sign-off: met at every corner, 1,536 hold buffers; flat: every path met at FF, least +1.8 ps inside the partitions, the same as the slice alone | 14, e45369c |
 | Key-to-bitmap latency | at most 16 cycles | 13 cycles, every map | 04, 6b932ae |
 | Throughput | one key every 4 cycles | 4.00 cycles per key (workload) | 04, 6b932ae |
-| Clock insertion from the unit pin | at most 595 ps | flat at SS with derate and driver: 594.9 ps; trunk 211.9 to 219.7 ps against 255 | 11, 17d39ea |
-| Skew across partitions | at most 100 ps | flat at SS: 94.2 ps; partition means within 9.8 ps of the top's | 11, 17d39ea |
-| SLVT share | at most 32% of cells | routed: slice 0%, top 5.10%, unit 0.86% (`make check-vt`) | 09 and 10, checked on 17d39ea |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.590% (run 13), 0.586% (run 09); top 12.7% on VDD, 11.7% on VSS (sign-off, miss) | 09, 28e1a5c; 10, 48e7787 |
+| Clock insertion from the unit pin | at most 595 ps | flat at SS with derate and driver: 643.8 ps (miss; 687.7 in run 13, 594.9 in run 11); trunk 247.6 to 268.4 ps against 255 (miss on the east pair) | 14, e45369c |
+| Skew across partitions | at most 100 ps | flat at SS: 135.0 ps (miss; 185.7 in run 13); partition means 15.6 to 43.1 ps from the top's against 25 (miss on the east pair) | 14, e45369c |
+| SLVT share | at most 32% of cells | routed: slice 0%, top 4.87%, unit 0.76% (`make check-vt`) | 14, e45369c |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.563% on VDD, 0.542% on VSS (sign-off); top: passes sign-off (run 14; 12.7% in run 10) | 14, e45369c |
 | Partition starting utilization | 52% | 51.98% | 03, 6b932ae |
 | Channel between partitions | at most 12 um | 7.02 um | 03, 6b932ae |
-| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,184, top 7,128; routed: 4 x 14,791 + 12,088 = 71,252 standard cells without taps and fill (`make check-vt`) | 03, 6b932ae; 09, 28e1a5c; 10, 48e7787 |
+| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,197, top 6,940; routed: 4 x 15,368 + 11,323 = 72,795 standard cells without taps and fill (`make check-vt`) | 14, e45369c |
 | SRAM macros | 50 | 50 (12 per slice, 2 at the top) | 03, 6b932ae |
 | Coverage | 90% lines and branches | 100% lines, 98.1% branches | 04, 2a1523f |
 | Mutants | 26 of 30, 14 of 20 control | top 30 / 19, slice 30 / 20 | 05, 6b932ae |
@@ -54,12 +54,12 @@ The slice's stages rerun only when their inputs' content changes; the top's targ
 | `check-scan` | scan shift simulation through every chain of both levels (placed netlists) | an open scan input (`check-own-bad`) |
 | `slice-check-floorplan` | starting utilization, keep-outs, pin sides, macro orientation, chains, routing layers, the M6 track reservation | an open scan input (`check-own-bad`); its other items have not been seen to fail |
 | `check-vt`, `check-vt-bad` | SLVT share of the unit on the final databases | swapped levels, a limit below the share |
-| `flat-timing` | flat timing of both levels at SS and FF with each instance's SPEF, every instance's port slack | (`check-flat-bad`) |
+| `flat-timing` | flat timing of both levels at SS and FF, func and shift, with each instance's SPEF, every instance's port slack; in shift the scan flops' SE pins are held in place of the `scan_en` port, since OpenSTA passes no clock through a clock gate whose SE is held at 1 | (`check-flat-bad`) |
 | `clock-insertion` | insertion from the unit pin, trunk, skew across partitions, partition offsets | (`check-flat-bad`) |
 | `check-flat-bad` | both flat scripts on five bad inputs (missing or foreign SPEF, renamed or cut netlist, short SPEF) | must fail on each |
 
 A step that fails is reported and the rest still run, so one pass shows every miss.
-`make signoff` has not yet been run from a clean checkout in one piece: each level's stages were run as separate targets (runs 09 and 10).
+`make signoff` has not yet been run from a clean checkout in one piece: each level's stages were run as separate targets (runs 09, 10 and 14).
 
 ## Tools
 
@@ -71,9 +71,12 @@ A step that fails is reported and the rest still run, so one pass shows every mi
 
 Each sign-off miss stands in `signoff/pending` with its figure and run.
 
-- Slice (run 13): setup -0.3 ps at SS on one SRAM address endpoint, and slew 0.394 ns against 0.32 ns on two clock-buffer inputs of the tree's level-two net of lane group 1's key clock (one BUFx12 driving five across 98 x 57 um); that net also stands in the repeat of run 12. The ECO stage (`make slice-eco`) stays out of the sign-off chain: its route left minimum-area and corner-spacing violations (run 09).
-- Top (run 13, flow figures): port-register skew 55.9 ps against 41.65 at SS, register clock slew 101.5 ps against 60, one slew pin; its sign-off and the flat run on the run-13 pair were started and not finished, so the top's pending rows still carry run 10's figures (scan-port setup, IR drop 12.7% against 1.5%, slews, port skew).
-- Clock insertion (run 13, flat at SS): 687.7 ps against 595 and skew across partitions 185.7 ps against 100, the latest register behind the slice's slow key-clock net; partition offset of u_slice_nw 27.7 ps against 25. Flat timing in shift mode could not run (exit 2, not diagnosed).
-- Flat timing in shift mode has not been run to completion; `make signoff` has not been run from a clean checkout in one piece.
+- Top (run 14, sign-off): setup -12.4 ps at SS on one endpoint; port-register skew 44.5 ps against 41.65 at SS (117 of 326 registers, most just past the bar: the unit's register tree read 18 ps slower at global route, where it is balanced, than after routing); clock slew 67.4 ps against 60 at TT on `u_spine.se_wr_en`, whose level net also feeds a leaf 75 um away; equivalence and the RTL check find the eight partition `scan_in` pins that the flow stitches onto the unit's chains, which [[inserted]] cannot name (it takes ports only), so the RTL is to carry that wiring.
+- The top's step at global route that takes delay cells out ahead of late port registers looks only for run 13's leaf-delay cells, so it cannot act on the balance's cells (run 14 warned on `u_combine.res_valid`, 51.0 ps late there).
+- Clock insertion (run 14, flat at SS): 643.8 ps against 595 at `u_slice_se/u_group1.key_q[68]`, skew across partitions 135.0 ps against 100, and the east pair's trunk branch 20 ps longer than the west pair's (267.2 and 268.4 ps against 255; offsets 41.5 and 43.1 ps against 25).
+- Flat timing (run 14): the top's own key input `key_desc[25]` misses setup by 23.3 ps at SS when its budget is counted from the flat session's mean, which covers the partitions' registers too.
+- The partition's hold at FF passes by 1.8 ps, alone and in flat timing; a later partition run may need more hold margin at global route.
+- The ECO stage (`make slice-eco`) stays out of the sign-off chain: its route left minimum-area and corner-spacing violations (run 09).
+- `make signoff` has not been run from a clean checkout in one piece: each level's stages were run as separate targets (run 14).
 - The counter-table write waits for a gap of more than four cycles between keys (the interface guide states it), where the plan expected every register access to the counters within a few cycles.
-- The full design comes to about 71,300 standard cells after routing against the plan's estimate of 96,000; no logic is added to reach a size.
+- The full design comes to about 72,800 standard cells after routing against the plan's estimate of 96,000; no logic is added to reach a size.
