@@ -191,7 +191,7 @@ Sign-off of the top
 ===================
 
 ``signoff run signoff/fmu_top.toml -j 8 --record`` on the run-14 top, every check (build folder ``build/signoff/fmu_top14``).
-Read before DRC finished:
+Verdict: SIGNOFF FAIL, 23 groups passed; failed equiv, rtl, slack, clocks, and ir and electrical on stale pending rows alone. DRC passed (3,071 s, 396 of the die's 1,978 windows, as the command draws them), and so did levels and goals. The items:
 
 .. code-block:: text
 
@@ -201,6 +201,6 @@ Read before DRC finished:
    fail port_skew/func/SS/clk: 0.044484 ns (at most 0.04165), u_combine.res_desc[50]$_SDFF_PN0_/CLK at 0.4749, mean 0.5194; 117 of 326 over
    fail slew/func/TT: 67.425 ps (at most 60), u_spine.se_wr_en$_SDFF_PN0_/CLK; 1 of 2555 pins over
 
-Passed: hold at every corner and mode, port-register skew at TT and FF, electrical slew, IR drop on both nets (12.7% in run 10), grid, LVS, bench, coverage, gate-level simulation, mutants.
-The other failures named were pending rows of run 10 with nothing left under them; the rows were rewritten from this run.
+Passed: hold at every corner and mode, port-register skew at TT and FF, electrical slew, IR drop on both nets (12.7% in run 10), grid, DRC, LVS, levels, goals, bench, coverage, gate-level simulation, mutants.
+The other failures named were pending rows of run 10 with nothing left under them; the rows were rewritten from this run, and the command has not been run again on the new list. Its figures are in ``runs/signoff.csv``.
 Equivalence and the RTL check compare the partitions' pins with the RTL, where each partition's ``scan_in`` is wired as the RTL has it; the flow stitches those pins onto the unit's chains, and ``[[inserted]]`` takes ports only (a trial with ``u_slice_*/scan_in*`` there was refused: "matches no port of the final netlist"). The RTL is to carry the wiring that the flow makes.

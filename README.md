@@ -6,7 +6,7 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/fmu_top_routed.png" width="320" alt="fmu_top routed: four partitions around the spine"> <img src="runs/rule_slice_routed.png" width="300" alt="rule_slice routed">
 
-**Status: the partition is signed off; the unit is not.** `rule_slice` reads SIGNOFF PASS on every check (run 14, commit e45369c): setup +20.1 ps at SS, hold +1.8 ps at FF, DRC, IR, clock slew and port-register skew met. The top, rebuilt on that partition (run 14), fails sign-off on one setup endpoint (-12.4 ps), port-register skew (44.5 ps against 41.65), one register's clock slew (67.4 ps against 60) and eight partition scan pins that equivalence and the RTL check find rewired; its IR drop, hold, electrical and LVS checks now pass (all of its checks but DRC read; DRC still running when this was written). Flat timing of the pair meets every port path of every instance at SS and FF in func and shift, but clock insertion at SS misses (643.8 ps against 595, skew across partitions 135.0 ps against 100). The RTL is frozen (design plan, section "RTL freeze").
+**Status: the partition is signed off; the unit is not.** `rule_slice` reads SIGNOFF PASS on every check (run 14, commit e45369c): setup +20.1 ps at SS, hold +1.8 ps at FF, DRC, IR, clock slew and port-register skew met. The top, rebuilt on that partition (run 14), fails sign-off on one setup endpoint (-12.4 ps), port-register skew (44.5 ps against 41.65), one register's clock slew (67.4 ps against 60) and eight partition scan pins that equivalence and the RTL check find rewired; its IR drop, hold, electrical slew, DRC and LVS checks now pass. The run's verdict was SIGNOFF FAIL; the groups ir and electrical failed only on run 10's pending rows, which were rewritten from this run afterwards, and no sign-off has been run on the rewritten list. Flat timing of the pair meets every port path of every instance at SS and FF in func and shift, but clock insertion at SS misses (643.8 ps against 595, skew across partitions 135.0 ps against 100). The RTL is frozen (design plan, section "RTL freeze").
 
 ## Targets and measured results
 
