@@ -334,7 +334,7 @@ Scan and test ports
      - Scan shift enable. Hold it at 0 in functional use.
    * - ``scan_in``
      - 11
-     - Chain inputs. Chains 0 to 7 run through the slices (slice *s* has chains 2 *s* and 2 *s* + 1), chains 8 and 9 through the top's ``clk`` registers, chain 10 through the ``mgmt_clk`` registers.
+     - Chain inputs. Chains 0 to 7 run through one top register each and then the slices (slice *s* has chains 2 *s* and 2 *s* + 1), chains 8 and 9 through the top's ``clk`` registers, chain 10 through the ``mgmt_clk`` registers.
    * - ``scan_out``
      - 11
      - Chain outputs. They read 0 in functional use.

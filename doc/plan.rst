@@ -368,6 +368,7 @@ Chains never mix clock domains, so no lockup latch is needed.
 
 That makes 11 unit scan ports in each direction, numbered as in *Roselite-FMU interface*, section "Scan and test ports".
 The scan ports stand in the RTL at both levels with their outputs tied low, and the flow stitches the chains.
+At the top, each partition chain enters through a register of its own in the RTL, ``scan_head``, which the flow makes the chain's first scan flop, so that a unit ``scan_in`` port's budget ends at a unit register.
 
 No chain ends on the first stage of a synchronizer, so that stage never drives a scan output.
 The flow's SDC leaves ``scan_en`` free, so shift paths get hold repair and the registers behind clock gates are timed in both states.
@@ -532,6 +533,10 @@ The outlines follow from the synthesized area and are fixed from the freeze on.
      - 456.084 x 420.660 um
 
 A later RTL change needs a reason from a report, a review or a failing test, and goes through both levels again.
+
+Changes after the freeze:
+
+- ``fmu_top`` gains the eight partition chain heads, ``scan_head`` (run 15). Reason: sign-off of run 14 failed equivalence and the RTL check on the eight partition ``scan_in`` pins, which the flow had rewired to the nearest top flop; the RTL now carries that register. The partition's RTL is unchanged, so the partition was not rebuilt.
 
 Pin plan and routing layers
 ===========================

@@ -195,6 +195,16 @@ module fmu_top (
         .west_matched  (west_matched)
     );
 
+    // Partition chain heads
+    // Chains 0 to 7 enter the slices through one top register each, so that a unit scan_in port,
+    // which carries the key budget in func, does not also carry the partition's own path to its
+    // first register. The flow makes each head a scan flop whose scan input is its data input.
+    logic [7:0] scan_head;
+
+    always_ff @(posedge clk) begin
+        scan_head <= scan_in[7:0];
+    end
+
     // Slices 0 to 3
     rule_slice u_slice_nw (
         .clk        (clk),
@@ -210,7 +220,7 @@ module fmu_top (
         .rs_matched (nw_matched),
         .rs_bitmap  (nw_bitmap),
         .scan_en    (scan_en),
-        .scan_in    (scan_in[1:0]),
+        .scan_in    (scan_head[1:0]),
         .scan_out   (scan_out[1:0])
     );
 
@@ -228,7 +238,7 @@ module fmu_top (
         .rs_matched (ne_matched),
         .rs_bitmap  (ne_bitmap),
         .scan_en    (scan_en),
-        .scan_in    (scan_in[3:2]),
+        .scan_in    (scan_head[3:2]),
         .scan_out   (scan_out[3:2])
     );
 
@@ -246,7 +256,7 @@ module fmu_top (
         .rs_matched (sw_matched),
         .rs_bitmap  (sw_bitmap),
         .scan_en    (scan_en),
-        .scan_in    (scan_in[5:4]),
+        .scan_in    (scan_head[5:4]),
         .scan_out   (scan_out[5:4])
     );
 
@@ -264,7 +274,7 @@ module fmu_top (
         .rs_matched (se_matched),
         .rs_bitmap  (se_bitmap),
         .scan_en    (scan_en),
-        .scan_in    (scan_in[7:6]),
+        .scan_in    (scan_head[7:6]),
         .scan_out   (scan_out[7:6])
     );
 

@@ -39,8 +39,35 @@ proc input_loads { net } {
   return $loads
 }
 
-# Follow a net through buffers to the pin of a partition
-proc partition_load { net } {
+# Make the RTL's chain heads scan flops of their own chains
+# The RTL puts one clk register, scan_head[k], between port scan_in[k] and the
+# partition's scan_in pin, since the unit's scan_in ports carry the key budget in
+# func. Its scan input takes its data input's net, so that it passes the port in
+# both modes and stays out of the top's own chains.
+proc driven_from { net port_net } {
+  # Follow the net back through buffers and inverters to the port
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    if { $net eq $port_net } {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if { ![regexp {^(BUF|INV)} [$master getName]] } {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if { $net eq "NULL" } {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc drives_partition { net } {
+  # Follow the net forward through buffers and inverters to a partition pin
   for { set depth 0 } { $depth < 16 } { incr depth } {
     set loads [input_loads $net]
     if { [llength $loads] != 1 } {
@@ -51,7 +78,7 @@ proc partition_load { net } {
     if { [$master isBlock] } {
       return $load
     }
-    if { ![string match BUF* [$master getName]] } {
+    if { ![regexp {^(BUF|INV)} [$master getName]] } {
       return ""
     }
     set net [[[$load getInst] findITerm Y] getNet]
@@ -62,59 +89,39 @@ proc partition_load { net } {
   return ""
 }
 
-# Head each partition chain with a clk flop near the partition
-# The unit's scan_in ports carry the key budget in func, which leaves too
-# little for the partition's own path to its first register, so a top flop
-# near the partition's scan_in pin takes the port first.
 set head_flops {}
-set free_flops [dict get $domains clk]
+set free_flops {}
+foreach flop [dict get $domains clk] {
+  lassign $flop inst x y
+  if { [regexp {^scan_head\\?\[([0-7])\\?\]} [$inst getName] -> chain] } {
+    dict set head_flops $chain $inst
+  } else {
+    lappend free_flops $flop
+  }
+}
 for { set chain 0 } { $chain < 8 } { incr chain } {
   set port [$block findBTerm "scan_in\[$chain\]"]
   if { $port eq "NULL" || [$port getNet] eq "NULL" } {
     utl::error FLW 256 "Port scan_in\[$chain\] is missing or open."
   }
-  set partition_pin [partition_load [$port getNet]]
+  if { ![dict exists $head_flops $chain] } {
+    utl::error FLW 258 "No clk scan flop named scan_head\[$chain\] heads chain $chain."
+  }
+  set head [dict get $head_flops $chain]
+  set d_net [[$head findITerm D] getNet]
+  if { $d_net eq "NULL" || ![driven_from $d_net [$port getNet]] } {
+    utl::error FLW 257 "[$head getName] does not take scan_in\[$chain\] through buffers and inverters."
+  }
+  set qn_net [[$head findITerm QN] getNet]
+  set partition_pin [expr { $qn_net eq "NULL" ? "" : [drives_partition $qn_net] }]
   if { $partition_pin eq "" || ![string match scan_in* [[$partition_pin getMTerm] getName]] } {
-    utl::error FLW 257 "scan_in\[$chain\] does not reach a partition's scan_in pin through buffers."
+    utl::error FLW 262 "[$head getName] does not reach a partition's scan_in pin through buffers and inverters."
   }
-  lassign [$partition_pin getAvgXY] found pin_x pin_y
-
-  # Pick the nearest free clk flop that is no synchronizer stage
-  set best ""
-  set best_distance 1e18
-  foreach flop $free_flops {
-    lassign $flop inst x y
-    if { [string match "*_sync.stage*" [$inst getName]] } {
-      continue
-    }
-    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    if { $distance < $best_distance } {
-      set best $flop
-      set best_distance $distance
-    }
-  }
-  if { $best eq "" } {
-    utl::error FLW 258 "No clk flop left to head chain $chain."
-  }
-  set index [lsearch -exact $free_flops $best]
-  set free_flops [lreplace $free_flops $index $index]
-  set head [lindex $best 0]
-
-  # Port to the flop's SI, its QN on to the partition
-  set feed [$partition_pin getNet]
   set si [$head findITerm SI]
   $si disconnect
-  $si connect $feed
-  set qn_net [[$head findITerm QN] getNet]
-  if { $qn_net eq "NULL" } {
-    set qn_net [odb::dbNet_create $block "[$head getName]_scan_qn"]
-    [$head findITerm QN] connect $qn_net
-  }
-  $partition_pin disconnect
-  $partition_pin connect $qn_net
-  lappend head_flops [$head getName]
-  puts [format "Scan chain %d: headed by %s, %.1f um from %s/%s" $chain [$head getName] \
-    [expr { $best_distance / double($dbu) }] [[$partition_pin getInst] getName] [[$partition_pin getMTerm] getName]]
+  $si connect $d_net
+  puts [format "Scan chain %d: headed by %s, which drives %s/%s" $chain [$head getName] \
+    [[$partition_pin getInst] getName] [[$partition_pin getMTerm] getName]]
 }
 
 # Split the clk flops west and east into chains 8 and 9
