@@ -88,7 +88,11 @@ export TOP_PORT_SKEW_TARGET   = 25
 export TOP_LEAF_ROUNDS        = 30
 export TOP_SPREAD_TARGET      = 70
 export TOP_LIFT_LIMIT         = 24
+export TOP_PUSH_LIMIT         = 12
+export TOP_RAISE_LIMIT        = 3
 export TOP_CLOCK_REACH        = 90
+export TOP_GATE_REACH         = 10
+export TOP_REGISTER_REACH     = 50
 export TOP_SRAM_HOLD_MARGIN   = 20
 
 # Clock wire RC for balance and repair after the tree, per um

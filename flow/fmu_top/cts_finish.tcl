@@ -39,6 +39,11 @@ split_spread_leaves $block $buffer_master 50 20
 # The trunk to the partitions keeps its depth.
 set register_roots [lmap input [root_inputs $block clk_registers_root] { [[$input getInst] findITerm Y] getNet }]
 repeat_long_clock_nets $block $buffer_master $::env(TOP_CLOCK_REACH) 40 $register_roots
+
+# Buffer long clock gate outputs, and repeat register nets at a shorter reach
+source $::env(TOP_DIR)/clock_drive.tcl
+buffer_gate_outputs $block $buffer_master $::env(TOP_GATE_REACH)
+repeat_register_nets $block $buffer_master $::env(TOP_REGISTER_REACH) 20 $register_roots
 global_connect
 detailed_placement
 
@@ -66,14 +71,18 @@ set delay_cells 0
 # leaving alone the subtrees with a macro below, so the trunk and the SRAMs keep their place.
 source $::env(PROJECT_DIR)/flow/lib/clock_balance.tcl
 
-# Keep the repeaters
+# Keep the repeaters and the clock gates' drivers
 # A late subtree loses the buffer above it, and a repeater is such a buffer: at the first try the
 # balance took out the repeater ahead of a leaf 150 um from its level driver, whose registers then
 # read 125 ps of clock slew against 60. The partition's build keeps the shared procedure as it is.
+proc kept_clock_buffer { name } {
+  return [expr { [string match *_repeat_*_buffer $name] || [string match *_near_*_buffer $name]
+                 || [string match *_gate_drive_buffer $name] }]
+}
 rename bypass_clock_buffer bypass_any_clock_buffer
 proc bypass_clock_buffer { block iterm } {
   set driver [[$iterm getNet] getFirstOutput]
-  if { $driver ne "NULL" && [string match *_repeat_*_buffer [[$driver getInst] getName]] } {
+  if { $driver ne "NULL" && [kept_clock_buffer [[$driver getInst] getName]] } {
     return 0
   }
   return [bypass_any_clock_buffer $block $iterm]
@@ -153,7 +162,7 @@ proc lift_late_port_registers { block pins } {
       set name [$parent getName]
       if { ![string match BUF* [[$parent getMaster] getName]] || [string match *clk_registers_root $name]
            || [string match clk_delay_* $name] || [string match clk_balance_* $name]
-           || [string match *_repeat_*_buffer $name] } {
+           || [kept_clock_buffer $name] } {
         break
       }
       set net [$input getNet]
@@ -182,8 +191,172 @@ proc lift_late_port_registers { block pins } {
 }
 
 
+# Push a delay cell down past late port registers
+# The balance delays a whole subtree at its top, so a leaf that lies deeper than its siblings,
+# such as one behind a repeater, stays late with no single-load buffer above it to bypass. In
+# run 15's first tree u_combine.res_valid stayed 43.8 ps after the mean at SS, behind a repeater
+# under the six delay cells of the ungated subtree, and the balance stopped there. For the latest
+# port register, the nearest delay cell above its leaf is taken out and a delay cell is put ahead
+# of every other branch on the way down, so that only that leaf arrives a cell earlier.
+proc path_to_delay_cell { leaf } {
+  set path {}
+  set input [clock_input $leaf]
+  while { $input ne "NULL" } {
+    lappend path $input
+    set driver [[$input getNet] getFirstOutput]
+    if { $driver eq "NULL" } {
+      return {}
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if { [string match clk_balance_* $name] || [string match clk_delay_* $name] } {
+      return [list $inst $path]
+    }
+    set master_name [[$inst getMaster] getName]
+    if { (![string match BUF* $master_name] && ![string match ICG* $master_name])
+         || [string match *clk_registers_root $name] } {
+      return {}
+    }
+    set input [clock_input $inst]
+  }
+  return {}
+}
+
+proc push_delay_down { block master leaf tag } {
+  set name [$leaf getName]
+  if { [string match clk_balance_* $name] || [string match clk_delay_* $name] } {
+    return 0
+  }
+  set found [path_to_delay_cell $leaf]
+  if { [llength $found] == 0 } {
+    return 0
+  }
+  lassign $found cell path
+  set on_path {}
+  foreach input $path {
+    dict set on_path [[$input getInst] getName] 1
+  }
+  set added 0
+  foreach input $path {
+    foreach load [[$input getNet] getITerms] {
+      set inst [$load getInst]
+      if { ![$load isInputSignal] || [dict exists $on_path [$inst getName]]
+           || [string match clkload* [$inst getName]] } {
+        continue
+      }
+      add_delay_cell $block $master $load "push_${tag}_$added"
+      incr added
+    }
+  }
+  remove_delay_cell $block $cell
+  return [expr { $added + 1 }]
+}
+
+proc push_late_port_registers { block master pins } {
+  set pushed 0
+  for { set step 0 } { $step < $::env(TOP_PUSH_LIMIT) } { incr step } {
+    lassign [port_excess $pins] excess worst worst_pin
+    if { $worst <= $::env(TOP_PORT_SKEW_TARGET) } {
+      break
+    }
+    set register [sta::sta_to_db_inst [$worst_pin instance]]
+    set leaf [[[[$register findITerm CLK] getNet] getFirstOutput] getInst]
+    set changed [push_delay_down $block $master $leaf $step]
+    if { $changed == 0 } {
+      puts [format "Clock tree: no delay cell above %s to push down, %.1f ps after the mean" \
+        [get_full_name $worst_pin] $worst]
+      break
+    }
+    estimate_parasitics -placement
+    lassign [port_excess $pins] new_excess new_worst
+    puts [format "Clock tree: a delay cell pushed below %s (%d cells changed), latest port register %.1f ps to %.1f ps after the mean" \
+      [$leaf getName] $changed $worst $new_worst]
+    incr pushed
+  }
+  return $pushed
+}
+
+# Delay the subtrees that hold no port register
+# The port registers sit at both ends of the spine, the deepest points of a tree rooted at its
+# middle, so after the balance the latest of them stayed 42.3 to 44.7 ps after the mean at SS in
+# run 15's trials, with no subtree left to move. A delay cell ahead of each highest subtree with
+# no port register and no macro below raises the mean toward them. A round is kept only if it
+# brings the port registers nearer the mean; the cells are named clk_delay_raise_*.
+proc port_subtree_free_nodes { root_nets ports } {
+  set port_set {}
+  foreach name $ports {
+    dict set port_set $name 1
+  }
+  set chosen {}
+  set skip_below {}
+  set nodes {}
+  foreach root_net $root_nets {
+    lappend nodes {*}[clock_tree_nodes $root_net]
+  }
+  foreach node $nodes {
+    lassign $node iterm registers macro
+    set output [clock_output [$iterm getInst]]
+    if { [dict exists $skip_below [[$iterm getNet] getName]] } {
+      dict set skip_below [$output getName] 1
+      continue
+    }
+    if { [llength $registers] == 0 || $macro } {
+      continue
+    }
+    set has_port 0
+    foreach name $registers {
+      if { [dict exists $port_set $name] } {
+        set has_port 1
+        break
+      }
+    }
+    if { !$has_port } {
+      lappend chosen $iterm
+      dict set skip_below [$output getName] 1
+    }
+  }
+  return $chosen
+}
+
+proc raise_port_free_subtrees { block master roots ports pins } {
+  set raised 0
+  for { set round 0 } { $round < $::env(TOP_RAISE_LIMIT) } { incr round } {
+    lassign [port_excess $pins] excess worst
+    if { $worst <= $::env(TOP_PORT_SKEW_TARGET) } {
+      break
+    }
+    set cells {}
+    foreach iterm [port_subtree_free_nodes $roots $ports] {
+      lappend cells [add_delay_cell $block $master $iterm "raise_${round}_[llength $cells]"]
+    }
+    estimate_parasitics -placement
+    lassign [port_excess $pins] new_excess new_worst
+    if { abs($new_worst) >= abs($worst) - 1.0 } {
+      foreach cell $cells {
+        remove_delay_cell $block $cell
+      }
+      estimate_parasitics -placement
+      puts [format "Clock tree: delaying %d subtrees without port registers would leave the worst port register %.1f ps from the mean against %.1f, so none is delayed" \
+        [llength $cells] $new_worst $worst]
+      break
+    }
+    puts [format "Clock tree: %d subtrees without port registers delayed, worst port register %.1f ps to %.1f ps from the mean" \
+      [llength $cells] $worst $new_worst]
+    incr raised [llength $cells]
+  }
+  return $raised
+}
+
+set raised [raise_port_free_subtrees $block $delay_master $register_roots $port_names [port_register_pins]]
+puts "Clock tree: $raised delay cells ahead of subtrees without port registers"
+
+set pushed [push_late_port_registers $block $delay_master [port_register_pins]]
+puts "Clock tree: $pushed delay cells pushed down"
+detailed_placement
+estimate_parasitics -placement
+
 # Lift what the balance left late, which a delay cell cannot make earlier
-# Delay cells, balance cells and repeaters are never lifted over.
+# Delay cells, balance cells, repeaters and gate drivers are never lifted over.
 set lifted [lift_late_port_registers $block [port_register_pins]]
 puts "Clock tree: $lifted lifts kept"
 

@@ -37,11 +37,17 @@ proc remove_delay_cell { block cell } {
 }
 
 # Find the delay cells in a chain right ahead of a clock pin, nearest first
+# Both the tree stage's root cells (clk_delay_*) and the subtree balance's cells
+# (clk_balance_*) count.
 proc delay_chain { iterm } {
   set chain {}
   while { 1 } {
     set driver [[$iterm getNet] getFirstOutput]
-    if { $driver eq "NULL" || ![string match clk_delay_* [[$driver getInst] getName]] } {
+    if { $driver eq "NULL" } {
+      break
+    }
+    set name [[$driver getInst] getName]
+    if { ![string match clk_delay_* $name] && ![string match clk_balance_* $name] } {
       break
     }
     lappend chain [$driver getInst]
