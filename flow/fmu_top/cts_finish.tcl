@@ -29,9 +29,13 @@ hang_sram_clocks $block $buffer_master $::sram_clock_pins $gate_nets
 
 # Split spread register leaves
 # Leaves of up to 30 registers over 60 um reached 124 ps of clock slew at TT
-# after routing, against 60.
+# after routing, against 60. Leaf nets are routed on the signal layers, M2 and
+# M3 included: in run 15's first tree a leaf with six registers 45 to 49 um from
+# its buffer, under the 50 um that the partition uses, read 37.4 ps of clock
+# slew at SS on placement estimates and 110.3 ps on global-route parasitics,
+# where its route ran 82 um on M2 and M3. The unit splits at TOP_LEAF_REACH.
 source $::env(PROJECT_DIR)/flow/lib/clock_leaves.tcl
-split_spread_leaves $block $buffer_master 50 20
+split_spread_leaves $block $buffer_master $::env(TOP_LEAF_REACH) 20
 
 # Repeat long register tree nets
 # The tree builder left level nets of the register tree over 140 um long with registers on
@@ -349,6 +353,32 @@ proc raise_port_free_subtrees { block master roots ports pins } {
 
 set raised [raise_port_free_subtrees $block $delay_master $register_roots $port_names [port_register_pins]]
 puts "Clock tree: $raised delay cells ahead of subtrees without port registers"
+
+# Balance again around the raised mean
+# The raise leaves the port registers' own early subtrees early (run 15's first tree: the result
+# registers 28.6 ps before the mean at SS, and 37.3 ps on global-route parasitics). The balance
+# names its cells from clk_balance_0 on, so the first pass's cells are renamed first.
+proc rename_balance_cells { block tag } {
+  set renamed 0
+  foreach inst [$block getInsts] {
+    if { [regexp {^clk_balance_([0-9]+)$} [$inst getName] -> number] } {
+      set net [[$inst findITerm Y] getNet]
+      $inst rename "clk_balance_${tag}_$number"
+      if { $net ne "NULL" && [$net getName] eq "clk_balanced_$number" } {
+        $net rename "clk_balanced_${tag}_$number"
+      }
+      incr renamed
+    }
+  }
+  return $renamed
+}
+if { $raised > 0 && $::env(TOP_REBALANCE_ROUNDS) > 0 } {
+  puts "Clock tree: [rename_balance_cells $block first] cells of the first balance renamed"
+  balance_clock_subtrees $block [$block findNet clk] $delay_master WC $port_names \
+    $::env(TOP_LEAF_TOLERANCE) $::env(TOP_PORT_SKEW_TARGET) $::env(TOP_SPREAD_TARGET) $::env(TOP_REBALANCE_ROUNDS)
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 set pushed [push_late_port_registers $block $delay_master [port_register_pins]]
 puts "Clock tree: $pushed delay cells pushed down"
