@@ -110,12 +110,17 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/grt_finish.tcl
 export TOP_GRT_SETUP_FLOOR     = -30
 export TOP_GRT_HOLD_FLOOR      = -10
+export TOP_GRT_HOLD_MARGIN     = 25
 export TOP_GRT_OFFSET_TOLERANCE = 10
 export TOP_GRT_PORT_TOLERANCE = 30
 export TOP_GRT_TRIM_LIMIT     = 8
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_FILLCELL_TCL = $(PROJECT_DIR)/flow/lib/fill_check.tcl
+
+# ECO round on the routed top: setup margin in ps, and the most paths to swap
+export TOP_ECO_SETUP_MARGIN = 5
+export TOP_ECO_PATHS        = 20
 
 # Finishing
 export ADDITIONAL_GDS       = $(TOP_SLICE_GDS)

@@ -15,7 +15,13 @@ set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design_helper
+# Hold is repaired to TOP_GRT_HOLD_MARGIN here: the worst hold path at FF lost
+# 16 to 17 ps between global route and extraction in run 14 (+10.0 to -6.4 ps on
+# the trial top, +22.0 to +5.0 ps on the recorded one).
+set tree_hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
 source $::env(TOP_DIR)/repair.tcl
+set ::env(HOLD_SLACK_MARGIN) $tree_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt

@@ -46,7 +46,7 @@ define top_view
 endef
 
 .PHONY: top-abstract-slice top-synth top-floorplan top-place top-cts top-route top-final \
-  top-timing top-image top-clean
+  top-eco top-timing top-image top-clean
 
 top-abstract-slice: $(TOP_VIEWS)/rule_slice.lef
 
@@ -85,6 +85,14 @@ top-route: $(TOP_VIEWS)/rule_slice.lef
 
 top-final: $(TOP_VIEWS)/rule_slice.lef
 	$(TOP_ORFS) clean_finish finish
+	$(TOP_DIR)/check_logs.sh $(TOP_LOGS) 6_
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/net_names.tcl RUN_LOG_NAME_STEM=6_net_names
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/final_figures.tcl RUN_LOG_NAME_STEM=6_final_figures
+
+# One ECO round on the routed top (eco.tcl), then the flow's final report and GDS merge again
+top-eco: $(TOP_VIEWS)/rule_slice.lef
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ORFS) do-6_report do-gds
 	$(TOP_DIR)/check_logs.sh $(TOP_LOGS) 6_
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/net_names.tcl RUN_LOG_NAME_STEM=6_net_names
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/final_figures.tcl RUN_LOG_NAME_STEM=6_final_figures
