@@ -160,7 +160,7 @@ signoff:
 	step $(MAKE) --no-print-directory slice-check-floorplan; \
 	step signoff run signoff/rule_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rule_slice; \
 	step $(MAKE) --no-print-directory top-abstract-slice; \
-	step $(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-final; \
+	step $(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-final top-eco; \
 	step signoff run signoff/fmu_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/fmu_top; \
 	step $(MAKE) --no-print-directory check-fourstate; \
 	step $(MAKE) --no-print-directory check-scan; \

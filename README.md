@@ -43,7 +43,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's tests, the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the partition's flow through global placement with the floorplan and scan check, and the sign-off command's early constraint check on the placed partition and on the top, synthesized on views of the placed partition.
 
-Other targets: `make slice-place` and `make top-place` build each level through detailed placement, saving a database after every stage; `make slice-cts slice-route slice-final slice-eco` take the slice on to its clock tree, routing, GDS and the ECO round on the routed database, and `make top-abstract-slice top-synth top-floorplan top-place top-cts top-route top-final` do the same for the top on the partition's views.
+Other targets: `make slice-place` and `make top-place` build each level through detailed placement, saving a database after every stage; `make slice-cts slice-route slice-final slice-eco` take the slice on to its clock tree, routing, GDS and the ECO round on the routed database, and `make top-abstract-slice top-synth top-floorplan top-place top-cts top-route top-final top-eco` do the same for the top on the partition's views (the top's ECO round swaps cells on short setup paths for their SLVT twins).
 The slice's stages rerun only when their inputs' content changes; the top's targets rerun their own stages each time.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs `signoff` on the slice and the top, and then the project's own checks, which cover what the sign-off command does not measure:
