@@ -156,6 +156,15 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 0
      - see record
      - 456.084 x 420.660
+   * - 15
+     - ``fmu_top``
+     - GDS, ECO, sign-off
+     - +11.6
+     - 0
+     - +6.3
+     - 0
+     - 0 (DRC clean)
+     - 456.084 x 420.660
 
 .. list-table:: Function runs
    :header-rows: 1

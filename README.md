@@ -6,7 +6,7 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/fmu_top_routed.png" width="320" alt="fmu_top routed: four partitions around the spine"> <img src="runs/rule_slice_routed.png" width="300" alt="rule_slice routed">
 
-**Status: the partition is signed off; the unit is not.** `rule_slice` reads SIGNOFF PASS on every check (run 14, commit e45369c): setup +20.1 ps at SS, hold +1.8 ps at FF, DRC, IR, clock slew and port-register skew met. The top, rebuilt on that partition (run 14), fails sign-off on one setup endpoint (-12.4 ps), port-register skew (44.5 ps against 41.65), one register's clock slew (67.4 ps against 60) and eight partition scan pins that equivalence and the RTL check find rewired; its IR drop, hold, electrical slew, DRC and LVS checks now pass. The run's verdict was SIGNOFF FAIL; the groups ir and electrical failed only on run 10's pending rows, which were rewritten from this run afterwards, and no sign-off has been run on the rewritten list. Flat timing of the pair meets every port path of every instance at SS and FF in func and shift, but clock insertion at SS misses (643.8 ps against 595, skew across partitions 135.0 ps against 100). The RTL is frozen (design plan, section "RTL freeze").
+**Status: the partition is signed off; the unit is not.** `rule_slice` reads SIGNOFF PASS on every check (run 14, commit e45369c; signed off again on the same database after the top's RTL change of run 15). The top of run 15 (commit 964f8c0, with the ECO round) fails sign-off on one item of the design: the electrical slew of eight data pins of `u_reg_core.count_high` (0.358 ns against 0.32 at SS), driven by buffers 160 um away. Its setup (+11.6 ps), hold (+6.3 ps), port-register skew, clock slew, equivalence, RTL check, DRC, LVS and IR checks pass; run 14's misses on those are gone. The run's verdict was SIGNOFF FAIL, with the other failures on pending rows that nothing failed under any more (since removed) and on the partition's sign-off report, which predated the RTL change. Flat timing of the pair meets every port path of every instance at SS and FF in func and shift; clock insertion at SS misses (609.1 ps against 595, skew across partitions 120.9 ps against 100). The RTL is frozen (design plan, section "RTL freeze"), with one later change (run 15).
 
 ## Targets and measured results
 
@@ -14,18 +14,18 @@ Figures from the runs recorded in `runs/` (Runs, and each run's record); the com
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +20.1 ps (run 14; -0.3 ps in run 13); top, sign-off: -12.4 ps on 1 of 6,800 endpoints (`u_context.read_index[0]` to `u_combine.res_desc[51]`), the `scan_in` misses of run 10 gone; flat: every port path of every instance met (least +20.1 ps, into `u_slice_sw`), inside the partitions +21.3 ps, inside the top -23.3 ps (`key_desc[25]`) | 14, e45369c |
-| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 14, e45369c |
-| Hold at SS and FF | no violation | slice, sign-off: met, +1.8 ps at FF, outputs +8.2 ps, 2,066 hold buffers; top, sign-off: met at every corner, 1,536 hold buffers; flat: every path met at FF, least +1.8 ps inside the partitions, the same as the slice alone | 14, e45369c |
+| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +20.1 ps (run 14); top, sign-off: +11.6 ps after the ECO round (-15.0 ps before it; -12.4 ps in run 14); flat: every port path of every instance met (least +11.2 ps, into `u_slice_nw`), inside the partitions +21.1 ps, inside the top -11.3 ps (`key_data[1]`; -23.3 ps in run 14) | slice 14, e45369c; top and flat 15, 964f8c0 |
+| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 15, 964f8c0 |
+| Hold at SS and FF | no violation | slice, sign-off: met, +1.8 ps at FF, outputs +8.2 ps, 2,066 hold buffers (run 14); top, sign-off: met, +6.3 ps, 2,875 hold buffers (run 15); flat: every path met at FF, least +1.84 ps inside the partitions, the same as the slice alone | slice 14, e45369c; top and flat 15, 964f8c0 |
 | Key-to-bitmap latency | at most 16 cycles | 13 cycles, every map | 04, 6b932ae |
 | Throughput | one key every 4 cycles | 4.00 cycles per key (workload) | 04, 6b932ae |
-| Clock insertion from the unit pin | at most 595 ps | flat at SS with derate and driver: 643.8 ps (miss; 687.7 in run 13, 594.9 in run 11); trunk 247.6 to 268.4 ps against 255 (miss on the east pair) | 14, e45369c |
-| Skew across partitions | at most 100 ps | flat at SS: 135.0 ps (miss; 185.7 in run 13); partition means 15.6 to 43.1 ps from the top's against 25 (miss on the east pair) | 14, e45369c |
-| SLVT share | at most 32% of cells | routed: slice 0%, top 4.87%, unit 0.76% (`make check-vt`) | 14, e45369c |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.563% on VDD, 0.542% on VSS (sign-off); top: passes sign-off (run 14; 12.7% in run 10) | 14, e45369c |
+| Clock insertion from the unit pin | at most 595 ps | flat at SS with derate and driver: 609.1 ps (miss; 643.8 in run 14); trunk 221.1 to 241.1 ps against 255 (met) | 15, 964f8c0 |
+| Skew across partitions | at most 100 ps | flat at SS: 120.9 ps (miss; 135.0 in run 14); partition means 20.6 to 33.5 ps from the top's against 25 (miss on the west pair) | 15, 964f8c0 |
+| SLVT share | at most 32% of cells | routed: slice 0%, top 3.55% (452 cells, seven of them from the ECO round), unit 0.61% (`make check-vt`) | 15, 964f8c0 |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.563% on VDD, 0.542% on VSS (sign-off, run 14); top: passes sign-off (run 15) | slice 14, e45369c; top 15, 964f8c0 |
 | Partition starting utilization | 52% | 51.98% | 03, 6b932ae |
 | Channel between partitions | at most 12 um | 7.02 um | 03, 6b932ae |
-| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,197, top 6,940; routed: 4 x 15,368 + 11,323 = 72,795 standard cells without taps and fill (`make check-vt`) | 14, e45369c |
+| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,197 (run 14), top 7,111 (sign-off figure, run 15); routed: 4 x 15,368 + 12,724 = 74,196 standard cells without taps and fill (`make check-vt`) | slice 14, e45369c; top 15, 964f8c0 |
 | SRAM macros | 50 | 50 (12 per slice, 2 at the top) | 03, 6b932ae |
 | Coverage | 90% lines and branches | 100% lines, 98.1% branches | 04, 2a1523f |
 | Mutants | 26 of 30, 14 of 20 control | top 30 / 19, slice 30 / 20 | 05, 6b932ae |
@@ -71,12 +71,12 @@ A step that fails is reported and the rest still run, so one pass shows every mi
 
 Each sign-off miss stands in `signoff/pending` with its figure and run.
 
-- Top (run 14, sign-off): setup -12.4 ps at SS on one endpoint; port-register skew 44.5 ps against 41.65 at SS (117 of 326 registers, most just past the bar: the unit's register tree read 18 ps slower at global route, where it is balanced, than after routing); clock slew 67.4 ps against 60 at TT on `u_spine.se_wr_en`, whose level net also feeds a leaf 75 um away; equivalence and the RTL check find the eight partition `scan_in` pins that the flow stitches onto the unit's chains, which [[inserted]] cannot name (it takes ports only), so the RTL is to carry that wiring.
-- The top's step at global route that takes delay cells out ahead of late port registers looks only for run 13's leaf-delay cells, so it cannot act on the balance's cells (run 14 warned on `u_combine.res_valid`, 51.0 ps late there).
-- Clock insertion (run 14, flat at SS): 643.8 ps against 595 at `u_slice_se/u_group1.key_q[68]`, skew across partitions 135.0 ps against 100, and the east pair's trunk branch 20 ps longer than the west pair's (267.2 and 268.4 ps against 255; offsets 41.5 and 43.1 ps against 25).
-- Flat timing (run 14): the top's own key input `key_desc[25]` misses setup by 23.3 ps at SS when its budget is counted from the flat session's mean, which covers the partitions' registers too.
+- Top (run 15, sign-off): electrical slew of eight `u_reg_core.count_high` data pins, 0.358 ns against 0.32 at SS (0.323 ns at TT), each driven by a `BUFx3` 160 um away; global-route parasitics read these wires under the slew target. The ECO round's SLVT swap takes only 15 ps off; a repeater is needed. A trial top that repeats every wire over 100 um at global route added 1,502 buffers there (setup -0.1 ps and FF hold +25.0 ps at global route); it is not in the flow, since it had not been routed and signed off when this was written.
+- The top was not signed off again after its stale pending rows were removed and the partition was signed off again, so no run yet shows the top failing on the slew pins alone.
+- Clock insertion (run 15, flat at SS): 609.1 ps against 595 at `u_slice_sw/u_group1.key_q[68]`, skew across partitions 120.9 ps against 100, offsets of the west pair 33.3 and 33.5 ps against 25. The partition's tree spans about 107 ps inside each instance.
+- Flat timing (run 15): the top's key input `key_data[1]` misses setup by 11.3 ps at SS when its budget is counted from the flat session's mean, which covers the partitions' registers too; after routing the partitions' registers sit 20 ps after the unit's (3.4 ps at global route), because the unit's register tree reads about 20 ps slower on global-route parasitics than after routing.
 - The partition's hold at FF passes by 1.8 ps, alone and in flat timing; a later partition run may need more hold margin at global route.
-- The ECO stage (`make slice-eco`) stays out of the sign-off chain: its route left minimum-area and corner-spacing violations (run 09).
-- `make signoff` has not been run from a clean checkout in one piece: each level's stages were run as separate targets (run 14).
+- The slice's ECO stage (`make slice-eco`) stays out of the sign-off chain: its route left minimum-area and corner-spacing violations (run 09). The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
+- `make signoff` has not been run from a clean checkout in one piece: each level's stages were run as separate targets (runs 14 and 15).
 - The counter-table write waits for a gap of more than four cycles between keys (the interface guide states it), where the plan expected every register access to the counters within a few cycles.
-- The full design comes to about 72,800 standard cells after routing against the plan's estimate of 96,000; no logic is added to reach a size.
+- The full design comes to 74,196 standard cells after routing (4 x 15,368 + 12,724, `make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
