@@ -129,16 +129,6 @@ proc port_excess { pins } {
   return [list $excess $worst $worst_pin]
 }
 
-proc clock_loads { net } {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]] } {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
 proc clock_input { inst } {
   set input [$inst findITerm A]
   if { $input eq "NULL" } {
@@ -395,7 +385,7 @@ set idle {}
 foreach inst [$block getInsts] {
   if { [string match BUF* [[$inst getMaster] getName]] } {
     set net [[$inst findITerm Y] getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [clock_loads $net]] == 0 } {
+    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [clock_net_loads $net]] == 0 } {
       lappend idle $net
     }
   }
