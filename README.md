@@ -6,7 +6,7 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/fmu_top_routed.png" width="320" alt="fmu_top routed: four partitions around the spine"> <img src="runs/rule_slice_routed.png" width="300" alt="rule_slice routed">
 
-**Status: the partition is signed off; the unit is not.** `rule_slice` reads SIGNOFF PASS on every check (run 14, commit e45369c; signed off again on the same database after the top's RTL change of run 15). The top of run 15 (commit 964f8c0, with the ECO round) fails sign-off on one item of the design: the electrical slew of eight data pins of `u_reg_core.count_high` (0.358 ns against 0.32 at SS), driven by buffers 160 um away. Its setup (+11.6 ps), hold (+6.3 ps), port-register skew, clock slew, equivalence, RTL check, DRC, LVS and IR checks pass; run 14's misses on those are gone. The run's verdict was SIGNOFF FAIL, with the other failures on pending rows that nothing failed under any more (since removed) and on the partition's sign-off report, which predated the RTL change. Flat timing of the pair meets every port path of every instance at SS and FF in func and shift; clock insertion at SS misses (609.1 ps against 595, skew across partitions 120.9 ps against 100). The RTL is frozen (design plan, section "RTL freeze"), with one later change (run 15).
+**Status: the partition is signed off; the unit is not.** `rule_slice` reads SIGNOFF PASS on every check (run 14, commit e45369c; signed off again on the same database after the top's RTL change of run 15). The top of run 15 (commit 964f8c0, with the ECO round) fails sign-off on one item of the design: the electrical slew of eight data pins of `u_reg_core.count_high` (0.358 ns against 0.32 at SS), driven by buffers 160 um away. Its setup (+11.6 ps), hold (+6.3 ps), port-register skew, clock slew, equivalence, RTL check, DRC, LVS and IR checks pass; run 14's misses on those are gone. The full run's verdict was SIGNOFF FAIL, with its other failures on pending rows that nothing failed under any more and on the partition's sign-off report, which predated the RTL change; after the rows were removed and the partition was signed off again, a run of the groups concerned (levels, equivalence, RTL, slack, clocks, electrical) passed them all and left only the slew rows open. Flat timing of the pair meets every port path of every instance at SS and FF in func and shift; clock insertion at SS misses (609.1 ps against 595, skew across partitions 120.9 ps against 100). The RTL is frozen (design plan, section "RTL freeze"), with one later change (run 15).
 
 ## Targets and measured results
 
@@ -72,7 +72,7 @@ A step that fails is reported and the rest still run, so one pass shows every mi
 Each sign-off miss stands in `signoff/pending` with its figure and run.
 
 - Top (run 15, sign-off): electrical slew of eight `u_reg_core.count_high` data pins, 0.358 ns against 0.32 at SS (0.323 ns at TT), each driven by a `BUFx3` 160 um away; global-route parasitics read these wires under the slew target. The ECO round's SLVT swap takes only 15 ps off; a repeater is needed. A trial top that repeats every wire over 100 um at global route added 1,502 buffers there (setup -0.1 ps and FF hold +25.0 ps at global route); it is not in the flow, since it had not been routed and signed off when this was written.
-- The top was not signed off again after its stale pending rows were removed and the partition was signed off again, so no run yet shows the top failing on the slew pins alone.
+- The top was not signed off again in full after its stale pending rows were removed and the partition was signed off again; only the groups concerned were run again (run 15).
 - Clock insertion (run 15, flat at SS): 609.1 ps against 595 at `u_slice_sw/u_group1.key_q[68]`, skew across partitions 120.9 ps against 100, offsets of the west pair 33.3 and 33.5 ps against 25. The partition's tree spans about 107 ps inside each instance.
 - Flat timing (run 15): the top's key input `key_data[1]` misses setup by 11.3 ps at SS when its budget is counted from the flat session's mean, which covers the partitions' registers too; after routing the partitions' registers sit 20 ps after the unit's (3.4 ps at global route), because the unit's register tree reads about 20 ps slower on global-route parasitics than after routing.
 - The partition's hold at FF passes by 1.8 ps, alone and in flat timing; a later partition run may need more hold margin at global route.
