@@ -14,7 +14,14 @@ trim_late_port_leaves [ord::get_db_block] [port_register_pins]
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-repair_design_helper
+# Wires longer than TOP_MAX_WIRE_LENGTH get repeaters whatever their estimated slew: in run 15,
+# BUFx3 drivers 160 um from the u_reg_core.count_high registers read under the slew target on
+# global-route parasitics and 0.358 ns at SS after routing, against 0.32.
+set design_args [list -verbose -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)]
+append_env_var design_args CAP_MARGIN -cap_margin 1
+append_env_var design_args SLEW_MARGIN -slew_margin 1
+append_env_var design_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
+log_cmd repair_design {*}$design_args
 # Hold is repaired to TOP_GRT_HOLD_MARGIN here: the worst hold path at FF lost
 # 16 to 17 ps between global route and extraction in run 14 (+10.0 to -6.4 ps on
 # the trial top, +22.0 to +5.0 ps on the recorded one).
