@@ -165,6 +165,15 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 0
      - 0 (DRC clean)
      - 456.084 x 420.660
+   * - 16
+     - ``fmu_top``
+     - GDS, SIGNOFF PASS
+     - +16.7
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 456.084 x 420.660
 
 .. list-table:: Function runs
    :header-rows: 1

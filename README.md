@@ -6,7 +6,7 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/fmu_top_routed.png" width="320" alt="fmu_top routed: four partitions around the spine"> <img src="runs/rule_slice_routed.png" width="300" alt="rule_slice routed">
 
-**Status: the partition is signed off; the unit is not.** `rule_slice` reads SIGNOFF PASS on every check (run 14, commit e45369c; signed off again on the same database after the top's RTL change of run 15). The top of run 15 (commit 964f8c0, with the ECO round) fails sign-off on one item of the design: the electrical slew of eight data pins of `u_reg_core.count_high` (0.358 ns against 0.32 at SS), driven by buffers 160 um away. Its setup (+11.6 ps), hold (+6.3 ps), port-register skew, clock slew, equivalence, RTL check, DRC, LVS and IR checks pass; run 14's misses on those are gone. The full run's verdict was SIGNOFF FAIL, with its other failures on pending rows that nothing failed under any more and on the partition's sign-off report, which predated the RTL change; after the rows were removed and the partition was signed off again, a run of the groups concerned (levels, equivalence, RTL, slack, clocks, electrical) passed them all and left only the slew rows open. Flat timing of the pair meets every port path of every instance at SS and FF in func and shift; clock insertion at SS misses (609.1 ps against 595, skew across partitions 120.9 ps against 100). The RTL is frozen (design plan, section "RTL freeze"), with one later change (run 15).
+**Status: both levels read SIGNOFF PASS; the unit still misses the flat clock targets (insertion, skew across partitions, partition offsets) and one flat input path by 2.1 ps, and `make signoff` has not yet been run from a clean checkout in one piece.** `rule_slice` reads SIGNOFF PASS on every check (run 14, commit e45369c; signed off again on the same database after the top's RTL change, run 15). `fmu_top` reads SIGNOFF PASS on every check, DRC and LVS included (run 16, commit 1ca60e2): setup +16.7 ps at SS, hold +15.5 ps, port-register skew 30.4 ps and register clock slew 39.8 ps. Flat timing of the pair meets every port path of every instance and every path inside the partitions at SS and FF in func and shift; the top's own key input misses by 2.1 ps at SS when its budget is counted from the flat session's mean. Clock insertion at SS misses by 1.5 ps (596.5 against 595) and the skew across partitions by 17.4 ps (117.4 against 100). The RTL is frozen (design plan, section "RTL freeze"), with one later change (run 15).
 
 ## Targets and measured results
 
@@ -14,18 +14,18 @@ Figures from the runs recorded in `runs/` (Runs, and each run's record); the com
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +20.1 ps (run 14); top, sign-off: +11.6 ps after the ECO round (-15.0 ps before it; -12.4 ps in run 14); flat: every port path of every instance met (least +11.2 ps, into `u_slice_nw`), inside the partitions +21.1 ps, inside the top -11.3 ps (`key_data[1]`; -23.3 ps in run 14) | slice 14, e45369c; top and flat 15, 964f8c0 |
-| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 15, 964f8c0 |
-| Hold at SS and FF | no violation | slice, sign-off: met, +1.8 ps at FF, outputs +8.2 ps, 2,066 hold buffers (run 14); top, sign-off: met, +6.3 ps, 2,875 hold buffers (run 15); flat: every path met at FF, least +1.84 ps inside the partitions, the same as the slice alone | slice 14, e45369c; top and flat 15, 964f8c0 |
+| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +20.1 ps (run 14); top, sign-off: +16.7 ps (run 16; -12.4 ps in run 14, +11.6 ps in run 15 after its ECO round); flat: every port path of every instance met (least +103.1 ps, into `u_slice_ne`), inside the partitions +21.1 ps, inside the top -2.1 ps (`key_data[1]`; -11.3 ps in run 15) | slice 14, e45369c; top and flat 16, 1ca60e2 |
+| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 16, 1ca60e2 |
+| Hold at SS and FF | no violation | slice, sign-off: met, +1.8 ps at FF, outputs +8.2 ps, 2,066 hold buffers (run 14); top, sign-off: met, +15.5 ps, 2,870 hold buffers (run 16); flat: every path met at FF, least +1.84 ps inside the partitions, the same as the slice alone | slice 14, e45369c; top and flat 16, 1ca60e2 |
 | Key-to-bitmap latency | at most 16 cycles | 13 cycles, every map | 04, 6b932ae |
 | Throughput | one key every 4 cycles | 4.00 cycles per key (workload) | 04, 6b932ae |
-| Clock insertion from the unit pin | at most 595 ps | flat at SS with derate and driver: 609.1 ps (miss; 643.8 in run 14); trunk 221.1 to 241.1 ps against 255 (met) | 15, 964f8c0 |
-| Skew across partitions | at most 100 ps | flat at SS: 120.9 ps (miss; 135.0 in run 14); partition means 20.6 to 33.5 ps from the top's against 25 (miss on the west pair) | 15, 964f8c0 |
-| SLVT share | at most 32% of cells | routed: slice 0%, top 3.55% (452 cells, seven of them from the ECO round), unit 0.61% (`make check-vt`) | 15, 964f8c0 |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.563% on VDD, 0.542% on VSS (sign-off, run 14); top: passes sign-off (run 15) | slice 14, e45369c; top 15, 964f8c0 |
+| Clock insertion from the unit pin | at most 595 ps | flat at SS with derate and driver: 596.5 ps (miss; 643.8 in run 14, 609.1 in run 15); trunk 212.1 to 228.5 ps against 255 (met) | 16, 1ca60e2 |
+| Skew across partitions | at most 100 ps | flat at SS: 117.4 ps (miss; 135.0 in run 14); partition means 18.4 to 27.9 ps from the top's against 25 (miss on the west pair) | 16, 1ca60e2 |
+| SLVT share | at most 32% of cells | routed: slice 0%, top 3.11%, unit 0.58% (`make check-vt`) | 16, 1ca60e2 |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.563% on VDD, 0.542% on VSS (sign-off, run 14); top: passes sign-off (run 16) | slice 14, e45369c; top 16, 1ca60e2 |
 | Partition starting utilization | 52% | 51.98% | 03, 6b932ae |
 | Channel between partitions | at most 12 um | 7.02 um | 03, 6b932ae |
-| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,197 (run 14), top 7,111 (sign-off figure, run 15); routed: 4 x 15,368 + 12,724 = 74,196 standard cells without taps and fill (`make check-vt`) | slice 14, e45369c; top 15, 964f8c0 |
+| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,197 (run 14), top 7,111 (sign-off figure, run 15); routed: 4 x 15,368 + 14,126 = 75,598 standard cells without taps and fill (`make check-vt`) | slice 14, e45369c; top 16, 1ca60e2 |
 | SRAM macros | 50 | 50 (12 per slice, 2 at the top) | 03, 6b932ae |
 | Coverage | 90% lines and branches | 100% lines, 98.1% branches | 04, 2a1523f |
 | Mutants | 26 of 30, 14 of 20 control | top 30 / 19, slice 30 / 20 | 05, 6b932ae |
@@ -69,14 +69,12 @@ A step that fails is reported and the rest still run, so one pass shows every mi
 
 ## Open
 
-Each sign-off miss stands in `signoff/pending` with its figure and run.
+Each miss stands in `signoff/pending` with its figure and run.
 
-- Top (run 15, sign-off): electrical slew of eight `u_reg_core.count_high` data pins, 0.358 ns against 0.32 at SS (0.323 ns at TT), each driven by a `BUFx3` 160 um away; global-route parasitics read these wires under the slew target. The ECO round's SLVT swap takes only 15 ps off; a repeater is needed. A trial top that repeats every wire over 100 um at global route added 1,502 buffers there (setup -0.1 ps and FF hold +25.0 ps at global route); it is not in the flow, since it had not been routed and signed off when this was written.
-- The top was not signed off again in full after its stale pending rows were removed and the partition was signed off again; only the groups concerned were run again (run 15).
-- Clock insertion (run 15, flat at SS): 609.1 ps against 595 at `u_slice_sw/u_group1.key_q[68]`, skew across partitions 120.9 ps against 100, offsets of the west pair 33.3 and 33.5 ps against 25. The partition's tree spans about 107 ps inside each instance.
-- Flat timing (run 15): the top's key input `key_data[1]` misses setup by 11.3 ps at SS when its budget is counted from the flat session's mean, which covers the partitions' registers too; after routing the partitions' registers sit 20 ps after the unit's (3.4 ps at global route), because the unit's register tree reads about 20 ps slower on global-route parasitics than after routing.
+- Clock insertion (run 16, flat at SS): 596.5 ps against 595 at `u_slice_sw/u_group1.key_q[68]`, skew across partitions 117.4 ps against 100, offsets of the west pair 27.7 and 27.9 ps against 25. The partition's tree spans about 107 ps inside each instance, and the top's trunk 212 to 228 ps.
+- Flat timing (run 16): the top's own key input `key_data[1]` misses setup by 2.1 ps at SS when its budget is counted from the flat session's mean, which covers the partitions' registers too; after routing the partitions' registers sit 16 ps after the unit's (3.2 ps at global route), because the unit's register tree reads slower on global-route parasitics than after routing.
 - The partition's hold at FF passes by 1.8 ps, alone and in flat timing; a later partition run may need more hold margin at global route.
 - The slice's ECO stage (`make slice-eco`) stays out of the sign-off chain: its route left minimum-area and corner-spacing violations (run 09). The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
-- `make signoff` has not been run from a clean checkout in one piece: each level's stages were run as separate targets (runs 14 and 15).
+- `make signoff` has not been run from a clean checkout in one piece: each level's stages were run as separate targets, and run 16's top was routed in a scratch folder from run 15's clock tree and copied into the build folder.
 - The counter-table write waits for a gap of more than four cycles between keys (the interface guide states it), where the plan expected every register access to the counters within a few cycles.
-- The full design comes to 74,196 standard cells after routing (4 x 15,368 + 12,724, `make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
+- The full design comes to 75,598 standard cells after routing (4 x 15,368 + 14,126, `make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
