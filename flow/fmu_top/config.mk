@@ -119,9 +119,11 @@ export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_FILLCELL_TCL = $(PROJECT_DIR)/flow/lib/fill_check.tcl
 
-# ECO round on the routed top: setup margin in ps, and the most paths to swap
-export TOP_ECO_SETUP_MARGIN = 5
-export TOP_ECO_PATHS        = 20
+# ECO round on the routed top: spread of the partition clock pins in ps, setup margin in ps,
+# and the most paths to swap
+export TOP_ECO_TRUNK_TOLERANCE = 4
+export TOP_ECO_SETUP_MARGIN    = 5
+export TOP_ECO_PATHS           = 20
 
 # Finishing
 export ADDITIONAL_GDS       = $(TOP_SLICE_GDS)

@@ -1,6 +1,7 @@
-# Routed top ECO: threshold swaps on the worst setup paths
+# Routed top ECO: threshold swaps on the trunk and on the worst setup paths
 #
-# One round on 6_final.odb, timed with the routed SPEF at both corners. While the worst setup
+# One round on 6_final.odb, timed with the routed SPEF at both corners. The trunk's cells to late
+# partition clock pins go to SLVT first, as described below. Then, while the worst setup
 # path at SS (scan_en held at 0, as sign-off times func) is short of TOP_ECO_SETUP_MARGIN, every
 # LVT or RVT cell on it is swapped for its SLVT twin. The twins share footprint and pins, so no
 # cell moves and no wire changes: only the GDS's implant layers differ. A first try that resized
@@ -32,6 +33,159 @@ proc slvt_twin { master_name } {
   set twin [[ord::get_db] findMaster "${base}_ASAP7_75t_SL"]
   return [expr { $twin eq "NULL" ? "" : $twin }]
 }
+
+# Even out the trunk to the partitions
+# The four partitions share one view, so their registers follow their clock pins. In run 16 the tree
+# builder's clone of the trunk root fed u_slice_ne and u_slice_se without the three delay cells that
+# the balance had put ahead of the root, and the pins of u_slice_nw and u_slice_sw read 16 ps later
+# at SS (226.7 against 210.6 ps). In the flat measurement that put the latest partition register
+# 1.5 ps over the 595 ps insertion and the two west partitions' means 27.7 and 27.9 ps from the
+# unit's, against 25. While the latest pin is more than TOP_ECO_TRUNK_TOLERANCE after the earliest,
+# the LVT or RVT tree cells on its way from the unit pin that clock late partition pins and nothing
+# else are swapped for their SLVT twins, one at a time from the top down. A swap that brings a pin
+# more than the tolerance before the earliest is undone. Arrivals are midway between early and late
+# at SS, as the tree's balance measures them.
+source $::env(TOP_DIR)/figures.tcl
+set trunk_names {u_slice_nw u_slice_ne u_slice_sw u_slice_se}
+
+proc trunk_arrivals {} {
+  set found {}
+  foreach name $::trunk_names {
+    dict set found $name [partition_arrival $name WC]
+  }
+  return $found
+}
+
+proc report_trunk { label arrivals } {
+  set text {}
+  dict for {name arrival} $arrivals {
+    lappend text [format "%s %.1f" $name $arrival]
+  }
+  set times [dict values $arrivals]
+  puts [format "ECO trunk %s: %s ps, spread %.1f ps" $label [join $text ", "] \
+    [expr { [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times] }]]
+}
+
+# The partition pins below a tree cell's output, or an empty list if anything else is clocked there
+proc partitions_below { inst } {
+  set names {}
+  set pending [list $inst]
+  while { [llength $pending] > 0 } {
+    set cell [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set net [clock_output $cell]
+    if { $net eq "NULL" } {
+      return {}
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if { [$master isBlock] && [string match u_slice_* [$load getName]] } {
+        lappend names [$load getName]
+      } elseif { [string match BUF* [$master getName]] } {
+        lappend pending $load
+      } else {
+        return {}
+      }
+    }
+  }
+  return $names
+}
+
+proc clock_output { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Tree cells from the unit pin down to a partition pin that clock only partitions in the given list
+proc trunk_candidates { name late } {
+  set cells {}
+  set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
+  while { 1 } {
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      break
+    }
+    set below [partitions_below $inst]
+    if { [llength $below] == 0 } {
+      break
+    }
+    set only_late 1
+    foreach other $below {
+      if { $other ni $late } {
+        set only_late 0
+      }
+    }
+    if { !$only_late } {
+      break
+    }
+    set cells [linsert $cells 0 $inst]
+    set iterm [$inst findITerm A]
+  }
+  return $cells
+}
+
+set tolerance $::env(TOP_ECO_TRUNK_TOLERANCE)
+set trunk_swaps 0
+set tried {}
+set arrivals [trunk_arrivals]
+report_trunk before $arrivals
+for { set step 0 } { $step < 16 } { incr step } {
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set late {}
+  dict for {name arrival} $arrivals {
+    if { $arrival > $earliest + $tolerance } {
+      lappend late $name
+    }
+  }
+  if { [llength $late] == 0 } {
+    break
+  }
+  set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0]
+  set cell ""
+  foreach inst [trunk_candidates $latest $late] {
+    if { [$inst getName] ni $tried && [slvt_twin [[$inst getMaster] getName]] ne "" } {
+      set cell $inst
+      break
+    }
+  }
+  if { $cell eq "" } {
+    puts [format "ECO trunk: no cell left to swap above %s, %.1f ps after the earliest pin" \
+      $latest [expr { [dict get $arrivals $latest] - $earliest }]]
+    break
+  }
+  lappend tried [$cell getName]
+  set old_master [$cell getMaster]
+  $cell swapMaster [slvt_twin [$old_master getName]]
+  set new_arrivals [trunk_arrivals]
+  set undo 0
+  dict for {name arrival} $new_arrivals {
+    if { $arrival < $earliest - $tolerance } {
+      set undo 1
+    }
+  }
+  if { $undo } {
+    $cell swapMaster $old_master
+    puts "ECO trunk: [$cell getName] to SLVT brings a pin too early, undone"
+    continue
+  }
+  incr trunk_swaps
+  set arrivals $new_arrivals
+  report_trunk "after [$cell getName] to SLVT" $arrivals
+}
+report_trunk after $arrivals
+puts "ECO trunk: $trunk_swaps tree cells swapped to SLVT"
 
 set swapped 0
 for { set round 0 } { $round < $::env(TOP_ECO_PATHS) } { incr round } {

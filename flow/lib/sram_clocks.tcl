@@ -61,3 +61,66 @@ proc clock_gate_nets { nets } {
   }
   return $gate_nets
 }
+
+# Hold each SRAM's clock lead over the register mean
+# An SRAM hung on the net ahead of its nearest clock gate is clocked about one
+# gated subtree ahead of the registers, and how far ahead depends on the gate it
+# finds. For each SRAM clock pin that leads the registers' mean arrival at the
+# corner by more than lead ps, a delay cell goes in ahead of its clock buffer,
+# one a round, until it leads by at most lead ps or has max_cells of them. The
+# arrivals are midway between early and late, as the balance measures them. The
+# count of delay cells is returned.
+proc hold_sram_clock_lead { block iterms delay_master clock corner lead max_cells } {
+  set added 0
+  set pending $iterms
+  for { set round 0 } { $round <= $max_cells && [llength $pending] > 0 } { incr round } {
+    set mean [mean_clock_arrival $clock $corner]
+    set next {}
+    foreach iterm $pending {
+      set name [[$iterm getInst] getName]
+      set pin [get_pins "$name/[[$iterm getMTerm] getName]"]
+      if { [llength $pin] != 1 } {
+        utl::error FLW 153 "Found no single clock pin on $name."
+      }
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if { ![dict exists $times $clock $corner] } {
+        utl::error FLW 151 "No $clock arrival at $name at $corner."
+      }
+      set arrival [sta::time_sta_ui [dict get $times $clock $corner]]
+      set ahead [expr { $mean - $arrival }]
+      if { $ahead <= $lead } {
+        puts [format "Clock tree: %s clocked %.1f ps ahead of the register mean at %s" $name $ahead $corner]
+        continue
+      }
+      if { $round == $max_cells } {
+        utl::warn FLW 152 [format "%s still leads the register mean by %.1f ps after %d delay cells." \
+          $name $ahead $max_cells]
+        continue
+      }
+      # The clock buffer that hang_sram_clocks put beside the SRAM
+      set buffer [[[$iterm getNet] getFirstOutput] getInst]
+      set input [$buffer findITerm A]
+      set feed [$input getNet]
+      set cell [odb::dbInst_create $block $delay_master sram_clock_delay_$added]
+      set net [odb::dbNet_create $block sram_clock_delayed_$added]
+      $net setSigType CLOCK
+      $input disconnect
+      [$cell findITerm A] connect $feed
+      [$cell findITerm Y] connect $net
+      $input connect $net
+      lassign [$buffer getLocation] x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      puts [format "Clock tree: %s clocked %.1f ps ahead of the register mean at %s, delay cell %d added" \
+        $name $ahead $corner $added]
+      incr added
+      lappend next $iterm
+    }
+    if { [llength $next] > 0 } {
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    set pending $next
+  }
+  return $added
+}

@@ -21,6 +21,9 @@ export SLICE_PORT_SKEW_TARGET  = 25
 export SLICE_SPREAD_TARGET     = 70
 export SLICE_BALANCE_ROUNDS    = 12
 
+# Largest lead of an SRAM's clock over the register mean at SS, in ps
+export SLICE_SRAM_LEAD = 35
+
 # Clock wire RC per um for balance and repair after the tree, fitted to the routed register arrivals of run 12
 export SLICE_CLOCK_WIRE_RES = 0.0193
 export SLICE_CLOCK_WIRE_CAP = 0.14

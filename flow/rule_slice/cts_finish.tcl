@@ -46,6 +46,14 @@ balance_clock_subtrees $block [$block findNet clk] [[ord::get_db] findMaster $::
   $::env(SLICE_BALANCE_ROUNDS)
 detailed_placement
 estimate_parasitics -placement
+
+# Hold the SRAMs' clock lead
+# Hung on the nets ahead of their nearest clock gates, the SRAMs led the register mean by 36 to 63 ps
+# at SS in run 16's flat measurement, and the earliest of them set the partition's own span (107 ps,
+# up to its latest register), which the skew across partitions (117.4 ps against 100) cannot go below.
+# Their address and enable pins had 19 ps of hold slack or more at FF with the least lead.
+hold_sram_clock_lead $block [lmap entry $::sram_clock_pins { lindex $entry 0 }] \
+  [[ord::get_db] findMaster $::env(SLICE_DELAY_CELL)] clk WC $::env(SLICE_SRAM_LEAD) 4
 foreach corner {WC BC} {
   report_clock_spread "Clock tree at $corner" [register_arrivals clk $corner] $port_names
 }
