@@ -147,9 +147,13 @@ include $(PROJECT_DIR)/tests/flat.mk
 
 # Sign-off of every level
 # Builds each level to GDS, runs the sign-off command on both, then the project's own checks.
-# A failing step is reported and the rest still run, so one pass shows every miss.
-SIGNOFF_CORES ?= 8
-SIGNOFF_OUT   := build/signoff
+# A failing step is reported and the rest still run, so one pass shows every miss. The partition's
+# sign-off runs beside the top's build, which needs only the partition's database, on
+# SIGNOFF_SLICE_CORES threads while the top's stages take SIGNOFF_TOP_CORES.
+SIGNOFF_CORES       ?= 8
+SIGNOFF_SLICE_CORES ?= 6
+SIGNOFF_TOP_CORES   ?= 8
+SIGNOFF_OUT         := build/signoff
 
 .PHONY: signoff
 
@@ -158,9 +162,17 @@ signoff:
 	step() { echo "== signoff step: $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
 	step $(MAKE) --no-print-directory slice-final; \
 	step $(MAKE) --no-print-directory slice-check-floorplan; \
-	step signoff run signoff/rule_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rule_slice; \
-	step $(MAKE) --no-print-directory top-abstract-slice; \
-	step $(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-final top-eco; \
+	mkdir -p $(SIGNOFF_OUT); \
+	echo "== signoff step, beside the top's build: signoff run signoff/rule_slice.toml (log $(SIGNOFF_OUT)/rule_slice.log)"; \
+	signoff run signoff/rule_slice.toml -j $(SIGNOFF_SLICE_CORES) --out $(SIGNOFF_OUT)/rule_slice \
+	  > $(SIGNOFF_OUT)/rule_slice.log 2>&1 & slice_signoff=$$!; \
+	step $(MAKE) --no-print-directory top-abstract-slice TOP_CORES=$(SIGNOFF_TOP_CORES); \
+	step $(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-final top-eco \
+	  TOP_CORES=$(SIGNOFF_TOP_CORES); \
+	status=0; wait $$slice_signoff || status=$$?; \
+	tail -n 30 $(SIGNOFF_OUT)/rule_slice.log; \
+	echo "== signoff step: signoff run signoff/rule_slice.toml ended with exit $$status"; \
+	[ $$status -eq 0 ] || failed="$$failed\n  signoff run signoff/rule_slice.toml"; \
 	step signoff run signoff/fmu_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/fmu_top; \
 	step $(MAKE) --no-print-directory check-fourstate; \
 	step $(MAKE) --no-print-directory check-scan; \

@@ -35,10 +35,10 @@ proc slvt_twin { master_name } {
 }
 
 # Even out the trunk to the partitions
-# The four partitions share one view, so their registers follow their clock pins. In run 16 the tree
-# builder's clone of the trunk root fed u_slice_ne and u_slice_se without the three delay cells that
-# the balance had put ahead of the root, and the pins of u_slice_nw and u_slice_sw read 16 ps later
-# at SS (226.7 against 210.6 ps). In the flat measurement that put the latest partition register
+# The four partitions share one view, so their registers follow their clock pins. In run 16 the trunk,
+# levelled on the tree's wire estimates, which read the long east branch as too slow, came out of
+# routing with the pins of u_slice_nw and u_slice_sw, behind the three delay cells that the levelling
+# had put ahead of their root, 16 ps after the east pair at SS (226.7 against 210.6 ps). In the flat measurement that put the latest partition register
 # 1.5 ps over the 595 ps insertion and the two west partitions' means 27.7 and 27.9 ps from the
 # unit's, against 25. While the latest pin is more than TOP_ECO_TRUNK_TOLERANCE after the earliest,
 # the LVT or RVT tree cells on its way from the unit pin that clock late partition pins and nothing
