@@ -174,6 +174,33 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 0
      - 0
      - 456.084 x 420.660
+   * - 17
+     - ``rule_slice``
+     - GDS, SIGNOFF PASS
+     - +31.1
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 224.532 x 178.74
+   * - 17
+     - ``fmu_top``
+     - GDS, ECO, SIGNOFF PASS
+     - +8.5
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0
+     - 456.084 x 420.660
+   * - 17
+     - unit, flat
+     - flat timing and clock insertion
+     - -6.26 (a unit key input), +40.2 in the partitions
+     - -
+     - +3.61 (FF, in the partitions)
+     - -
+     - -
+     - 456.084 x 420.660
 
 .. list-table:: Function runs
    :header-rows: 1

@@ -20,16 +20,16 @@ rule_slice,bench_cycles_per_key,4
 rule_slice,bench_latency_cycles,13
 rule_slice,bench_workload_end_ns,27948.8
 rule_slice,bench_workload_start_ns,25377.3
-rule_slice,cell_area_um2,2193.27
+rule_slice,cell_area_um2,2206.33
 rule_slice,core_area_um2,39162.9
 rule_slice,die_area_um2,40132.8
 rule_slice,excepted_endpoints,5448
 rule_slice,exceptions,2
-rule_slice,hold_slack_ns,0.001842
+rule_slice,hold_slack_ns,0.003612
 rule_slice,multicycles,1
 rule_slice,period_ns,0.833
-rule_slice,power_mw,101.467
-rule_slice,setup_slack_ns,0.02008
+rule_slice,power_mw,101.481
+rule_slice,setup_slack_ns,0.031074
 rule_slice,synth_cells,9197
 rule_slice,timed_endpoints,14560
-rule_slice,wire_length_um,352682
+rule_slice,wire_length_um,353368
