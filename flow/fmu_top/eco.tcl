@@ -7,7 +7,8 @@
 # cell moves and no wire changes: only the GDS's implant layers differ. A first try that resized
 # cells and rerouted their nets stopped in detailed routing with DRT-1231 on a pin of an
 # untouched net (run 15). The round stops when a path has no cell left to swap, or after
-# TOP_ECO_PATHS paths, and fails if hold at FF ends below zero. The result is written as the
+# TOP_ECO_PATHS paths. Input paths then get the same swaps up to TOP_ECO_INPUT_MARGIN, as described
+# below. The round fails if hold at FF ends below zero. The result is written as the
 # flow's fill stage, so that the flow's final report and GDS merge follow; the database before
 # the round is kept as 6_final_pre_eco.odb.
 
@@ -187,13 +188,8 @@ for { set step 0 } { $step < 16 } { incr step } {
 report_trunk after $arrivals
 puts "ECO trunk: $trunk_swaps tree cells swapped to SLVT"
 
-set swapped 0
-for { set round 0 } { $round < $::env(TOP_ECO_PATHS) } { incr round } {
-  set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -scene WC] 0]
-  set slack [get_property $path_end slack]
-  if { $slack >= $::env(TOP_ECO_SETUP_MARGIN) } {
-    break
-  }
+# Swap every LVT or RVT cell on a path to its SLVT twin; returns the names swapped
+proc swap_path { path_end } {
   set names {}
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
@@ -202,6 +198,9 @@ for { set round 0 } { $round < $::env(TOP_ECO_PATHS) } { incr round } {
       continue
     }
     set db_inst [sta::sta_to_db_inst $inst]
+    if { $db_inst eq "NULL" } {
+      continue
+    }
     set master [$db_inst getMaster]
     if { [$master isSequential] || [$master isBlock] || [lsearch -exact $names [$db_inst getName]] >= 0 } {
       continue
@@ -212,6 +211,17 @@ for { set round 0 } { $round < $::env(TOP_ECO_PATHS) } { incr round } {
       lappend names [$db_inst getName]
     }
   }
+  return $names
+}
+
+set swapped 0
+for { set round 0 } { $round < $::env(TOP_ECO_PATHS) } { incr round } {
+  set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -scene WC] 0]
+  set slack [get_property $path_end slack]
+  if { $slack >= $::env(TOP_ECO_SETUP_MARGIN) } {
+    break
+  }
+  set names [swap_path $path_end]
   if { [llength $names] == 0 } {
     puts [format "ECO: path to %s at %.1f ps has no cell left to swap" \
       [get_full_name [get_property $path_end endpoint]] $slack]
@@ -221,6 +231,51 @@ for { set round 0 } { $round < $::env(TOP_ECO_PATHS) } { incr round } {
   puts [format "ECO: path to %s at %.1f ps, %d cells swapped to SLVT: %s" \
     [get_full_name [get_property $path_end endpoint]] $slack [llength $names] [join $names " "]]
 }
+
+# Inputs against the flat mean
+# Sign-off counts the unit's input budgets from the mean arrival of the unit's own registers, and
+# flat timing across both levels from the mean over every register, the partitions' included,
+# which sit later: in run 17 the flat reference came 14.7 ps after the unit's at SS, and
+# key_desc[55] to u_intake.intake_desc[55], +8.5 ps at the unit's sign-off, missed by 6.26 ps flat.
+# The path ran through a hold cell (HB4xp67) that drove 10.6 fF at a 195 ps edge, with 100 ps of
+# hold slack at FF. So every input path at SS short of TOP_ECO_INPUT_MARGIN gets the same swaps,
+# each endpoint once. The margin covers the partition offset limit (25 ps), which bounds how far
+# the flat mean can lie after the unit's, and the 4.5 ps by which this session read that path
+# above sign-off in run 17.
+set inputs [all_inputs -no_clocks]
+set input_swaps 0
+set input_tried {}
+for { set round 0 } { $round < $::env(TOP_ECO_PATHS) } { incr round } {
+  set target ""
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -sort_by_slack \
+      -group_path_count 200 -endpoint_path_count 1 -slack_max $::env(TOP_ECO_INPUT_MARGIN) -scene WC] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    if { $endpoint ni $input_tried } {
+      set target $path_end
+      break
+    }
+  }
+  if { $target eq "" } {
+    break
+  }
+  lappend input_tried $endpoint
+  set slack [get_property $target slack]
+  set names [swap_path $target]
+  if { [llength $names] == 0 } {
+    puts [format "ECO inputs: path to %s at %.1f ps has no cell left to swap" $endpoint $slack]
+    continue
+  }
+  incr input_swaps [llength $names]
+  set after [get_property [lindex [find_timing_paths -to [get_property $target endpoint] -path_delay max \
+    -group_path_count 1 -scene WC] 0] slack]
+  puts [format "ECO inputs: path to %s at %.1f ps, %d cells swapped to SLVT, now %.1f ps: %s" \
+    $endpoint $slack [llength $names] $after [join $names " "]]
+}
+set worst_input [get_property [lindex [find_timing_paths -from $inputs -path_delay max -sort_by_slack \
+  -group_path_count 1 -scene WC] 0] slack]
+puts [format "ECO inputs: %d cells swapped, worst input path at SS %.1f ps against a margin of %s ps" \
+  $input_swaps $worst_input $::env(TOP_ECO_INPUT_MARGIN)]
+incr swapped $input_swaps
 
 set setup [sta::worst_slack -max -scene WC]
 unset_case_analysis [get_ports scan_en]
