@@ -201,6 +201,33 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - -
      - -
      - 456.084 x 420.660
+   * - 18
+     - ``fmu_top``
+     - ECO on run 17's unit, SIGNOFF PASS
+     - +24.2
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0
+     - 456.084 x 420.660
+   * - 18
+     - unit, flat
+     - flat timing and clock insertion
+     - +9.52 (a unit key input), +40.2 in the partitions
+     - -
+     - +3.61 (FF, in the partitions)
+     - -
+     - -
+     - 456.084 x 420.660
+   * - 18
+     - both, ``make signoff``
+     - from an empty build folder, every step passed
+     - +31.1 slice, +24.2 top, +9.52 flat
+     - 0
+     - +3.6 slice, +14.5 top, +3.61 flat (FF)
+     - 0
+     - 0
+     - 224.532 x 178.74, 456.084 x 420.660
 
 .. list-table:: Function runs
    :header-rows: 1

@@ -6,7 +6,7 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/fmu_top_routed.png" width="320" alt="fmu_top routed: four partitions around the spine"> <img src="runs/rule_slice_routed.png" width="300" alt="rule_slice routed">
 
-**Status: both levels read SIGNOFF PASS (run 17) and the flat clock targets are met; one input path of the unit misses flat timing by 6.26 ps, and `make signoff` has run in one piece only on a build folder whose partition stages were already current (it ended with two failed steps: that flat miss, and a bad-input generator that has since been mended).** `rule_slice` reads SIGNOFF PASS on every check (run 17, commit 761ebd3): setup +31.1 ps at SS, hold +3.6 ps at FF. `fmu_top` reads SIGNOFF PASS on every check, DRC and LVS included (run 17, commit 761ebd3): setup +8.5 ps at SS, hold +14.5 ps at FF, port-register skew 32.8 ps and register clock slew 32.0 ps. Flat timing of the pair meets every port path of every instance and every path inside the partitions at SS and FF in func and shift; the top's own input `key_desc[55]` misses setup by 6.26 ps at SS when its budget is counted from the flat session's mean. Clock insertion at SS is 588.4 ps against 595, the skew across partitions 92.7 ps against 100, and every partition's mean lies within 21.6 ps of the unit's (25 allowed). The RTL is frozen (design plan, section "RTL freeze"), with one later change (run 15).
+**Status: both levels read SIGNOFF PASS, flat timing across both levels meets every path at SS and FF in func and shift, and the flat clock targets are met (run 18, commit 37dae28); `make signoff` ran from an empty build folder and passed every step (run 18).** `rule_slice` reads SIGNOFF PASS on every check (runs 17 and 18): setup +31.1 ps at SS, hold +3.6 ps at FF. `fmu_top` reads SIGNOFF PASS on every check, DRC and LVS included (run 18): setup +24.2 ps at SS, hold +14.5 ps at FF, port-register skew 32.8 ps and register clock slew 32.0 ps. Flat timing of the pair meets every path; the least setup is +9.52 ps at SS on the unit's `key_valid` input, and the least hold +3.61 ps at FF inside the partitions. Clock insertion at SS is 588.4 ps against 595, the skew across partitions 92.7 ps against 100, and every partition's mean lies within 21.6 ps of the unit's (25 allowed). The RTL is frozen (design plan, section "RTL freeze"), with one later change (run 15).
 
 ## Targets and measured results
 
@@ -14,18 +14,18 @@ Figures from the runs recorded in `runs/` (Runs, and each run's record); the com
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +31.1 ps (+20.1 in run 14); top, sign-off: +8.5 ps (`key_desc[55]`; +16.7 ps in run 16); flat: every port path of every instance met (least +71.7 ps, into `u_slice_nw`), inside the partitions +40.2 ps, inside the top -6.26 ps (`key_desc[55]`; -2.1 ps in run 16 on `key_data[1]`) | 17, 761ebd3 |
-| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 17, 761ebd3 |
-| Hold at SS and FF | no violation | slice, sign-off: met, +3.6 ps at FF (+1.8 in run 14), 2,111 hold buffers; top, sign-off: met, +14.5 ps at FF, 2,800 hold buffers; flat: every path met, least +3.61 ps at FF inside the partitions, the same as the slice alone | 17, 761ebd3 |
+| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +31.1 ps (+20.1 in run 14; run 17 at 761ebd3, again in run 18); top, sign-off: +24.2 ps (`key_valid`; +8.5 ps in run 17 on `key_desc[55]`); flat: every path met, least +9.52 ps inside the top (`key_valid`; -6.26 ps in run 17 on `key_desc[55]`), every port path of every instance (least +71.7 ps, into `u_slice_nw`), inside the partitions +40.2 ps | 18, 37dae28 |
+| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 18, 37dae28 |
+| Hold at SS and FF | no violation | slice, sign-off: met, +3.6 ps at FF (+1.8 in run 14), 2,111 hold buffers; top, sign-off: met, +14.5 ps at FF, 2,800 hold buffers; flat: every path met, least +3.61 ps at FF inside the partitions, the same as the slice alone | 18, 37dae28 |
 | Key-to-bitmap latency | at most 16 cycles | 13 cycles, every map | 04, 6b932ae |
 | Throughput | one key every 4 cycles | 4.00 cycles per key (workload) | 04, 6b932ae |
-| Clock insertion from the unit pin | at most 595 ps | flat at SS with derate and driver: 588.4 ps (596.5 in run 16); trunk 212.8 to 215.0 ps against 255 | 17, 761ebd3 |
-| Skew across partitions | at most 100 ps | flat at SS: 92.7 ps (117.4 in run 16); partition means 15.3 to 20.6 ps from the top's at SS and 4.4 to 21.6 ps at FF, against 25 | 17, 761ebd3 |
-| SLVT share | at most 32% of cells | routed: slice 0%, top 3.22%, unit 0.60% (`make check-vt`) | 17, 761ebd3 |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.563%, top 0.852% (sign-off figures) | 17, 761ebd3 |
+| Clock insertion from the unit pin | at most 595 ps | flat at SS with derate and driver: 588.4 ps (596.5 in run 16); trunk 212.8 to 215.0 ps against 255 (the same in runs 17 and 18) | 18, 37dae28 |
+| Skew across partitions | at most 100 ps | flat at SS: 92.7 ps (117.4 in run 16); partition means 15.3 to 20.6 ps from the top's at SS and 4.4 to 21.6 ps at FF, against 25 (the same in runs 17 and 18) | 18, 37dae28 |
+| SLVT share | at most 32% of cells | routed: slice 0%, top 3.27%, unit 0.61% (`make check-vt`) | 18, 37dae28 |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.563%, top 0.852% (sign-off figures) | 18, 37dae28 |
 | Partition starting utilization | 52% | 51.98% | 03, 6b932ae |
 | Channel between partitions | at most 12 um | 7.02 um | 03, 6b932ae |
-| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,197, top 7,111 (sign-off figures); routed: 4 x 15,461 + 14,088 = 75,932 standard cells without taps and fill (`make check-vt`) | 17, 761ebd3 |
+| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,197, top 7,111 (sign-off figures); routed: 4 x 15,461 + 14,088 = 75,932 standard cells without taps and fill (`make check-vt`) | 18, 37dae28 |
 | SRAM macros | 50 | 50 (12 per slice, 2 at the top) | 03, 6b932ae |
 | Coverage | 90% lines and branches | 100% lines, 98.1% branches | 04, 2a1523f |
 | Mutants | 26 of 30, 14 of 20 control | top 30 / 19, slice 30 / 20 | 05, 6b932ae |
@@ -43,7 +43,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's tests, the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the partition's flow through global placement with the floorplan and scan check, and the sign-off command's early constraint check on the placed partition and on the top, synthesized on views of the placed partition.
 
-Other targets: `make slice-place` and `make top-place` build each level through detailed placement, saving a database after every stage; `make slice-cts slice-route slice-final slice-eco` take the slice on to its clock tree, routing, GDS and the ECO round on the routed database, and `make top-abstract-slice top-synth top-floorplan top-place top-cts top-route top-final top-eco` do the same for the top on the partition's views (the top's ECO round swaps cells on short setup paths for their SLVT twins).
+Other targets: `make slice-place` and `make top-place` build each level through detailed placement, saving a database after every stage; `make slice-cts slice-route slice-final slice-eco` take the slice on to its clock tree, routing, GDS and the ECO round on the routed database, and `make top-abstract-slice top-synth top-floorplan top-place top-cts top-route top-final top-eco` do the same for the top on the partition's views (the top's ECO round swaps cells on short setup paths, and on input paths short of a margin for flat timing, for their SLVT twins).
 The slice's stages rerun only when their inputs' content changes; the top's targets rerun their own stages each time.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs `signoff` on the slice (beside the top's build, which needs only the slice's database) and on the top, and then the project's own checks, which cover what the sign-off command does not measure:
@@ -59,7 +59,7 @@ The slice's stages rerun only when their inputs' content changes; the top's targ
 | `check-flat-bad` | both flat scripts on five bad inputs (missing or foreign SPEF, renamed or cut netlist, short SPEF) | must fail on each |
 
 A step that fails is reported and the rest still run, so one pass shows every miss.
-`make signoff` ran in one piece in run 17 (`make signoff FLAT_RUN=run17`, 3 hours 7 minutes), on a build folder whose partition stages were already current, so it rebuilt the unit from synthesis and ran every sign-off and check; it has not been run on an empty build folder. It ended with two failed steps: `flat-timing`, on the flat miss listed under Open, and `check-own-bad`, whose bad-input generator for the unit's chains no longer found a chain head, since run 15's `scan_head` registers reach the partition pins through an inverter or a buffer. The generator now walks back through those cells, and `make check-own-bad` run alone afterwards failed every bad input as it must.
+`make signoff` ran from an empty build folder in a fresh clone in run 18 (`make signoff FLAT_RUN=fresh18`, 4 hours 8 minutes) and every step passed: both sign-offs, four-state, scan shift, `check-vt`, flat timing, clock insertion and both bad-input checks. The clone started at commit b6e6286 and was moved to 37dae28 during the unit's detailed route; the two differ only in the unit's ECO round (and its variable, README, the pending list and the sign-off record), which ran after the move (run 18's record). Its databases and figures repeat those of the build folder that the run-18 figures come from.
 
 ## Tools
 
@@ -71,11 +71,11 @@ A step that fails is reported and the rest still run, so one pass shows every mi
 
 Each miss stands in `signoff/pending` with its figure and run.
 
-- Flat timing (run 17): the top's own input `key_desc[55]` misses setup by 6.26 ps at SS when its budget is counted from the flat session's mean, which covers the partitions' registers too and lies about 15 ps after the unit's mean. On that path a hold cell (`HB4xp67`) from the repair at global route drives 10.6 fF at a 195 ps edge (208 ps of delay). In the unit's own timing with the partitions' views the path has slack to spare (the ECO round's worst setup path at SS read +13.0 ps, so it swapped nothing), and the top's sign-off passes setup; the difference is where the budget is counted from, since in the unit's own session the mean covers only the unit's registers.
+- Flat timing (run 18): every path meets, but the unit's `key_valid` input to the key clock gate's enable has only +9.52 ps at SS: the flat session counts its budget from a mean 14.7 ps after the unit's own, which takes most of its +24.2 ps at the unit's sign-off, and the ECO round has no cell left to swap on it (gate, buffers and port buffer are SLVT already).
 - The partition's hold at FF passes by 3.6 ps (run 17), alone and in flat timing.
 - The partition's latest registers, three of `u_group1.key_q` on a split leaf 83 um from its repeater, arrive about 47 ps after the partition's mean after routing, against 25 on the tree's estimates; they now set the insertion (588.4 ps) and, with the earliest registers, most of the skew across partitions (92.7 ps).
 - The slice's ECO stage (`make slice-eco`) stays out of the sign-off chain: its route left minimum-area and corner-spacing violations (run 09). The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
-- `make signoff` ran in one piece in run 17, on a build folder whose partition stages were already current: the partition's synthesis to placement came from run 14's stages and its tree to GDS from `make slice-final` on the same inputs just before, so the target rebuilt only the unit and ran every sign-off and check. It exited 2 on `flat-timing` (the miss above) and `check-own-bad` (a bad-input generator mended after the run; it then passed alone). A run from an empty build folder has not been made.
+- `make signoff` from an empty build folder (run 18) started on commit b6e6286 and was moved to 37dae28 while the unit was in detailed route, so no single empty-folder run has been made on one commit from start to end; the steps before the move read no changed file except the unit's `config.mk`, which the later commit extends by one variable that only the ECO round reads.
 - The counter-table write waits for a gap of more than four cycles between keys (the interface guide states it), where the plan expected every register access to the counters within a few cycles.
 - The full design comes to 75,932 (4 x 15,461 + 14,088) standard cells after routing (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
 - `duplicates` lists the SRAM delay-cell insertion (`hold_sram_clock_lead`) as the same shape as the balance's delay-cell insertion, and the trunk step's `clock_output` as the balance's; they were left apart so that run 17's partition inputs stay as signed off. The top's register-net repeater loop still repeats the shared repeater loop for the same reason.
