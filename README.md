@@ -72,6 +72,7 @@ A step that fails is reported and the rest still run, so one pass shows every mi
 Each miss stands in `signoff/pending` with its figure and run.
 
 - Flat timing (run 18): every path meets, but the unit's `key_valid` input to the key clock gate's enable has only +9.52 ps at SS: the flat session counts its budget from a mean 14.7 ps after the unit's own, which takes most of its +24.2 ps at the unit's sign-off, and the ECO round has no cell left to swap on it (gate, buffers and port buffer are SLVT already).
+- Port registers of the unit: sign-off's port-register skew is 32.8 ps at FF (32.6 at SS), on `u_intake` registers of one split leaf of the key clock (`clknet_4_3__leaf_u_intake.key_clk_group_0_buffer`), which arrive late; sign-off's bound at ASAP7 is 5% of the period (41.65 ps) and passes, but the design plan and the build plan ask for every port register within 30 ps of the mean. In run 18's routed unit 14 port registers at SS and 27 at FF lie more than 30 ps from the mean, all late, all on that leaf; the earliest lie 25.4 ps early (`u_combine.res_bitmap`). The flow's own figures judged against 41.65 ps, so this was not caught before run 18.
 - The partition's hold at FF passes by 3.6 ps (run 17), alone and in flat timing.
 - The partition's latest registers, three of `u_group1.key_q` on a split leaf 83 um from its repeater, arrive about 47 ps after the partition's mean after routing, against 25 on the tree's estimates; they now set the insertion (588.4 ps) and, with the earliest registers, most of the skew across partitions (92.7 ps).
 - The slice's ECO stage (`make slice-eco`) stays out of the sign-off chain: its route left minimum-area and corner-spacing violations (run 09). The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
