@@ -625,7 +625,7 @@ Insertion and skew are taken at SS, with the 5% late derate and the port's drivi
 Skew across the four partitions must stay within 100 ps.
 Since it is taken between any sink of one partition and any sink of another, each partition's own span, from its earliest sink to its latest register, bounds it from below.
 The SRAMs are clocked ahead of the registers, which covers their address hold time, and in the partition each SRAM's lead over the register mean is held to at most 35 ps at SS on the tree's estimates (run 17), since SRAMs that led by up to 63 ps set the partition's span to 107 ps in run 16.
-Registers on port paths sit within 30 ps of their level's mean arrival, as sign-off requires.
+Registers on port paths sit within 30 ps of their level's mean arrival, where sign-off's own bound at ASAP7 is 5% of the period (41.65 ps); the port hold budgets count on the 30 ps. In the unit the ECO round on the routed database holds them there by threshold swaps on the late leaves' buffers (run 19).
 In addition, each partition's mean arrival is held within a limit of the top's mean arrival, because the two tree branches are separate and their offset adds to the port hold skew.
 That limit and the OCV of the separate branches enter the first port hold budget, with the figures in *Partition constraint set*.
 The flat clock script measures insertion, skew and that offset once the trees are built.

@@ -8,7 +8,8 @@
 # cells and rerouted their nets stopped in detailed routing with DRT-1231 on a pin of an
 # untouched net (run 15). The round stops when a path has no cell left to swap, or after
 # TOP_ECO_PATHS paths. Input paths then get the same swaps up to TOP_ECO_INPUT_MARGIN, as described
-# below. The round fails if hold at FF ends below zero. The result is written as the
+# below. Between the trunk and the setup swaps, buffers above late port registers go to SLVT until
+# every port register lies within TOP_ECO_PORT_TOLERANCE of the mean, also described below. The round fails if hold at FF ends below zero. The result is written as the
 # flow's fill stage, so that the flow's final report and GDS merge follow; the database before
 # the round is kept as 6_final_pre_eco.odb.
 
@@ -187,6 +188,98 @@ for { set step 0 } { $step < 16 } { incr step } {
 }
 report_trunk after $arrivals
 puts "ECO trunk: $trunk_swaps tree cells swapped to SLVT"
+
+# Port registers within TOP_ECO_PORT_TOLERANCE of the mean
+# The design plan keeps every register on a port path within 30 ps of the unit's mean arrival (a
+# partition's hold budget counts on it), where sign-off's own bound at ASAP7 is 5% of the period. In
+# run 18 the u_intake registers on one split leaf of the key clock arrived up to 32.8 ps after the
+# mean at FF (32.6 at SS), and the earliest port registers 25.4 ps before it. While a port register
+# lies more than the tolerance after the mean at SS or FF, the LVT or RVT buffers between its clock
+# pin and the nearest clock gate are swapped for their SLVT twins, from the leaf up, one at a time;
+# a swap that brings a port register more than the tolerance before the mean is undone.
+set port_pins [port_register_pins]
+set port_tolerance $::env(TOP_ECO_PORT_TOLERANCE)
+
+# Worst late and early offsets from the mean, over SS and FF: {late pin early}
+proc port_extremes { pins } {
+  set late -1e9
+  set late_pin ""
+  set early 1e9
+  foreach corner {WC BC} {
+    set mean [mean_clock_arrival clk $corner]
+    foreach pin $pins {
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      set offset [expr { [sta::time_sta_ui [dict get $times clk $corner]] - $mean }]
+      if { $offset > $late } {
+        set late $offset
+        set late_pin $pin
+      }
+      set early [expr { min($early, $offset) }]
+    }
+  }
+  return [list $late $late_pin $early]
+}
+
+# Buffers and inverters from a register's clock pin up to the nearest clock gate, leaf first
+proc leaf_buffers { pin } {
+  set cells {}
+  set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+  while { $net ne "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if { [$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] } {
+      break
+    }
+    lappend cells $inst
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $cells
+}
+
+set port_swaps 0
+set port_tried {}
+lassign [port_extremes $port_pins] late late_pin early
+puts [format "ECO ports before: latest port register %.1f ps after the mean (%s), earliest %.1f ps before it, SS and FF" \
+  $late [get_full_name $late_pin] [expr { -$early }]]
+for { set step 0 } { $step < 8 && $late > $port_tolerance } { incr step } {
+  set cell ""
+  foreach inst [leaf_buffers $late_pin] {
+    if { [$inst getName] ni $port_tried && [slvt_twin [[$inst getMaster] getName]] ne "" } {
+      set cell $inst
+      break
+    }
+  }
+  if { $cell eq "" } {
+    puts [format "ECO ports: no buffer left to swap above %s, %.1f ps after the mean" [get_full_name $late_pin] $late]
+    break
+  }
+  lappend port_tried [$cell getName]
+  set old_master [$cell getMaster]
+  $cell swapMaster [slvt_twin [$old_master getName]]
+  lassign [port_extremes $port_pins] new_late new_pin new_early
+  if { $new_early < -$port_tolerance } {
+    $cell swapMaster $old_master
+    puts [format "ECO ports: %s to SLVT brings a port register %.1f ps before the mean, undone" [$cell getName] [expr { -$new_early }]]
+    continue
+  }
+  incr port_swaps
+  set late $new_late
+  set late_pin $new_pin
+  set early $new_early
+  puts [format "ECO ports after %s to SLVT: latest %.1f ps after the mean (%s), earliest %.1f ps before it" \
+    [$cell getName] $late [get_full_name $late_pin] [expr { -$early }]]
+}
+puts [format "ECO ports: %d buffers swapped to SLVT, port registers from %.1f ps before to %.1f ps after the mean against %s ps" \
+  $port_swaps [expr { -$early }] $late $port_tolerance]
 
 # Swap every LVT or RVT cell on a path to its SLVT twin; returns the names swapped
 proc swap_path { path_end } {
