@@ -228,6 +228,24 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 0
      - 0
      - 224.532 x 178.74, 456.084 x 420.660
+   * - 19
+     - ``fmu_top``
+     - ECO (port registers) on run 17's unit, SIGNOFF PASS
+     - +24.5
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 456.084 x 420.660
+   * - 19
+     - unit, flat
+     - flat timing and clock insertion
+     - +10.36 (a unit key input), +40.2 in the partitions
+     - -
+     - +3.61 (FF, in the partitions)
+     - -
+     - -
+     - 456.084 x 420.660
 
 .. list-table:: Function runs
    :header-rows: 1

@@ -8,11 +8,11 @@ fmu_top,core_area_um2,191856
 fmu_top,die_area_um2,191856
 fmu_top,excepted_endpoints,1908
 fmu_top,exceptions,7
-fmu_top,hold_slack_ns,0.014524
+fmu_top,hold_slack_ns,0.013426
 fmu_top,max_delays_ns,0.833
 fmu_top,period_ns,0.833
-fmu_top,power_mw,423.892
-fmu_top,setup_slack_ns,0.024236
+fmu_top,power_mw,423.893
+fmu_top,setup_slack_ns,0.024509
 fmu_top,synth_cells,7111
 fmu_top,timed_endpoints,13969
 fmu_top,wire_length_um,386346
