@@ -246,6 +246,15 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - -
      - -
      - 456.084 x 420.660
+   * - 20
+     - both, ``make signoff``
+     - from an empty build folder on 817d885, every step passed
+     - +31.1 slice, +24.5 top, +10.36 flat
+     - 0
+     - +3.6 slice, +13.4 top, +3.61 flat (FF)
+     - 0
+     - 0
+     - 224.532 x 178.74, 456.084 x 420.660
 
 .. list-table:: Function runs
    :header-rows: 1
