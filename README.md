@@ -77,6 +77,6 @@ Each miss stands in `signoff/pending` with its figure and run.
 - The partition's hold at FF passes by 3.6 ps (run 17), alone and in flat timing.
 - The partition's latest registers, three of `u_group1.key_q` on a split leaf 83 um from its repeater, arrive about 47 ps after the partition's mean after routing, against 25 on the tree's estimates; they now set the insertion (588.4 ps) and, with the earliest registers, most of the skew across partitions (92.7 ps).
 - The slice's ECO stage (`make slice-eco`) stays out of the sign-off chain: its route left minimum-area and corner-spacing violations (run 09). The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
-- The counter-table write waits for a gap of more than four cycles between keys (the interface guide states it), where the plan expected every register access to the counters within a few cycles.
+- The counter-table write waits for a gap of more than four cycles between keys (the interface guide states it), where the plan expected every register access to the counters within a few cycles. A fix that writes in the cycle after an increment's read is built on the branch `counter-write` (run 21): its bench, coverage and mutant checks pass and flat timing meets every path, but the east partitions' means lie 25.8 and 26.4 ps after the unit's at FF against 25, so it is not merged.
 - The full design comes to 75,932 (4 x 15,461 + 14,088) standard cells after routing (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
 - `duplicates` lists the SRAM delay-cell insertion (`hold_sram_clock_lead`) as the same shape as the balance's delay-cell insertion, and the trunk step's `clock_output` as the balance's; they were left apart so that run 17's partition inputs stay as signed off. The top's register-net repeater loop still repeats the shared repeater loop for the same reason.
