@@ -128,8 +128,8 @@ These were found while building and testing the design. Each stays listed until 
      - Status
      - Covered by
    * - A counter write waits until no increment is in progress, which under keys exactly four cycles apart never happens, so it waits for the first longer gap. The plan expected every register access to the counter table within a few cycles.
-     - Open. The interface guide states the wait. A fix would let the counter's write data change at a write edge, giving up the hold exception on that macro's 64 data pins.
-     - ``+test=counters`` (writes under a stream)
+     - Fixed after the freeze (run 21). The write goes in the cycle after an increment's read, and an increment of the written row is added to the written word. The write word still never changes at an edge at which the macro writes.
+     - ``+test=counters`` (writes under a stream, with the 12-cycle transfer bound)
    * - Under keys exactly four cycles apart a second rule commit waits for the buffer, and the whole register port waits with it.
      - As specified: software reads ``RULE_PENDING`` as 0 before a second commit.
      - ``+test=rule_buffer``

@@ -289,7 +289,9 @@ Every table word is written whole: load the staging registers, then write the wo
 A rule commit is acknowledged as soon as the word is in the one-entry rule-write buffer, and ``RULE_PENDING`` is set until the word has been written to its lane.
 The buffer writes a lane only in a cycle with no lookup: it sends the word when no key was accepted in the four cycles before, so two accepted keys at least five cycles apart let it through.
 A second rule commit waits for the buffer to empty; other transfers never wait for it.
-A counter write is made only when no increment is in progress, which also needs a gap of more than four cycles between accepted keys, so under a sustained stream at exactly four cycles a counter write waits for the first longer gap. Counter reads and selector accesses take a free cycle within a few cycles under any traffic.
+Counter reads, counter writes and selector accesses each wait at most four ``clk`` cycles for a free cycle of their table, under any key traffic, a sustained stream at exactly four cycles included.
+Each such transfer therefore completes within 12 ``mgmt_clk`` cycles from raising ``reg_req`` to ``reg_ack`` when ``reg_req`` rises at least 6 ``mgmt_clk`` cycles after the previous ``reg_ack``.
+A counter write can fall between the read and the write of an increment of the same counter; the increment is then added to the written word (see When requests meet).
 
 When requests meet
 ==================

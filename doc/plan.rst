@@ -194,7 +194,10 @@ A rule word is written to its lane only in a cycle with no read, which needs a g
 A committed rule word waits in a one-entry rule-write buffer in the core, and the commit is acknowledged as soon as the word is in the buffer.
 Other register transfers never wait behind a buffered rule word.
 The selector table is read once per key and the counter table is read and written once per key, so a register access to either waits at most a few cycles.
-A counter write is never scheduled between the read and the write of an increment.
+An increment reads its counter at stage 12, takes the word at stage 13, loads the write word at stage 14 and writes at stage 15.
+A counter write loads its word one edge before its write, and neither edge may meet an increment's load or write, so that the write word never changes at an edge at which the macro writes.
+Under keys exactly four cycles apart the only such slot is the cycle after an increment's read, between that increment's read and its write.
+When the write hits the row that the increment counts, the increment is added to the written word instead of the word it read, so that no increment is lost.
 
 Formats
 =======
@@ -515,7 +518,7 @@ RTL freeze
 
 The RTL is frozen at commit adca9fd, after the first full pass through both levels.
 The changes that the first pass called for are in, each with its reason in Runs: the register front end abandons a transfer whose request falls before its acknowledge (run 04), and the top's bench assertions wait for eight reset edges (run 07).
-The counter-table write that waits for a gap between keys stays as built and is listed under *Roselite-FMU design review*, section "Weaknesses found later".
+The counter-table write that waited for a gap between keys was left as built at the freeze and is changed later (below).
 
 The outlines follow from the synthesized area and are fixed from the freeze on.
 
@@ -537,6 +540,7 @@ A later RTL change needs a reason from a report, a review or a failing test, and
 Changes after the freeze:
 
 - ``fmu_top`` gains the eight partition chain heads, ``scan_head`` (run 15). Reason: sign-off of run 14 failed equivalence and the RTL check on the eight partition ``scan_in`` pins, which the flow had rewired to the nearest top flop; the RTL now carries that register. The partition's RTL is unchanged, so the partition was not rebuilt.
+- The counter table takes a counter write between an increment's read and its write (run 21). Reason: *Roselite-FMU design review*, section "Weaknesses found later", where a counter write under keys exactly four cycles apart waited for the first longer gap and held the whole register port with it. The increment's write moves from stage 14 to stage 15 and its read word gets a register of its own (64 flops). The partition's RTL is unchanged.
 
 Pin plan and routing layers
 ===========================

@@ -8,6 +8,7 @@ module counter_table (
     input  logic [6:0]  init_row,
     input  logic        count_read,
     input  logic        count_capture,
+    input  logic        count_load,
     input  logic        count_write,
     input  logic [6:0]  count_index,
     input  logic        access_read,
@@ -21,8 +22,11 @@ module counter_table (
     logic        enable;
     logic        write;
     logic [6:0]  addr;
+    logic [63:0] count_next;
     logic [63:0] count_word;
     logic        count_step;
+    logic        overwritten;
+    logic        next_clk;
     logic        word_clk;
 
     // Share the port between clear, increments and the register port
@@ -39,10 +43,32 @@ module counter_table (
         end
     end
 
+    // Take the word an increment read in the cycle after its read
+    clock_gate u_next_gate (
+        .clk         (clk),
+        .enable      (count_capture || !run),
+        .test_enable (scan_en),
+        .gated_clk   (next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+        if (!run) begin
+            count_next <= '0;
+        end else begin
+            count_next <= read_word;
+        end
+    end
+
+    // A counter write can fall between an increment's read and its load. When it wrote the row that the
+    // increment counts, the increment is added to the written word, so that no increment is lost.
+    always_ff @(posedge clk) begin
+        overwritten <= run && access_write && count_capture && (access_index == count_index);
+    end
+
     // Load the word a cycle before its write and keep it through the next edge
     clock_gate u_word_gate (
         .clk         (clk),
-        .enable      (count_capture || access_load || !run),
+        .enable      (count_load || access_load || !run),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
     );
@@ -51,12 +77,14 @@ module counter_table (
         if (!run) begin
             count_word <= '0;
             count_step <= 1'b0;
-        end else if (count_capture) begin
-            count_word <= read_word;
-            count_step <= 1'b1;
-        end else begin
+        end else if (access_load) begin
             count_word <= staging;
             count_step <= 1'b0;
+        end else begin
+            if (!overwritten) begin
+                count_word <= count_next;
+            end
+            count_step <= 1'b1;
         end
     end
 

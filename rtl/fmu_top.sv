@@ -33,7 +33,7 @@ module fmu_top (
     logic [6:0]   init_row;
     logic         init_done;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [14:0]  stage;
+    logic [15:0]  stage;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [115:0] intake_key;
     logic [5:0]   intake_sel;
@@ -345,7 +345,8 @@ module fmu_top (
         .init_row      (init_row),
         .count_read    (stage[12]),
         .count_capture (stage[13]),
-        .count_write   (stage[14]),
+        .count_load    (stage[14]),
+        .count_write   (stage[15]),
         .count_index   (increment_index),
         .access_read   (count_read),
         .access_load   (count_load),
@@ -354,6 +355,14 @@ module fmu_top (
         .staging       (staging[63:0]),
         .read_word     (count_word)
     );
+
+    // Check the counter slots: the register port never uses the counter macro in a cycle in which an
+    // increment reads or writes it, and never changes the write word at an edge at which an increment
+    // loads or writes it
+    counter_access_slot: assert property (@(posedge clk) disable iff (!reset_seen || !run)
+        (count_read || count_write) |-> !(stage[12] || stage[15]));
+    counter_load_slot: assert property (@(posedge clk) disable iff (!reset_seen || !run)
+        (count_load || count_write) |-> !(stage[14] || stage[15]));
 
     reg_frontend u_reg_frontend (
         .mgmt_clk    (mgmt_clk),
@@ -382,7 +391,7 @@ module fmu_top (
         .op_write      (op_write),
         .op_addr       (op_addr),
         .key_read      (stage[0]),
-        .stage         (stage[14:11]),
+        .stage         (stage[15:11]),
         .rule_pending  (rule_pending),
         .discard_count (discard_count),
         .entry         (entry),

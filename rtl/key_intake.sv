@@ -11,7 +11,7 @@ module key_intake (
     output logic         init_active,
     output logic [6:0]   init_row,
     output logic         init_done,
-    output logic [14:0]  stage,
+    output logic [15:0]  stage,
     output logic [115:0] intake_key,
     output logic [5:0]   intake_sel,
     output logic [63:0]  intake_desc,
@@ -59,7 +59,7 @@ module key_intake (
         if (!run) begin
             stage <= '0;
         end else begin
-            stage <= {stage[13:0], accept};
+            stage <= {stage[14:0], accept};
         end
     end
 

@@ -9,7 +9,7 @@ module reg_core (
     input  logic         op_write,
     input  logic [15:0]  op_addr,
     input  logic         key_read,
-    input  logic [14:11] stage,
+    input  logic [15:11] stage,
     input  logic         rule_pending,
     input  logic [31:0]  discard_count,
     input  logic [132:0] entry,
@@ -123,10 +123,13 @@ module reg_core (
     assign sel_write = (state == SEL_WRITE) && active && !key_read;
     assign sel_capture = (state == SEL_CAPTURE) && active;
 
-    // Increments read at stage 12 and write at stage 14. A counter write is loaded only when
-    // no increment will sit between its read and write around the write edge.
-    assign count_read = waiting && is_count_read && !stage[12] && !stage[14];
-    assign count_load = waiting && is_count_commit && !(|stage[14:11]);
+    // Increments read at stage 12, load their write word at stage 14 and write at stage 15. A counter
+    // read takes a cycle in which no increment reads or writes. A counter write loads its word one edge
+    // before its write, in a cycle in which no increment loads or writes, and writes in a cycle in which
+    // no increment reads, loads or writes: under keys four cycles apart that is the cycle after an
+    // increment's read, and the counter table adds that increment to the written word.
+    assign count_read = waiting && is_count_read && !stage[12] && !stage[15];
+    assign count_load = waiting && is_count_commit && !stage[11] && !stage[13] && !stage[14] && !stage[15];
     assign count_write = (state == COUNT_WRITE) && active;
     assign count_capture = (state == COUNT_CAPTURE) && active;
 

@@ -429,6 +429,9 @@ module fmu_tb;
   int edge_number = -1;
   bit res_check_on = 1'b0;
   int last_accept_cycle = -1000;
+  // Current run of keys accepted exactly four cycles apart
+  real paced_run_start = NEVER;
+  real paced_run_last = NEVER;
   int idle_run = 0;
   real t_core_fall = 0.0;
   real t_core_ready = NEVER;
@@ -496,6 +499,8 @@ module fmu_tb;
         keys_discarded++;
       end else begin
         in_flight.push_back('{cycle, $realtime, key_sel, key_data, key_desc});
+        if (cycle - last_accept_cycle != 4) paced_run_start = $realtime;
+        paced_run_last = $realtime;
         last_accept_cycle = cycle;
         keys_accepted++;
         accepted = 1'b1;
@@ -2181,6 +2186,130 @@ module fmu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Table transfers under a sustained stream
+
+  localparam int TRANSFER_LIMIT = 12;
+  localparam int REQUEST_SPACING = 6;
+  localparam bit [7:0] COUNTED_PROTOCOL = 8'd6;
+
+  typedef enum int {COUNTER_WRITE, COUNTER_READ, SELECTOR_READ, SELECTOR_COMMIT} paced_kind_t;
+
+  string paced_names [4] = '{"counter write", "counter read", "selector read", "selector commit"};
+  int paced_longest [4] = '{0, 0, 0, 0};
+  int paced_count [4] = '{0, 0, 0, 0};
+  int paced_last_span = 0;
+  real pace_until = NEVER;
+
+  // Send keys exactly four cycles apart until pace_until: all match, all miss, or steered at stream_sels
+  task automatic paced_stream(int sel, int mode);
+    @(negedge clk);
+    while ($realtime < pace_until) begin
+      key_t data;
+      int key_sel_now;
+      key_sel_now = sel;
+      data = random_key();
+      if (mode == 0) data[19:12] = COUNTED_PROTOCOL;
+      else if (mode == 1) data[19:12] = COUNTED_PROTOCOL + 8'd1;
+      else begin
+        key_sel_now = stream_sels[$urandom % stream_sels.size()];
+        data = steered_key(key_sel_now);
+      end
+      key_slot(1'b1, 6'(key_sel_now), data, random_64());
+      idle_slots(3);
+    end
+  endtask
+
+  // One table transfer, raised REQUEST_SPACING to REQUEST_SPACING + 4 cycles after the last acknowledge
+  task automatic paced_xfer(paced_kind_t kind, bit write, bit [15:0] addr, bit [31:0] wdata, output bit [31:0] data);
+    real t_previous;
+    real t_req;
+    real t_ack;
+    real t_due;
+    int status;
+    int span;
+    mgmt_wait(REQUEST_SPACING + int'($urandom % 5));
+    t_previous = xfer_t_ack;
+
+    // End the stream 24 cycles after a counter write is raised, so that a design which holds the write
+    // for a gap still completes it and fails on the span alone
+    if (kind == COUNTER_WRITE) pace_until = $realtime + 24 * 2.0 * MGMT_HALF;
+    reg_xfer(write, addr, wdata, 1'b1, data, t_req, t_ack, status);
+    if (status != 0) begin
+      fail($sformatf("%s to %04h under a 4-cycle stream did not complete (status %0d)", paced_names[kind], addr, status));
+      return;
+    end
+
+    // Count from the edge before the first one that samples the request, where a master on mgmt_clk raises it
+    if (t_req - 2.0 * MGMT_HALF - t_previous < REQUEST_SPACING * 2.0 * MGMT_HALF)
+      fail($sformatf("bench: %s to %04h raised within %0d cycles of the previous reg_ack", paced_names[kind], addr,
+                     REQUEST_SPACING));
+    span = xfer_cycles(t_req, t_ack) + 1;
+    paced_last_span = span;
+    paced_count[kind]++;
+    if (span > paced_longest[kind]) paced_longest[kind] = span;
+    if (span > TRANSFER_LIMIT)
+      fail($sformatf("%s to %04h took %0d mgmt_clk cycles from reg_req to reg_ack under a 4-cycle key stream, limit %0d",
+                     paced_names[kind], addr, span, TRANSFER_LIMIT));
+
+    // Check that the stream ran from before the request to the acknowledge or the deadline, whichever came first
+    t_due = t_req + (TRANSFER_LIMIT - 1) * 2.0 * MGMT_HALF;
+    if (t_ack < t_due) t_due = t_ack;
+    if (paced_run_last < t_due) begin
+      while (paced_run_last < t_due && $realtime < t_due + 8 * period_ns) @(negedge clk);
+      mgmt_align();
+    end
+    if (paced_run_start > t_req - (LATENCY + COUNT_SETTLE) * period_ns || paced_run_last < t_due)
+      fail($sformatf("%s to %04h was not made under a running 4-cycle stream (run %0.3f to %0.3f ns, request %0.3f, due %0.3f)",
+                     paced_names[kind], addr, paced_run_start, paced_run_last, t_req, t_due));
+  endtask
+
+  task automatic paced_counter_read(int index, output bit [63:0] value);
+    bit [31:0] low;
+    bit [31:0] high;
+    paced_xfer(COUNTER_READ, 1'b0, 16'h3000 + 16'(2 * index), $urandom, low);
+    reg_read_word(16'h3000 + 16'(2 * index + 1), high);
+    value = {high, low};
+    while ($realtime < lo_t_ack + (LATENCY + 8) * period_ns) @(negedge clk);
+    check_counter(index, value, 64'h0, 1'b0);
+    mgmt_align();
+  endtask
+
+  task automatic paced_counter_write(int index, bit [63:0] value);
+    bit [31:0] data;
+    stage_load({192'h0, value}, 64);
+    paced_xfer(COUNTER_WRITE, 1'b1, 16'h3000 + 16'(2 * index), $urandom, data);
+  endtask
+
+  task automatic paced_selector_commit(int sel, entry_t entry);
+    bit [31:0] data;
+    stage_load({123'h0, entry}, 133);
+    paced_xfer(SELECTOR_COMMIT, 1'b1, 16'h2000 + 16'(8 * sel), $urandom, data);
+  endtask
+
+  // Read a counter written under traffic, once its keys have drained
+  task automatic check_written_counter(int index, output int after, output int open_keys, output int added);
+    counter_epoch_t epoch;
+    bit [63:0] value;
+    longint gained;
+    epoch = counter_epoch[index];
+    read_counter(index, value);
+    after = 0;
+    open_keys = 0;
+    foreach (counted[index][k]) begin
+      if (counted[index][k].t_acc > epoch.t_ack) after++;
+      else if (counted[index][k].t_res_end + COUNT_SETTLE * period_ns > epoch.t_req) open_keys++;
+    end
+    gained = longint'(value - epoch.base);
+    added = int'(gained) - after;
+    if (gained < longint'(after))
+      fail($sformatf("counter %0d gained %0d over its written %016h, but %0d keys were accepted after reg_ack of the write",
+                     index, gained, epoch.base, after));
+    else if (gained > longint'(after + open_keys))
+      fail($sformatf("counter %0d gained %0d over its written %016h, more than the %0d keys after reg_ack and %0d in flight",
+                     index, gained, epoch.base, after, open_keys));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: counter writes and carry
 
   task automatic test_counters();
@@ -2190,7 +2319,7 @@ module fmu_tb;
     tag = "counters";
     wait_core_ready();
     mgmt_align();
-    write_rule(12, 40, make_rule('0, 6'd0, '0, 6'd0, 16'h0000, 16'hFFFF, 16'h0000, 16'hFFFF, 8'd6, 1'b0,
+    write_rule(12, 40, make_rule('0, 6'd0, '0, 6'd0, 16'h0000, 16'hFFFF, 16'h0000, 16'hFFFF, COUNTED_PROTOCOL, 1'b0,
                                  12'h000, 1'b1, one_bit(5)));
     wait_rules_written();
     write_selector(40, make_entry(1'b1, 12, one_bit(7), 64'h0));
@@ -2230,25 +2359,57 @@ module fmu_tb;
     reg_read_word(16'h3000 + 16'(2 * 83 + 1), data);
     check_all_counters(40, 41);
 
-    // Counter writes under a stream on their own selector
+    // Transfers under keys exactly four cycles apart
     tag = "counters-traffic";
     stream_sels = '{41, 40};
-    fork
-      run_stream(300, 4, 4);
-      begin
-        for (int i = 0; i < 6; i++) begin
-          mgmt_wait(15);
-          write_counter(82 + i % 2, {$urandom, $urandom});
-          mgmt_wait(int'($urandom % 10));
-          read_counter(82 + i % 2, value);
-          read_counter(80 + (i + 1) % 2, value);
+    for (int segment = 0; segment < 20; segment++) begin
+      int sel;
+      int mode;
+      int streamed;
+      int written;
+      int after;
+      int open_keys;
+      int added;
+      bit [63:0] base;
+      string mode_text;
+
+      // Pick the selector, the keys and the counter to write
+      case (segment % 5)
+        0: begin sel = 40; mode = 0; end
+        1: begin sel = 41; mode = 0; end
+        2: begin sel = 41; mode = 1; end
+        3: begin sel = 40; mode = 1; end
+        default: begin sel = 40; mode = 2; end
+      endcase
+      mode_text = (mode == 0) ? $sformatf("matching keys on sel %0d", sel)
+                : (mode == 1) ? $sformatf("missing keys on sel %0d", sel) : "mixed keys on sels 40 and 41";
+      streamed = (mode == 2) ? 80 + int'($urandom % 4) : 2 * sel + mode;
+      written = (mode != 2 && segment % 3 == 2) ? streamed ^ 1 : streamed;
+      base = {$urandom, $urandom};
+
+      pace_until = NEVER;
+      fork
+        paced_stream(sel, mode);
+        begin
+          if (segment % 2) paced_selector_commit(sel, intended_entry[sel]);
+          paced_xfer(SELECTOR_READ, 1'b0, 16'h2000 + 16'(8 * sel + segment % 5), $urandom, data);
+          paced_counter_read(streamed, value);
+          paced_counter_write(written, base);
         end
-      end
-    join
-    drain_results();
-    mgmt_align();
+      join
+      drain_results();
+      mgmt_align();
+
+      check_written_counter(written, after, open_keys, added);
+      $display("[counters-traffic] %s: counter %0d written in %0d cycles, %0d keys after reg_ack and %0d of %0d in flight added",
+               mode_text, written, paced_last_span, after, added, open_keys);
+    end
     check_all_counters(40, 41);
-    $display("[counters-traffic] %0d counter writes and %0d reads checked under traffic", 6, reads_checked);
+    for (int kind = 0; kind < 4; kind++)
+      $display("[counters-traffic] %0d %ss under a 4-cycle stream, longest %0d mgmt_clk cycles (limit %0d)",
+               paced_count[kind], paced_names[kind], paced_longest[kind], TRANSFER_LIMIT);
+    $display("[counters-traffic] longest counter write %0d mgmt_clk cycles, %0d reads checked",
+             paced_longest[COUNTER_WRITE], reads_checked);
   endtask
 
   // ---------------------------------------------------------------------------
