@@ -41,3 +41,9 @@ guide $block middle \
 # placer otherwise pulls the context buffer west to its inputs, and the combine's
 # collector select then crosses the unit twice in one cycle.
 guide $block east [list [expr { $unit_width - $span }] $spine_low $unit_width $spine_high] {u_context.* u_combine.* u_counters.*}
+
+# Stop the placement without pins at an overflow of 0.25
+# It only seeds the pin placer. Its top-level region stalls near an overflow of 0.2 and then
+# diverges: with the counter table's write register it ran from 0.14 to an invalid step length
+# (run 21), and before that it went back to its snapshot at 0.227 (run 20).
+set ::env(GLOBAL_PLACEMENT_ARGS) "-overflow 0.25"
