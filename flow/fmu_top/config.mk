@@ -57,6 +57,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY          = 0.40
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Hold the placer's step coefficient to 1.02
+# At the default 1.05 the top-level region diverged after the timing-driven pass near an
+# overflow of 0.29 (run 21, an invalid step length; run 20 went back to a snapshot at 0.186).
+# At 1.02 it reaches the 0.1 target.
+export MAX_PLACE_STEP_COEF    = 1.02
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/guides.tcl
 export PRE_IO_PLACEMENT_TCL   = $(TOP_DIR)/pins.tcl
 export TOP_GUIDE_SPAN         = 120.0
