@@ -58,11 +58,13 @@ export PLACE_DENSITY          = 0.40
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Hold the placer's step coefficient to 1.02
+# Hold the placer's step coefficient to 1.02 and stop it at an overflow of 0.19
 # At the default 1.05 the top-level region diverged after the timing-driven pass near an
-# overflow of 0.29 (run 21, an invalid step length; run 20 went back to a snapshot at 0.186).
-# At 1.02 it reaches the 0.1 target.
+# overflow of 0.29 (run 21, an invalid step length), and run 20's placement was the snapshot
+# that the placer went back to at 0.186. At 1.02 it reaches the 0.1 target, but the wider
+# spread drew the register core east and lengthened the register tree (run 21).
 export MAX_PLACE_STEP_COEF    = 1.02
+export GLOBAL_PLACEMENT_ARGS  = -overflow 0.19
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/guides.tcl
 export PRE_IO_PLACEMENT_TCL   = $(TOP_DIR)/pins.tcl
 export TOP_GUIDE_SPAN         = 120.0

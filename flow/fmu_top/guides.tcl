@@ -28,8 +28,12 @@ proc guide { block name box patterns } {
 set span [expr { round($::env(TOP_GUIDE_SPAN) * $dbu) }]
 set middle [expr { $unit_width / 2 }]
 
-# Keep intake and selector lookup at the west end, ahead of the west pair
-guide $block west [list 0 $spine_low $span $spine_high] {u_intake.* u_selector.* u_spine.west_lk_*}
+# Keep intake, selector lookup and the register core at the west end, ahead of the west pair
+# Left free, the register core spread east toward the counter macro (its COUNTER_HI register and
+# gate to x = 292 um), and the tree builder then hung the key clock gate, the selector macro and the
+# counter table's word gate on one leaf 270 um across, which made the register tree 48 ps later and
+# the trunk to the partitions with it (run 21).
+guide $block west [list 0 $spine_low $span $spine_high] {u_intake.* u_selector.* u_spine.west_lk_* u_reg_core.*}
 
 # Keep the east pair's input registers and the west pair's result register at
 # the midpoint, between the pairs
