@@ -189,6 +189,52 @@ for { set step 0 } { $step < 16 } { incr step } {
 report_trunk after $arrivals
 puts "ECO trunk: $trunk_swaps tree cells swapped to SLVT"
 
+# Bring the partitions' registers toward the unit's
+# Flat timing counts the unit's input budgets from the mean over every register, which the four
+# partitions' registers dominate. In run 21 the routed partitions' registers lay 20.4 ps after the
+# unit's at SS (10.2 in run 20), the trunk had no spread to even out, and flat timing missed by
+# 2.98 ps on key_valid. While the partitions' mean lies more than TOP_ECO_TRUNK_OFFSET after the
+# unit's at SS, the topmost LVT or RVT tree cell on the way to the latest partition pin that clocks
+# partitions and nothing else is swapped for its SLVT twin, so that the west and east branches take
+# turns. A swap that brings the partitions' mean before the unit's is undone.
+proc partition_offset {} {
+  return [expr { [mean [partition_arrivals WC]] + [slice_arrival WC] - [mean_clock_arrival clk WC] }]
+}
+
+set offset_limit $::env(TOP_ECO_TRUNK_OFFSET)
+set offset_swaps 0
+set offset [partition_offset]
+puts [format "ECO trunk offset before: partition registers %.1f ps after the unit's" $offset]
+for { set step 0 } { $step < 16 && $offset > $offset_limit } { incr step } {
+  set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0]
+  set cell ""
+  foreach inst [trunk_candidates $latest $trunk_names] {
+    if { [$inst getName] ni $tried && [slvt_twin [[$inst getMaster] getName]] ne "" } {
+      set cell $inst
+      break
+    }
+  }
+  if { $cell eq "" } {
+    puts "ECO trunk offset: no cell left to swap above $latest"
+    break
+  }
+  lappend tried [$cell getName]
+  set old_master [$cell getMaster]
+  $cell swapMaster [slvt_twin [$old_master getName]]
+  set new_offset [partition_offset]
+  if { $new_offset < 0 } {
+    $cell swapMaster $old_master
+    puts "ECO trunk offset: [$cell getName] to SLVT brings the partitions before the unit, undone"
+    continue
+  }
+  incr offset_swaps
+  set offset $new_offset
+  set arrivals [trunk_arrivals]
+  report_trunk [format "after %s to SLVT, offset %.1f ps" [$cell getName] $offset] $arrivals
+}
+puts [format "ECO trunk offset: %d tree cells swapped to SLVT, partition registers %.1f ps after the unit's against %.1f" \
+  $offset_swaps $offset $offset_limit]
+
 # Port registers within TOP_ECO_PORT_TOLERANCE of the mean
 # The design plan keeps every register on a port path within 30 ps of the unit's mean arrival (a
 # partition's hold budget counts on it), where sign-off's own bound at ASAP7 is 5% of the period. In
