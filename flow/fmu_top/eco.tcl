@@ -235,6 +235,56 @@ for { set step 0 } { $step < 16 && $offset > $offset_limit } { incr step } {
 puts [format "ECO trunk offset: %d tree cells swapped to SLVT, partition registers %.1f ps after the unit's against %.1f" \
   $offset_swaps $offset $offset_limit]
 
+# Bring the unit's registers toward the east pair at FF
+# The east pair's branch of the trunk is one buffer over a long wire and the west pair's mostly
+# cells, so at FF the east pins lie about 24 ps after the west ones while they meet at SS. In run 21
+# that left the east partitions' means 25.8 and 26.4 ps after the unit's at FF in the flat
+# measurement, against 25, with no cell left on their branch to swap. While a partition's mean lies
+# more than TOP_ECO_FF_OFFSET after the unit's registers at FF, the LVT cells at the root of the
+# register tree go to their RVT twins, one at a time from the top. That delays every unit register
+# alike, so port offsets and the unit's own paths stay as they are.
+proc rvt_twin { master_name } {
+  if { ![regexp {^(.*)_ASAP7_75t_L$} $master_name -> base] } {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster "${base}_ASAP7_75t_R"]
+  return [expr { $twin eq "NULL" ? "" : $twin }]
+}
+
+proc worst_partition_offset_ff {} {
+  set unit [mean_clock_arrival clk BC]
+  set worst -1e9
+  foreach name $::trunk_names {
+    set value [expr { [partition_arrival $name BC] + [slice_arrival BC] - $unit }]
+    set worst [expr { max($worst, $value) }]
+  }
+  return $worst
+}
+
+set ff_limit $::env(TOP_ECO_FF_OFFSET)
+set ff_swaps 0
+set ff_offset [worst_partition_offset_ff]
+puts [format "ECO FF offset before: latest partition mean %.1f ps after the unit's at FF" $ff_offset]
+foreach name {clk_registers_root clkbuf_0_clk_registers} {
+  if { $ff_offset <= $ff_limit } {
+    break
+  }
+  set cell [$block findInst $name]
+  if { $cell eq "NULL" } {
+    continue
+  }
+  set twin [rvt_twin [[$cell getMaster] getName]]
+  if { $twin eq "" } {
+    continue
+  }
+  $cell swapMaster $twin
+  incr ff_swaps
+  set ff_offset [worst_partition_offset_ff]
+  puts [format "ECO FF offset after %s to RVT: %.1f ps" $name $ff_offset]
+}
+puts [format "ECO FF offset: %d register tree cells swapped to RVT, latest partition mean %.1f ps after the unit's at FF against %.1f" \
+  $ff_swaps $ff_offset $ff_limit]
+
 # Port registers within TOP_ECO_PORT_TOLERANCE of the mean
 # The design plan keeps every register on a port path within 30 ps of the unit's mean arrival (a
 # partition's hold budget counts on it), where sign-off's own bound at ASAP7 is 5% of the period. In
