@@ -256,11 +256,11 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 0
      - 224.532 x 178.74, 456.084 x 420.660
    * - 21
-     - unit, flat
-     - counter writes under traffic (branch ``counter-write``, 8b32f1e): flat timing met, partition offsets at FF 25.8 and 26.4 against 25
-     - +5.82 flat
+     - ``fmu_top``, flat
+     - counter writes under traffic, new unit build, SIGNOFF PASS, flat timing and clock targets met
+     - +7.6 top, +12.64 flat
      - 0
-     - +3.61 flat (FF)
+     - +10.2 top, +3.61 flat (FF)
      - 0
      - 0
      - 456.084 x 420.660

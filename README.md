@@ -6,7 +6,7 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/fmu_top_routed.png" width="320" alt="fmu_top routed: four partitions around the spine"> <img src="runs/rule_slice_routed.png" width="300" alt="rule_slice routed">
 
-**Status: both levels read SIGNOFF PASS, flat timing across both levels meets every path at SS and FF in func and shift, the flat clock targets are met, and every unit port register lies within 30 ps of the mean (run 19, commit f122138); `make signoff` ran from an empty build folder on commit 817d885 and passed every step with the same figures (run 20).** `rule_slice` reads SIGNOFF PASS on every check (runs 17 and 18): setup +31.1 ps at SS, hold +3.6 ps at FF. `fmu_top` reads SIGNOFF PASS on every check, DRC and LVS included (run 19): setup +24.5 ps at SS, hold +13.4 ps at FF, port-register skew 27.3 ps and register clock slew 32.0 ps. Flat timing of the pair meets every path; the least setup is +10.36 ps at SS on the unit's `key_valid` input, and the least hold +3.61 ps at FF inside the partitions. Clock insertion at SS is 588.4 ps against 595, the skew across partitions 92.7 ps against 100, and every partition's mean lies within 21.7 ps of the unit's (25 allowed). The RTL is frozen (design plan, section "RTL freeze"), with one later change (run 15).
+**Status: both levels read SIGNOFF PASS, flat timing across both levels meets every path at SS and FF in func and shift, the flat clock targets are met, and every unit port register lies within 30 ps of the mean (run 21, with counter writes that no longer wait for a gap between keys); `make signoff` ran from an empty build folder on commit 817d885, before that change, and passed every step (run 20).** `rule_slice` reads SIGNOFF PASS on every check (runs 17, 18, 20 and 21): setup +31.1 ps at SS, hold +3.6 ps at FF. `fmu_top` reads SIGNOFF PASS on every check, DRC and LVS included (run 21): setup +7.6 ps at SS, hold +10.2 ps at FF, port-register skew 28.6 ps and register clock slew 31.3 ps. Flat timing of the pair meets every path; the least setup is +12.64 ps at SS on the unit's `key_valid` input, and the least hold +3.61 ps at FF inside the partitions. Clock insertion at SS is 593.0 ps against 595, the skew across partitions 93.6 ps against 100, and every partition's mean lies within 23.0 ps of the unit's (25 allowed). The RTL is frozen (design plan, section "RTL freeze"), with two later changes (runs 15 and 21).
 
 ## Targets and measured results
 
@@ -14,21 +14,21 @@ Figures from the runs recorded in `runs/` (Runs, and each run's record); the com
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +31.1 ps (+20.1 in run 14; run 17 at 761ebd3, again in run 18); top, sign-off: +24.5 ps (`key_valid`; +8.5 ps in run 17 on `key_desc[55]`); flat: every path met, least +10.36 ps inside the top (`key_valid`; -6.26 ps in run 17 on `key_desc[55]`), every port path of every instance (least +71.7 ps, into `u_slice_nw`), inside the partitions +40.2 ps | 19, f122138; again in 20, 817d885 |
-| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 19, f122138; again in 20, 817d885 |
-| Hold at SS and FF | no violation | slice, sign-off: met, +3.6 ps at FF (+1.8 in run 14), 2,111 hold buffers; top, sign-off: met, +13.4 ps at FF, 2,800 hold buffers; flat: every path met, least +3.61 ps at FF inside the partitions, the same as the slice alone | 19, f122138; again in 20, 817d885 |
+| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +31.1 ps (+20.1 in run 14); top, sign-off: +7.6 ps (`u_slice_ne` to `u_combine.combined_bitmap[36]`; +24.5 ps in runs 19 and 20 on `key_valid`); flat: every path met, least +12.64 ps inside the top (`key_valid`; +10.36 in run 20), every port path of every instance (least input +84.2 ps and output +65.3 ps, `u_slice_ne`), inside the partitions +40.2 ps | 21, 42ddee4 |
+| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 21, 42ddee4 |
+| Hold at SS and FF | no violation | slice, sign-off: met, +3.6 ps at FF (+1.8 in run 14), 2,111 hold buffers; top, sign-off: met, +10.2 ps at FF (+13.4 in run 20), 3,065 hold buffers; flat: every path met, least +3.61 ps at FF inside the partitions, the same as the slice alone | 21, 42ddee4 |
 | Key-to-bitmap latency | at most 16 cycles | 13 cycles, every map | 04, 6b932ae |
 | Throughput | one key every 4 cycles | 4.00 cycles per key (workload) | 04, 6b932ae |
-| Clock insertion from the unit pin | at most 595 ps | flat at SS with derate and driver: 588.4 ps (596.5 in run 16); trunk 212.8 to 215.0 ps against 255 (the same in runs 17 to 19) | 19, f122138; again in 20, 817d885 |
-| Skew across partitions | at most 100 ps | flat at SS: 92.7 ps (117.4 in run 16); partition means 15.5 to 20.8 ps from the top's at SS and 4.5 to 21.7 ps at FF, against 25 (runs 17 and 18 within 0.2 ps) | 19, f122138; again in 20, 817d885 |
-| Unit port registers from the mean arrival | at most 30 ps (plan; sign-off's bound 41.65 ps) | sign-off: 27.3 ps (32.8 in run 18) | 19, f122138; again in 20, 817d885 |
-| SLVT share | at most 32% of cells | routed: slice 0%, top 3.29%, unit 0.61% (464 cells, `make check-vt`) | 19, f122138; again in 20, 817d885 |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.563%, top 0.852% (sign-off figures) | 19, f122138; again in 20, 817d885 |
+| Clock insertion from the unit pin | at most 595 ps | flat at SS with derate and driver: 593.0 ps (588.4 in run 20, 596.5 in run 16); trunk 218.6 to 219.1 ps against 255 | 21, 42ddee4 |
+| Skew across partitions | at most 100 ps | flat at SS: 93.6 ps (92.7 in run 20, 117.4 in run 16); partition means 5.4 to 11.6 ps from the top's at SS and 4.2 to 23.0 ps at FF, against 25 | 21, 42ddee4 |
+| Unit port registers from the mean arrival | at most 30 ps (plan; sign-off's bound 41.65 ps) | sign-off: 28.6 ps (27.3 in run 20, 32.8 in run 18) | 21, 42ddee4 |
+| SLVT share | at most 32% of cells | routed: slice 0%, top 3.74%, unit 0.73% (562 cells, `make check-vt`) | 21, 42ddee4 |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.563%, top 0.852% (sign-off figures) | 21, 42ddee4 |
 | Partition starting utilization | 52% | 51.98% | 03, 6b932ae |
 | Channel between partitions | at most 12 um | 7.02 um | 03, 6b932ae |
-| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,197, top 7,111 (sign-off figures); routed: 4 x 15,461 + 14,088 = 75,932 standard cells without taps and fill (`make check-vt`) | 19, f122138; again in 20, 817d885 |
+| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,197, top 7,282 (sign-off figures); routed: 4 x 15,461 + 15,008 = 76,852 standard cells without taps and fill (`make check-vt`) | 21, 42ddee4 |
 | SRAM macros | 50 | 50 (12 per slice, 2 at the top) | 03, 6b932ae |
-| Coverage | 90% lines and branches | 100% lines, 98.1% branches | 04, 2a1523f |
+| Coverage | 90% lines and branches | 100% lines, 99.1% branches (98.1% in run 04) | 21, 4103281 |
 | Mutants | 26 of 30, 14 of 20 control | top 30 / 19, slice 30 / 20 | 05, 6b932ae |
 
 Figures that rest on the SRAMs' typical-only timing view, derated by 10%, are estimates.
@@ -60,7 +60,7 @@ The slice's stages rerun only when their inputs' content changes; the top's targ
 | `check-flat-bad` | both flat scripts on five bad inputs (missing or foreign SPEF, renamed or cut netlist, short SPEF) | must fail on each |
 
 A step that fails is reported and the rest still run, so one pass shows every miss.
-`make signoff` ran from an empty build folder on commit 817d885 in run 20 (2 hours 0 minutes) and every step passed: both sign-offs, four-state, scan shift, `check-vt`, flat timing, clock insertion and both bad-input checks. Every figure repeats run 19's (run 20's record).
+`make signoff` ran from an empty build folder on commit 817d885 in run 20 (2 hours 0 minutes) and every step passed: both sign-offs, four-state, scan shift, `check-vt`, flat timing, clock insertion and both bad-input checks. Every figure repeats run 19's (run 20's record). Run 21 changed the counter table's RTL and the unit's placement and ECO steps after it; its unit went through `top-abstract-slice` to `top-eco`, its sign-off and every own check one by one, but not yet through one `make signoff` (run 21's record).
 
 ## Tools
 
@@ -70,13 +70,13 @@ A step that fails is reported and the rest still run, so one pass shows every mi
 
 ## Open
 
-Each miss stands in `signoff/pending` with its figure and run.
+Each miss stands in `signoff/pending` with its figure and run; the list is empty.
 
-- Flat timing (run 19): every path meets, but the unit's `key_valid` input to the key clock gate's enable has only +10.36 ps at SS: the flat session counts its budget from a mean about 15 ps after the unit's own, which takes most of its +24.5 ps at the unit's sign-off, and the ECO round has no cell left to swap on it (gate, buffers and port buffer are SLVT already).
-- Port registers of the unit (run 19): now within 27.3 ps of the mean; the latest are still the `u_intake` registers behind the key clock gate, whose leaf buffers and their parent are SLVT now, so the ECO round has one level of buffers left above them.
+- `make signoff` has not run end to end on the current commit: run 21's unit was built with the same targets one by one, on the partition that run 20 built from an empty folder (its stages are skipped on unchanged inputs), and every own check was run on it.
+- Thin margins (run 21): clock insertion 593.0 ps against 595; the unit's sign-off setup +7.6 ps on a partition output into the combine; flat `key_valid` +12.64 ps with no cell left to swap; port registers 28.6 ps against 30; the east pair's mean 23.0 ps after the unit's at FF against 25, where their trunk branch is one buffer over a long wire and the ECO round holds it by slowing the unit's register tree root.
+- Global placement of the unit diverges at the flow's default step coefficient; it runs at 1.02 and stops at an overflow of 0.19 (run 21), which the next netlist change may need to revisit.
 - The partition's hold at FF passes by 3.6 ps (run 17), alone and in flat timing.
-- The partition's latest registers, three of `u_group1.key_q` on a split leaf 83 um from its repeater, arrive about 47 ps after the partition's mean after routing, against 25 on the tree's estimates; they now set the insertion (588.4 ps) and, with the earliest registers, most of the skew across partitions (92.7 ps).
+- The partition's latest registers, three of `u_group1.key_q` on a split leaf 83 um from its repeater, arrive about 47 ps after the partition's mean after routing, against 25 on the tree's estimates; they now set the insertion (593.0 ps) and, with the earliest registers, most of the skew across partitions (93.6 ps).
 - The slice's ECO stage (`make slice-eco`) stays out of the sign-off chain: its route left minimum-area and corner-spacing violations (run 09). The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
-- The counter-table write waits for a gap of more than four cycles between keys (the interface guide states it), where the plan expected every register access to the counters within a few cycles. A fix that writes in the cycle after an increment's read is built on the branch `counter-write` (run 21): its bench, coverage and mutant checks pass and flat timing meets every path, but the east partitions' means lie 25.8 and 26.4 ps after the unit's at FF against 25, so it is not merged.
-- The full design comes to 75,932 (4 x 15,461 + 14,088) standard cells after routing (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
+- The full design comes to 76,852 (4 x 15,461 + 15,008) standard cells after routing (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
 - `duplicates` lists the SRAM delay-cell insertion (`hold_sram_clock_lead`) as the same shape as the balance's delay-cell insertion, and the trunk step's `clock_output` as the balance's; they were left apart so that run 17's partition inputs stay as signed off. The top's register-net repeater loop still repeats the shared repeater loop for the same reason.
