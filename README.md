@@ -79,4 +79,4 @@ Each miss stands in `signoff/pending` with its figure and run; the list is empty
 - The partition's latest registers, three of `u_group1.key_q` on a split leaf 83 um from its repeater, arrive about 47 ps after the partition's mean after routing, against 25 on the tree's estimates; they now set the insertion (593.0 ps) and, with the earliest registers, most of the skew across partitions (93.6 ps).
 - The slice's ECO stage (`make slice-eco`) stays out of the sign-off chain: its route left minimum-area and corner-spacing violations (run 09). The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
 - The full design comes to 76,852 (4 x 15,461 + 15,008) standard cells after routing (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
-- `duplicates` lists the SRAM delay-cell insertion (`hold_sram_clock_lead`) as the same shape as the balance's delay-cell insertion, and the trunk step's `clock_output` as the balance's; they were left apart so that run 17's partition inputs stay as signed off. The top's register-net repeater loop still repeats the shared repeater loop for the same reason.
+- `duplicates` lists the SRAM delay-cell insertion (`hold_sram_clock_lead`) as the same shape as the balance's delay-cell insertion, and the trunk step's `clock_output` as the balance's; they were left apart so that run 17's partition inputs stay as signed off. The top's register-net repeater loop still repeats the shared repeater loop for the same reason. The ECO round's trunk offset step picks its cell with the same loop as the spread step before it (run 21); it was left as run 21 ran it.
