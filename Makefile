@@ -43,7 +43,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth $(SLICE_FLOW)/floorplan.mk $(PROJECT_DIR)/flo
 GPL_INPUTS       = $(STAMPS)/floorplan $(SLICE_FLOW)/place.mk $(SLICE_FLOW)/scan_stitch.tcl
 PLACE_INPUTS     = $(STAMPS)/gpl $(SLICE_FLOW)/clock.tcl $(SLICE_FLOW)/place_finish.tcl
 CTS_INPUTS       = $(STAMPS)/place $(addprefix $(SLICE_FLOW)/, backend.mk cts.mk cts_start.tcl cts_finish.tcl) \
-  $(PROJECT_DIR)/flow/lib/sram_clocks.tcl $(PROJECT_DIR)/flow/lib/clock_leaves.tcl $(PROJECT_DIR)/flow/lib/clock_balance.tcl
+  $(addprefix $(PROJECT_DIR)/flow/lib/, sram_clocks.tcl clock_leaves.tcl clock_balance.tcl clock_cells.tcl)
 ROUTE_INPUTS     = $(STAMPS)/cts $(SLICE_FLOW)/route.mk $(SLICE_FLOW)/grt_start.tcl
 FINAL_INPUTS     = $(STAMPS)/route $(SLICE_FLOW)/finish.mk $(PROJECT_DIR)/flow/lib/fill_check.tcl
 

@@ -86,21 +86,7 @@ proc repeat_register_nets { block buffer_master reach group_radius roots } {
     if { $registers == 0 } {
       continue
     }
-    lassign [$driver getLocation] driver_x driver_y
-    set repeat_index 0
-    while { 1 } {
-      lassign [farthest_load $loads $driver_x $driver_y $reach] seed seed_distance
-      if { $seed eq "" } {
-        break
-      }
-      lassign [group_around_seed $loads $seed $group_radius] members loads centre_x centre_y
-      buffer_members $block $buffer_master "[$net getName]_near_$repeat_index" $net $members \
-        [expr { ($driver_x + $centre_x) / 2 }] [expr { ($driver_y + $centre_y) / 2 }]
-      puts [format "Clock tree: %s, %d loads up to %.1f um from its driver behind a repeater (register net)" \
-        [$net getName] [llength $members] [expr { $seed_distance / double($dbu) }]]
-      incr repeat_index
-      incr added
-    }
+    incr added [repeat_far_loads $block $buffer_master $net $driver $loads $reach $group_radius near " (register net)"]
   }
   puts "Clock tree: $added register net repeaters"
   return $added

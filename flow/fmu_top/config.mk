@@ -136,7 +136,7 @@ export TOP_ECO_TRUNK_TOLERANCE = 4
 export TOP_ECO_TRUNK_OFFSET    = 10
 export TOP_ECO_FF_OFFSET       = 18
 export TOP_ECO_PORT_TOLERANCE  = 29
-export TOP_ECO_SETUP_MARGIN    = 5
+export TOP_ECO_SETUP_MARGIN    = 12
 export TOP_ECO_INPUT_MARGIN    = 30
 export TOP_ECO_PATHS           = 20
 

@@ -242,7 +242,7 @@ proc push_delay_down { block master leaf tag } {
       incr added
     }
   }
-  remove_delay_cell $block $cell
+  remove_clock_cell $block $cell
   return [expr { $added + 1 }]
 }
 
@@ -327,7 +327,7 @@ proc raise_port_free_subtrees { block master roots ports pins } {
     lassign [port_excess $pins] new_excess new_worst
     if { abs($new_worst) >= abs($worst) - 1.0 } {
       foreach cell $cells {
-        remove_delay_cell $block $cell
+        remove_clock_cell $block $cell
       }
       estimate_parasitics -placement
       puts [format "Clock tree: delaying %d subtrees without port registers would leave the worst port register %.1f ps from the mean against %.1f, so none is delayed" \
@@ -468,7 +468,7 @@ foreach branch $branches {
     set step [expr { $previous - $gap }]
     # Take back a cell that overshoots by more than the gap it closed
     if { abs($gap) > abs($previous) } {
-      remove_delay_cell $block $cell
+      remove_clock_cell $block $cell
       estimate_parasitics -placement
       set gap [expr { $latest - [root_arrival $partitions] }]
       puts [format "Clock tree: a delay cell would leave the branch to %s %.1f ps late, so none is added" \
@@ -502,7 +502,7 @@ while { abs($offset) > $step / 2.0 } {
   set step [expr { abs($previous - $offset) }]
   if { abs($offset) > abs($previous) } {
     foreach cell $added {
-      remove_delay_cell $block $cell
+      remove_clock_cell $block $cell
     }
     estimate_parasitics -placement
     set offset [register_offset]

@@ -36,6 +36,16 @@ proc slvt_twin { master_name } {
   return [expr { $twin eq "NULL" ? "" : $twin }]
 }
 
+# The first cell not yet tried that has an SLVT twin, or an empty string
+proc first_untried { cells tried } {
+  foreach inst $cells {
+    if { [$inst getName] ni $tried && [slvt_twin [[$inst getMaster] getName]] ne "" } {
+      return $inst
+    }
+  }
+  return ""
+}
+
 # Even out the trunk to the partitions
 # The four partitions share one view, so their registers follow their clock pins. In run 16 the trunk,
 # levelled on the tree's wire estimates, which read the long east branch as too slow, came out of
@@ -48,6 +58,7 @@ proc slvt_twin { master_name } {
 # more than the tolerance before the earliest is undone. Arrivals are midway between early and late
 # at SS, as the tree's balance measures them.
 source $::env(TOP_DIR)/figures.tcl
+source $::env(PROJECT_DIR)/flow/lib/clock_cells.tcl
 set trunk_names {u_slice_nw u_slice_ne u_slice_sw u_slice_se}
 
 proc trunk_arrivals {} {
@@ -95,15 +106,6 @@ proc partitions_below { inst } {
     }
   }
   return $names
-}
-
-proc clock_output { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
 }
 
 # Tree cells from the unit pin down to a partition pin that clock only partitions in the given list
@@ -155,13 +157,7 @@ for { set step 0 } { $step < 16 } { incr step } {
     break
   }
   set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0]
-  set cell ""
-  foreach inst [trunk_candidates $latest $late] {
-    if { [$inst getName] ni $tried && [slvt_twin [[$inst getMaster] getName]] ne "" } {
-      set cell $inst
-      break
-    }
-  }
+  set cell [first_untried [trunk_candidates $latest $late] $tried]
   if { $cell eq "" } {
     puts [format "ECO trunk: no cell left to swap above %s, %.1f ps after the earliest pin" \
       $latest [expr { [dict get $arrivals $latest] - $earliest }]]
@@ -207,13 +203,7 @@ set offset [partition_offset]
 puts [format "ECO trunk offset before: partition registers %.1f ps after the unit's" $offset]
 for { set step 0 } { $step < 16 && $offset > $offset_limit } { incr step } {
   set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0]
-  set cell ""
-  foreach inst [trunk_candidates $latest $trunk_names] {
-    if { [$inst getName] ni $tried && [slvt_twin [[$inst getMaster] getName]] ne "" } {
-      set cell $inst
-      break
-    }
-  }
+  set cell [first_untried [trunk_candidates $latest $trunk_names] $tried]
   if { $cell eq "" } {
     puts "ECO trunk offset: no cell left to swap above $latest"
     break
@@ -347,13 +337,7 @@ lassign [port_extremes $port_pins] late late_pin early
 puts [format "ECO ports before: latest port register %.1f ps after the mean (%s), earliest %.1f ps before it, SS and FF" \
   $late [get_full_name $late_pin] [expr { -$early }]]
 for { set step 0 } { $step < 8 && $late > $port_tolerance } { incr step } {
-  set cell ""
-  foreach inst [leaf_buffers $late_pin] {
-    if { [$inst getName] ni $port_tried && [slvt_twin [[$inst getMaster] getName]] ne "" } {
-      set cell $inst
-      break
-    }
-  }
+  set cell [first_untried [leaf_buffers $late_pin] $port_tried]
   if { $cell eq "" } {
     puts [format "ECO ports: no buffer left to swap above %s, %.1f ps after the mean" [get_full_name $late_pin] $late]
     break

@@ -36,7 +36,7 @@ proc balance_at_global_route { block } {
       foreach input $inputs {
         set chain [delay_chain $input]
         if { [llength $chain] > 0 } {
-          remove_delay_cell $block [lindex $chain 0]
+          remove_clock_cell $block [lindex $chain 0]
           lappend changed [list remove $input]
           incr removed
         }
@@ -113,7 +113,7 @@ proc trim_late_port_leaves { block pins } {
       break
     }
     global_route -start_incremental
-    remove_delay_cell $block [lindex $chain 0]
+    remove_clock_cell $block [lindex $chain 0]
     global_route -end_incremental
     estimate_parasitics -global_routing
     lassign [latest_port_register $pins] new_worst new_pin new_farthest

@@ -1,6 +1,7 @@
 # Clock tree balance
 
 source /opt/signoff/sdc.tcl
+source $::env(PROJECT_DIR)/flow/lib/clock_cells.tcl
 
 proc mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
@@ -96,16 +97,6 @@ proc report_clock_spread { label arrivals ports } {
   return $figures
 }
 
-# Output net of a clock tree cell, or NULL for a dummy load
-proc clock_output { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
 # Walk the tree below a net
 # Each node is an input pin of a buffer or clock gate, with the registers below
 # it and a flag for a macro below it. Nodes are listed parents first.
@@ -144,42 +135,6 @@ proc clock_tree_walk { net nodes_name } {
     }
   }
   return [list $registers $macro]
-}
-
-# Add a delay cell ahead of a clock pin
-# The net is named apart from the cell, because a SPEF that gives a net and a
-# cell one name loses the net's parasitics when it is read back.
-proc add_balance_cell { block master load_iterm index } {
-  set feed [$load_iterm getNet]
-  set cell [odb::dbInst_create $block $master clk_balance_$index]
-  set net [odb::dbNet_create $block clk_balanced_$index]
-  $net setSigType CLOCK
-  $load_iterm disconnect
-  [$cell findITerm A] connect $feed
-  [$cell findITerm Y] connect $net
-  $load_iterm connect $net
-  lassign [[$load_iterm getInst] getLocation] x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  return $cell
-}
-
-# Take a delay cell out and join its load to its input net
-proc remove_balance_cell { block cell } {
-  set feed [[$cell findITerm A] getNet]
-  set net [[$cell findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads $iterm
-    }
-  }
-  odb::dbInst_destroy $cell
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $feed
-  }
-  odb::dbNet_destroy $net
 }
 
 proc subtree_mean { arrivals registers } {
@@ -243,9 +198,9 @@ proc balance_clock_subtrees { block root_net master corner ports tolerance port_
         continue
       }
       if { $kind eq "delay" } {
-        remove_balance_cell $block $cell
+        remove_clock_cell $block $cell
       } else {
-        add_balance_cell $block $master $iterm $index
+        insert_clock_cell $block $master $iterm clk_balance_$index clk_balanced_$index
         incr index
       }
       dict set settled [lsort $registers] 1
@@ -296,7 +251,7 @@ proc balance_clock_subtrees { block root_net master corner ports tolerance port_
       set times [lmap name $registers { dict get $arrivals $name }]
       set gap [expr { $target - [mean $times] }]
       if { $gap > $tolerance && [tcl::mathfunc::max {*}$times] + $step <= $latest } {
-        lappend changed [list delay [add_balance_cell $block $master $iterm $index] $iterm $registers $gap]
+        lappend changed [list delay [insert_clock_cell $block $master $iterm clk_balance_$index clk_balanced_$index] $iterm $registers $gap]
         incr index
         dict set skip_below [$output getName] 1
       } elseif { $gap < -$tolerance && [tcl::mathfunc::min {*}$times] - $step >= $earliest

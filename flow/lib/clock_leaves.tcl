@@ -127,6 +127,30 @@ proc split_spread_leaves { block buffer_master leaf_reach group_radius } {
 }
 
 # Repeat long clock nets
+# Move the loads of a net that lie more than reach from its driver behind repeaters
+# The farthest load and every load within group_radius of it go behind a buffer
+# named NET_KIND_N_buffer, midway between the driver and their centroid, until no
+# load is left beyond reach. Distances are in database units, and the count of
+# repeaters is returned.
+proc repeat_far_loads { block buffer_master net driver loads reach group_radius kind note } {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$driver getLocation] driver_x driver_y
+  set repeat_index 0
+  while { 1 } {
+    lassign [farthest_load $loads $driver_x $driver_y $reach] seed seed_distance
+    if { $seed eq "" } {
+      break
+    }
+    lassign [group_around_seed $loads $seed $group_radius] members loads centre_x centre_y
+    buffer_members $block $buffer_master "[$net getName]_${kind}_$repeat_index" $net $members \
+      [expr { ($driver_x + $centre_x) / 2 }] [expr { ($driver_y + $centre_y) / 2 }]
+    puts [format "Clock tree: %s, %d loads up to %.1f um from its driver behind a repeater%s" \
+      [$net getName] [llength $members] [expr { $seed_distance / double($dbu) }] $note]
+    incr repeat_index
+  }
+  return $repeat_index
+}
+
 # For each clock net driven by a buffer, while a load lies more than reach from
 # the driver, the farthest load and every load within group_radius of it move
 # behind a new buffer placed midway between the driver and their centroid. The
@@ -163,23 +187,9 @@ proc repeat_long_clock_nets { block buffer_master reach group_radius { roots {} 
     if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
       continue
     }
-    lassign [$driver getLocation] driver_x driver_y
     set loads [lsort -command { apply {{a b} {
       string compare [[$a getInst] getName] [[$b getInst] getName] } } } $loads]
-    set repeat_index 0
-    while { 1 } {
-      lassign [farthest_load $loads $driver_x $driver_y $reach] seed seed_distance
-      if { $seed eq "" } {
-        break
-      }
-      lassign [group_around_seed $loads $seed $group_radius] members loads centre_x centre_y
-      buffer_members $block $buffer_master "[$net getName]_repeat_$repeat_index" $net $members \
-        [expr { ($driver_x + $centre_x) / 2 }] [expr { ($driver_y + $centre_y) / 2 }]
-      puts [format "Clock tree: %s, %d loads up to %.1f um from its driver behind a repeater" \
-        [$net getName] [llength $members] [expr { $seed_distance / double($dbu) }]]
-      incr repeat_index
-      incr added
-    }
+    incr added [repeat_far_loads $block $buffer_master $net $driver $loads $reach $group_radius repeat ""]
   }
   puts "Clock tree: $added clock net repeaters"
   return $added

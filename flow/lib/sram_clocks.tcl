@@ -1,5 +1,7 @@
 # SRAM clocks on the built tree
 
+source $::env(PROJECT_DIR)/flow/lib/clock_cells.tcl
+
 # Give each SRAM clock pin a buffer of its own beside the pin, fed from the net of the nearest clock gate.
 # That clocks it about one gated subtree ahead of the registers, which covers its address hold time.
 proc hang_sram_clocks { block buffer_master iterms gate_nets } {
@@ -99,18 +101,7 @@ proc hold_sram_clock_lead { block iterms delay_master clock corner lead max_cell
       }
       # The clock buffer that hang_sram_clocks put beside the SRAM
       set buffer [[[$iterm getNet] getFirstOutput] getInst]
-      set input [$buffer findITerm A]
-      set feed [$input getNet]
-      set cell [odb::dbInst_create $block $delay_master sram_clock_delay_$added]
-      set net [odb::dbNet_create $block sram_clock_delayed_$added]
-      $net setSigType CLOCK
-      $input disconnect
-      [$cell findITerm A] connect $feed
-      [$cell findITerm Y] connect $net
-      $input connect $net
-      lassign [$buffer getLocation] x y
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
+      insert_clock_cell $block $delay_master [$buffer findITerm A] sram_clock_delay_$added sram_clock_delayed_$added
       puts [format "Clock tree: %s clocked %.1f ps ahead of the register mean at %s, delay cell %d added" \
         $name $ahead $corner $added]
       incr added
