@@ -264,6 +264,15 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 0
      - 0
      - 456.084 x 420.660
+   * - 22
+     - both, ``make signoff``
+     - from an empty build folder on 64dfe82, every step passed, figures as run 21
+     - +31.1 slice, +7.6 top, +12.64 flat
+     - 0
+     - +3.6 slice, +10.2 top, +3.61 flat (FF)
+     - 0
+     - 0
+     - 224.532 x 178.74, 456.084 x 420.660
 
 .. list-table:: Function runs
    :header-rows: 1

@@ -6,7 +6,7 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/fmu_top_routed.png" width="320" alt="fmu_top routed: four partitions around the spine"> <img src="runs/rule_slice_routed.png" width="300" alt="rule_slice routed">
 
-**Status: both levels read SIGNOFF PASS, flat timing across both levels meets every path at SS and FF in func and shift, the flat clock targets are met, and every unit port register lies within 30 ps of the mean (run 21, with counter writes that no longer wait for a gap between keys); `make signoff` ran from an empty build folder on commit 817d885, before that change, and passed every step (run 20).** `rule_slice` reads SIGNOFF PASS on every check (runs 17, 18, 20 and 21): setup +31.1 ps at SS, hold +3.6 ps at FF. `fmu_top` reads SIGNOFF PASS on every check, DRC and LVS included (run 21): setup +7.6 ps at SS, hold +10.2 ps at FF, port-register skew 28.6 ps and register clock slew 31.3 ps. Flat timing of the pair meets every path; the least setup is +12.64 ps at SS on the unit's `key_valid` input, and the least hold +3.61 ps at FF inside the partitions. Clock insertion at SS is 593.0 ps against 595, the skew across partitions 93.6 ps against 100, and every partition's mean lies within 23.0 ps of the unit's (25 allowed). The RTL is frozen (design plan, section "RTL freeze"), with two later changes (runs 15 and 21).
+**Status: both levels read SIGNOFF PASS, flat timing across both levels meets every path at SS and FF in func and shift, the flat clock targets are met, and every unit port register lies within 30 ps of the mean (run 21, with counter writes that no longer wait for a gap between keys); `make signoff` ran from an empty build folder on commit 64dfe82 and passed every step with the same figures (run 22).** `rule_slice` reads SIGNOFF PASS on every check (runs 17, 18, 20 and 21): setup +31.1 ps at SS, hold +3.6 ps at FF. `fmu_top` reads SIGNOFF PASS on every check, DRC and LVS included (run 21): setup +7.6 ps at SS, hold +10.2 ps at FF, port-register skew 28.6 ps and register clock slew 31.3 ps. Flat timing of the pair meets every path; the least setup is +12.64 ps at SS on the unit's `key_valid` input, and the least hold +3.61 ps at FF inside the partitions. Clock insertion at SS is 593.0 ps against 595, the skew across partitions 93.6 ps against 100, and every partition's mean lies within 23.0 ps of the unit's (25 allowed). The RTL is frozen (design plan, section "RTL freeze"), with two later changes (runs 15 and 21).
 
 ## Targets and measured results
 
@@ -60,7 +60,7 @@ The slice's stages rerun only when their inputs' content changes; the top's targ
 | `check-flat-bad` | both flat scripts on five bad inputs (missing or foreign SPEF, renamed or cut netlist, short SPEF) | must fail on each |
 
 A step that fails is reported and the rest still run, so one pass shows every miss.
-`make signoff` ran from an empty build folder on commit 817d885 in run 20 (2 hours 0 minutes) and every step passed: both sign-offs, four-state, scan shift, `check-vt`, flat timing, clock insertion and both bad-input checks. Every figure repeats run 19's (run 20's record). Run 21 changed the counter table's RTL and the unit's placement and ECO steps after it; its unit went through `top-abstract-slice` to `top-eco`, its sign-off and every own check one by one, but not yet through one `make signoff` (run 21's record).
+`make signoff` ran from an empty build folder on commit 64dfe82 in run 22 (2 hours 4 minutes) and every step passed: both sign-offs, four-state, scan shift, `check-vt`, flat timing, clock insertion and the bad-input checks. Every figure repeats run 21's, which built the unit one target at a time (run 22's record).
 
 ## Tools
 
@@ -72,7 +72,6 @@ A step that fails is reported and the rest still run, so one pass shows every mi
 
 Each miss stands in `signoff/pending` with its figure and run; the list is empty.
 
-- `make signoff` has not run end to end on the current commit: run 21's unit was built with the same targets one by one, on the partition that run 20 built from an empty folder (its stages are skipped on unchanged inputs), and every own check was run on it.
 - Thin margins (run 21): clock insertion 593.0 ps against 595; the unit's sign-off setup +7.6 ps on a partition output into the combine; flat `key_valid` +12.64 ps with no cell left to swap; port registers 28.6 ps against 30; the east pair's mean 23.0 ps after the unit's at FF against 25, where their trunk branch is one buffer over a long wire and the ECO round holds it by slowing the unit's register tree root.
 - Global placement of the unit diverges at the flow's default step coefficient; it runs at 1.02 and stops at an overflow of 0.19 (run 21), which the next netlist change may need to revisit.
 - The partition's hold at FF passes by 3.6 ps (run 17), alone and in flat timing.
