@@ -273,6 +273,15 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 0
      - 0
      - 224.532 x 178.74, 456.084 x 420.660
+   * - 23
+     - both, ``make signoff``
+     - shared clock-cell procedures and ECO setup margin 12 ps, from an empty build folder on d0fe0db, every step passed
+     - +31.1 slice, +20.2 top, +12.64 flat
+     - 0
+     - +3.6 slice, +10.2 top, +3.61 flat (FF)
+     - 0
+     - 0
+     - 224.532 x 178.74, 456.084 x 420.660
 
 .. list-table:: Function runs
    :header-rows: 1

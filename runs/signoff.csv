@@ -12,7 +12,7 @@ fmu_top,hold_slack_ns,0.010226
 fmu_top,max_delays_ns,0.833
 fmu_top,period_ns,0.833
 fmu_top,power_mw,423.973
-fmu_top,setup_slack_ns,0.007625
+fmu_top,setup_slack_ns,0.020218
 fmu_top,synth_cells,7282
 fmu_top,timed_endpoints,14235
 fmu_top,wire_length_um,384899

@@ -6,7 +6,7 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/fmu_top_routed.png" width="320" alt="fmu_top routed: four partitions around the spine"> <img src="runs/rule_slice_routed.png" width="300" alt="rule_slice routed">
 
-**Status: both levels read SIGNOFF PASS, flat timing across both levels meets every path at SS and FF in func and shift, the flat clock targets are met, and every unit port register lies within 30 ps of the mean (run 21, with counter writes that no longer wait for a gap between keys); `make signoff` ran from an empty build folder on commit 64dfe82 and passed every step with the same figures (run 22).** `rule_slice` reads SIGNOFF PASS on every check (runs 17, 18, 20 and 21): setup +31.1 ps at SS, hold +3.6 ps at FF. `fmu_top` reads SIGNOFF PASS on every check, DRC and LVS included (run 21): setup +7.6 ps at SS, hold +10.2 ps at FF, port-register skew 28.6 ps and register clock slew 31.3 ps. Flat timing of the pair meets every path; the least setup is +12.64 ps at SS on the unit's `key_valid` input, and the least hold +3.61 ps at FF inside the partitions. Clock insertion at SS is 593.0 ps against 595, the skew across partitions 93.6 ps against 100, and every partition's mean lies within 23.0 ps of the unit's (25 allowed). The RTL is frozen (design plan, section "RTL freeze"), with two later changes (runs 15 and 21).
+**Status: both levels read SIGNOFF PASS, flat timing across both levels meets every path at SS and FF in func and shift, the flat clock targets are met, and every unit port register lies within 30 ps of the mean (run 23); `make signoff` ran from an empty build folder on commit d0fe0db and passed every step (run 23).** `rule_slice` reads SIGNOFF PASS on every check (runs 17 to 23): setup +31.1 ps at SS, hold +3.6 ps at FF. `fmu_top` reads SIGNOFF PASS on every check, DRC and LVS included (run 23): setup +20.2 ps at SS, hold +10.2 ps at FF, port-register skew 28.6 ps and register clock slew 31.3 ps. Flat timing of the pair meets every path; the least setup is +12.64 ps at SS on the unit's `key_valid` input, and the least hold +3.61 ps at FF inside the partitions. Clock insertion at SS is 593.0 ps against 595, the skew across partitions 93.6 ps against 100, and every partition's mean lies within 23.0 ps of the unit's (25 allowed). The RTL is frozen (design plan, section "RTL freeze"), with two later changes (runs 15 and 21).
 
 ## Targets and measured results
 
@@ -14,19 +14,19 @@ Figures from the runs recorded in `runs/` (Runs, and each run's record); the com
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +31.1 ps (+20.1 in run 14); top, sign-off: +7.6 ps (`u_slice_ne` to `u_combine.combined_bitmap[36]`; +24.5 ps in runs 19 and 20 on `key_valid`); flat: every path met, least +12.64 ps inside the top (`key_valid`; +10.36 in run 20), every port path of every instance (least input +84.2 ps and output +65.3 ps, `u_slice_ne`), inside the partitions +40.2 ps | 21, 42ddee4 |
-| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 21, 42ddee4 |
-| Hold at SS and FF | no violation | slice, sign-off: met, +3.6 ps at FF (+1.8 in run 14), 2,111 hold buffers; top, sign-off: met, +10.2 ps at FF (+13.4 in run 20), 3,065 hold buffers; flat: every path met, least +3.61 ps at FF inside the partitions, the same as the slice alone | 21, 42ddee4 |
+| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +31.1 ps (+20.1 in run 14); top, sign-off: +20.2 ps (`key_valid`; +7.6 ps in runs 21 and 22 on `u_slice_ne` to `u_combine.combined_bitmap[36]`); flat: every path met, least +12.64 ps inside the top (`key_valid`; +10.36 in run 20), every port path of every instance (least input +84.2 ps and output +133.4 ps, `u_slice_ne`), inside the partitions +40.2 ps | 23, d0fe0db |
+| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 23, d0fe0db |
+| Hold at SS and FF | no violation | slice, sign-off: met, +3.6 ps at FF (+1.8 in run 14), 2,111 hold buffers; top, sign-off: met, +10.2 ps at FF (+13.4 in run 20), 3,065 hold buffers; flat: every path met, least +3.61 ps at FF inside the partitions, the same as the slice alone | 23, d0fe0db |
 | Key-to-bitmap latency | at most 16 cycles | 13 cycles, every map | 04, 6b932ae |
 | Throughput | one key every 4 cycles | 4.00 cycles per key (workload) | 04, 6b932ae |
-| Clock insertion from the unit pin | at most 595 ps | flat at SS with derate and driver: 593.0 ps (588.4 in run 20, 596.5 in run 16); trunk 218.6 to 219.1 ps against 255 | 21, 42ddee4 |
-| Skew across partitions | at most 100 ps | flat at SS: 93.6 ps (92.7 in run 20, 117.4 in run 16); partition means 5.4 to 11.6 ps from the top's at SS and 4.2 to 23.0 ps at FF, against 25 | 21, 42ddee4 |
-| Unit port registers from the mean arrival | at most 30 ps (plan; sign-off's bound 41.65 ps) | sign-off: 28.6 ps (27.3 in run 20, 32.8 in run 18) | 21, 42ddee4 |
-| SLVT share | at most 32% of cells | routed: slice 0%, top 3.74%, unit 0.73% (562 cells, `make check-vt`) | 21, 42ddee4 |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.563%, top 0.852% (sign-off figures) | 21, 42ddee4 |
+| Clock insertion from the unit pin | at most 595 ps | flat at SS with derate and driver: 593.0 ps (588.4 in run 20, 596.5 in run 16); trunk 218.6 to 219.1 ps against 255 (run 21) | 23, d0fe0db |
+| Skew across partitions | at most 100 ps | flat at SS: 93.6 ps (92.7 in run 20, 117.4 in run 16); partition means 5.4 to 11.6 ps from the top's at SS and 4.2 to 23.0 ps at FF, against 25 | 23, d0fe0db |
+| Unit port registers from the mean arrival | at most 30 ps (plan; sign-off's bound 41.65 ps) | sign-off: 28.6 ps (27.3 in run 20, 32.8 in run 18) | 23, d0fe0db |
+| SLVT share | at most 32% of cells | routed: slice 0%, top 3.78%, unit 0.74% (568 cells, `make check-vt`) | 23, d0fe0db |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.563%, top 0.852% (sign-off figures) | 23, d0fe0db |
 | Partition starting utilization | 52% | 51.98% | 03, 6b932ae |
 | Channel between partitions | at most 12 um | 7.02 um | 03, 6b932ae |
-| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,197, top 7,282 (sign-off figures); routed: 4 x 15,461 + 15,008 = 76,852 standard cells without taps and fill (`make check-vt`) | 21, 42ddee4 |
+| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,197, top 7,282 (sign-off figures); routed: 4 x 15,461 + 15,008 = 76,852 standard cells without taps and fill (`make check-vt`) | 23, d0fe0db |
 | SRAM macros | 50 | 50 (12 per slice, 2 at the top) | 03, 6b932ae |
 | Coverage | 90% lines and branches | 100% lines, 99.1% branches (98.1% in run 04) | 21, 4103281 |
 | Mutants | 26 of 30, 14 of 20 control | top 30 / 19, slice 30 / 20 | 05, 6b932ae |
@@ -60,7 +60,7 @@ The slice's stages rerun only when their inputs' content changes; the top's targ
 | `check-flat-bad` | both flat scripts on five bad inputs (missing or foreign SPEF, renamed or cut netlist, short SPEF) | must fail on each |
 
 A step that fails is reported and the rest still run, so one pass shows every miss.
-`make signoff` ran from an empty build folder on commit 64dfe82 in run 22 (2 hours 4 minutes) and every step passed: both sign-offs, four-state, scan shift, `check-vt`, flat timing, clock insertion and the bad-input checks. Every figure repeats run 21's, which built the unit one target at a time (run 22's record).
+`make signoff` ran from an empty build folder on commit d0fe0db in run 23 (2 hours 14 minutes) and every step passed: both sign-offs, four-state, scan shift, `check-vt`, flat timing, clock insertion and the bad-input checks (run 23's record). Run 22 did the same on 64dfe82, the commit before it (2 hours 4 minutes).
 
 ## Tools
 
@@ -72,10 +72,10 @@ A step that fails is reported and the rest still run, so one pass shows every mi
 
 Each miss stands in `signoff/pending` with its figure and run; the list is empty.
 
-- Thin margins (run 21): clock insertion 593.0 ps against 595; the unit's sign-off setup +7.6 ps on a partition output into the combine; flat `key_valid` +12.64 ps with no cell left to swap; port registers 28.6 ps against 30; the east pair's mean 23.0 ps after the unit's at FF against 25, where their trunk branch is one buffer over a long wire and the ECO round holds it by slowing the unit's register tree root.
+- Thin margins (run 23): clock insertion 593.0 ps against 595; flat `key_valid` +12.64 ps with no cell left to swap (the unit's own sign-off reads it at +20.2 ps); port registers 28.6 ps against 30; the east pair's mean 23.0 ps after the unit's at FF against 25, where their trunk branch is one buffer over a long wire and the ECO round holds it by slowing the unit's register tree root.
 - Global placement of the unit diverges at the flow's default step coefficient; it runs at 1.02 and stops at an overflow of 0.19 (run 21), which the next netlist change may need to revisit.
 - The partition's hold at FF passes by 3.6 ps (run 17), alone and in flat timing.
 - The partition's latest registers, three of `u_group1.key_q` on a split leaf 83 um from its repeater, arrive about 47 ps after the partition's mean after routing, against 25 on the tree's estimates; they now set the insertion (593.0 ps) and, with the earliest registers, most of the skew across partitions (93.6 ps).
 - The slice's ECO stage (`make slice-eco`) stays out of the sign-off chain: its route left minimum-area and corner-spacing violations (run 09). The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
 - The full design comes to 76,852 (4 x 15,461 + 15,008) standard cells after routing (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
-- `duplicates` lists the SRAM delay-cell insertion (`hold_sram_clock_lead`) as the same shape as the balance's delay-cell insertion, and the trunk step's `clock_output` as the balance's; they were left apart so that run 17's partition inputs stay as signed off. The top's register-net repeater loop still repeats the shared repeater loop for the same reason. The ECO round's trunk offset step picks its cell with the same loop as the spread step before it (run 21); it was left as run 21 ran it.
+- `duplicates` still lists the two SRAM wrappers and their simulation models, which differ only in the macro and its sizes and stay as the frozen RTL has them, port lists and instance patterns that the RTL modules and benches share, the Python checks' common entry code, and settings of the same shape in the two levels' flow files. The flow's repeated delay-cell insertion, repeater loop and ECO candidate loop became one procedure each in run 23, which left every partition database and the unit's databases up to the ECO round as they were.
