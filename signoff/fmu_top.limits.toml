@@ -60,5 +60,9 @@ figure = "bench_cycles_per_key"
 max = 4.0
 
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 191857
