@@ -91,7 +91,7 @@ The main size parameter is ``LANES``, the number of rule lanes in a slice.
 It is built at 12 and may be set from 8 to 16.
 A map holds 16 x ``LANES`` rules (four rows in each lane of each of the four slices), the unit holds 4 x ``LANES`` + 2 macros, and the rule numbering of *Roselite-FMU interface*, section "Maps and rule numbering", uses 4 x ``LANES`` rules a slice and ``LANES`` lanes in place of 48 and 12.
 Throughput does not depend on ``LANES``, and the pipeline below is planned at 12 lanes.
-A build at another value changes the partition outline and goes through the whole flow again.
+A build at another value needs a new partition outline in the flow's settings and goes through the whole flow again.
 
 Every size in this plan is a first sizing from the estimates.
 The sizes are corrected from the first synthesis, as described under `Size at first synthesis`_.
@@ -520,7 +520,8 @@ The RTL is frozen at commit adca9fd, after the first full pass through both leve
 The changes that the first pass called for are in, each with its reason in Runs: the register front end abandons a transfer whose request falls before its acknowledge (run 04), and the top's bench assertions wait for eight reset edges (run 07).
 The counter-table write that waited for a gap between keys was left as built at the freeze and is changed later (below).
 
-The outlines follow from the synthesized area and are fixed from the freeze on.
+The outlines followed from the synthesized area at the freeze and are fixed from then on: the flow's settings give both, so that a change of synthesis settings or of the tool cannot move them, and the sign-off limits hold them as goals on the die area (40,133 and 191,857 um\ :sup:`2`).
+The partition's sizing step only reports the starting utilization of the fixed outline, and the floorplan check fails outside 51% to 53%.
 
 .. list-table::
    :header-rows: 1

@@ -68,4 +68,12 @@ check-own-bad:
 	@if openroad -python -exit $(CHECKS_ROOT)/scripts/check_floorplan.py -- \
 	  --floorplan $(abspath $(dir $(CHECKS_SLICE_DB)))/2_floorplan.odb --placed $(abspath $(CHECKS_BAD))/open_chain.odb \
 	  --config $(CHECKS_ROOT)/flow/rule_slice/config.mk; then echo "check-own-bad: floorplan check passed an open chain"; exit 1; fi
+	BAD_SOURCE_DB=$(abspath $(dir $(CHECKS_SLICE_DB)))/2_floorplan.odb BAD_DB=$(abspath $(CHECKS_BAD))/small_core.odb \
+	  openroad -no_init -no_splash -exit $(CHECKS_ROOT)/tests/bad/shrink_core.tcl
+	@openroad -python -exit $(CHECKS_ROOT)/scripts/check_floorplan.py -- \
+	  --floorplan $(abspath $(CHECKS_BAD))/small_core.odb --placed $(abspath $(CHECKS_SLICE_DB)) \
+	  --config $(CHECKS_ROOT)/flow/rule_slice/config.mk > $(CHECKS_BAD)/small_core.log 2>&1 || true
+	@cat $(CHECKS_BAD)/small_core.log
+	@grep -q '^FAIL  starting utilization' $(CHECKS_BAD)/small_core.log \
+	  || { echo "check-own-bad: floorplan check passed a core 40 rows short"; exit 1; }
 	@echo "check-own-bad: every bad input failed"
