@@ -1,16 +1,6 @@
 # Clock gate drivers and register nets of the unit's tree
-# Uses farthest_load, group_around_seed, buffer_members and clock_nets_below
-# from flow/lib/clock_leaves.tcl, which must be sourced first.
-
-proc clock_net_loads { net } {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]] } {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
+# Uses farthest_load, group_around_seed, buffer_members, clock_nets_below and
+# clock_net_loads from flow/lib/clock_leaves.tcl, which must be sourced first.
 
 # Drive each long clock gate output from a buffer beside the gate
 # The ICGx1 gates drive their subtree's first buffer. The tree builder put the

@@ -130,11 +130,19 @@ proc split_spread_leaves { block buffer_master leaf_reach group_radius } {
 # Move the loads of a net that lie more than reach from its driver behind repeaters
 # The farthest load and every load within group_radius of it go behind a buffer
 # named NET_KIND_N_buffer, midway between the driver and their centroid, until no
-# load is left beyond reach. Distances are in database units, and the count of
-# repeaters is returned.
-proc repeat_far_loads { block buffer_master net driver loads reach group_radius kind note } {
+# load is left beyond reach. With a feed net, the repeaters hang on it and lie
+# midway between its driver and the centroid. Distances are in database units,
+# and the count of repeaters is returned.
+proc repeat_far_loads { block buffer_master net driver loads reach group_radius kind note { feed "" } } {
   set dbu [$block getDbUnitsPerMicron]
   lassign [$driver getLocation] driver_x driver_y
+  if { $feed eq "" } {
+    set feed $net
+    set feed_x $driver_x
+    set feed_y $driver_y
+  } else {
+    lassign [[[$feed getFirstOutput] getInst] getLocation] feed_x feed_y
+  }
   set repeat_index 0
   while { 1 } {
     lassign [farthest_load $loads $driver_x $driver_y $reach] seed seed_distance
@@ -142,8 +150,8 @@ proc repeat_far_loads { block buffer_master net driver loads reach group_radius 
       break
     }
     lassign [group_around_seed $loads $seed $group_radius] members loads centre_x centre_y
-    buffer_members $block $buffer_master "[$net getName]_${kind}_$repeat_index" $net $members \
-      [expr { ($driver_x + $centre_x) / 2 }] [expr { ($driver_y + $centre_y) / 2 }]
+    buffer_members $block $buffer_master "[$net getName]_${kind}_$repeat_index" $feed $members \
+      [expr { ($feed_x + $centre_x) / 2 }] [expr { ($feed_y + $centre_y) / 2 }]
     puts [format "Clock tree: %s, %d loads up to %.1f um from its driver behind a repeater%s" \
       [$net getName] [llength $members] [expr { $seed_distance / double($dbu) }] $note]
     incr repeat_index
@@ -159,10 +167,17 @@ proc repeat_far_loads { block buffer_master net driver loads reach group_radius 
 # farthest load, read 0.394 ns of slew at sign-off against 0.32. Distances are in
 # microns, and the count of repeaters added is returned. The balance that
 # follows evens out the added depth. With a list of root nets, only the nets
-# below them are repeated.
-proc repeat_long_clock_nets { block buffer_master reach group_radius { roots {} } } {
+# below them are repeated. With leaf_reach, register leaves (registers, or
+# buffers that clock only registers) farther than that from the driver go first
+# behind repeaters fed from the driver's own input, one level up, and each such
+# repeater's leaves are repeated again beyond leaf_reach. The far branch then
+# arrives early, where the balance can delay it, not late.
+proc repeat_long_clock_nets { block buffer_master reach group_radius { roots {} } { leaf_reach "" } } {
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr { round($reach * $dbu) }]
+  if { $leaf_reach ne "" } {
+    set leaf_reach [expr { round($leaf_reach * $dbu) }]
+  }
   set group_radius [expr { round($group_radius * $dbu) }]
   set added 0
   if { [llength $roots] > 0 } {
@@ -189,10 +204,64 @@ proc repeat_long_clock_nets { block buffer_master reach group_radius { roots {} 
     }
     set loads [lsort -command { apply {{a b} {
       string compare [[$a getInst] getName] [[$b getInst] getName] } } } $loads]
+
+    # Move far register leaves behind a repeater fed from the driver's own input
+    if { $leaf_reach ne "" } {
+      set feed [[$driver findITerm A] getNet]
+      set leaves [lmap iterm $loads { expr { [register_leaf [$iterm getInst]] ? $iterm : [continue] } }]
+      if { $feed ne "NULL" && [$feed getFirstOutput] ne "NULL" && [llength $leaves] > 0 } {
+        set moved [repeat_far_loads $block $buffer_master $net $driver $leaves $leaf_reach $group_radius \
+          leaf " (register leaves, fed ahead of [$driver getName])" $feed]
+        incr added $moved
+        for { set index 0 } { $index < $moved } { incr index } {
+          set repeater [[ord::get_db_block] findInst "[$net getName]_leaf_${index}_buffer"]
+          set repeated [[$repeater findITerm Y] getNet]
+          set members [lsort -command { apply {{a b} {
+            string compare [[$a getInst] getName] [[$b getInst] getName] } } } [clock_net_loads $repeated]]
+          incr added [repeat_far_loads $block $buffer_master $repeated $repeater $members $leaf_reach \
+            $group_radius repeat ""]
+        }
+        set loads [lsort -command { apply {{a b} {
+          string compare [[$a getInst] getName] [[$b getInst] getName] } } } [clock_net_loads $net]]
+      }
+    }
     incr added [repeat_far_loads $block $buffer_master $net $driver $loads $reach $group_radius repeat ""]
   }
   puts "Clock tree: $added clock net repeaters"
   return $added
+}
+
+# A register, or a buffer that clocks only registers
+proc register_leaf { inst } {
+  set master [$inst getMaster]
+  if { [$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock] } {
+    return 1
+  }
+  if { ![string match BUF* [$master getName]] } {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  if { $output eq "NULL" } {
+    return 0
+  }
+  foreach iterm [clock_net_loads $output] {
+    set load_master [[$iterm getInst] getMaster]
+    if { ![$load_master isSequential] || [string match ICG* [$load_master getName]] || [$load_master isBlock] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Clock net loads without the tree builder's dummy loads
+proc clock_net_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
 }
 
 # Clock nets below the given nets, through buffers and clock gates, the given ones included

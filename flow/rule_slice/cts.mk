@@ -34,3 +34,9 @@ export SLICE_OUTPUT_HOLD_EXTRA = 10
 
 # Farthest load of a clock tree net from its driver, in um, beyond which loads go behind a repeater
 export SLICE_CLOCK_REACH = 90
+
+# Farthest register leaf from its driver, in um
+# In run 23 the registers behind clock branches of 60 to 83 um arrived up to 19.6 ps later after
+# routing than on the tree's estimate, and set the partition's latest arrival (44.5 ps after the mean
+# at SS). Behind branches of up to 50 um the two agreed within 9.3 ps.
+export SLICE_LEAF_REACH = 50

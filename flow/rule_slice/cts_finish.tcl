@@ -21,7 +21,8 @@ split_spread_leaves $block $buffer_master 50 20
 # Repeat long tree nets
 # Run 13's sign-off read 0.394 ns of slew against 0.32 on the two farthest loads of a level net of
 # lane group 1's key clock, 121 um from its BUFx12; nets up to 116 um read under the limit.
-repeat_long_clock_nets $block $buffer_master $::env(SLICE_CLOCK_REACH) 40
+# Register leaves go behind repeaters at SLICE_LEAF_REACH already, fed one level up.
+repeat_long_clock_nets $block $buffer_master $::env(SLICE_CLOCK_REACH) 40 {} $::env(SLICE_LEAF_REACH)
 
 global_connect
 detailed_placement
