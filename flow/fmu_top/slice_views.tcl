@@ -15,31 +15,10 @@ if { [$block getName] ne "rule_slice" } {
 }
 puts "Slice views: $corner from $::env(SLICE_ODB)"
 
-# Drop the clock port's driving cell and the derate. The driving cell would
-# count into every arc of the model, and the top applies its own derate to the
-# model's delay arcs.
-set source [open $::env(SLICE_SDC) r]
-set text [string map [list "\\\n" " "] [read $source]]
-close $source
-set kept {}
-set dropped 0
-set narrowed 0
-foreach line [split $text "\n"] {
-  if { [regexp {^\s*set_timing_derate\M} $line] ||
-       [regexp {^\s*set_driving_cell\M.*\[get_ports \{?clk\}?\]\s*$} $line] } {
-    incr dropped
-    continue
-  }
-  if { [regexp {^\s*set_driving_cell\M.*\[all_inputs\]} $line] } {
-    set line [string map {{[all_inputs]} {[delete_from_list [all_inputs] [get_ports clk]]}} $line]
-    incr narrowed
-  }
-  lappend kept $line
-}
+# Drop the clock port's driving cell and the derate
+source [file join [file dirname [info script]] .. lib timing_view.tcl]
 set view_sdc $views/rule_slice_views_$corner.sdc
-set sink [open $view_sdc w]
-puts $sink [join $kept "\n"]
-close $sink
+lassign [view_constraints $::env(SLICE_SDC) $view_sdc clk] dropped narrowed
 puts "Slice views: dropped $dropped clock-driver and derate lines, narrowed $narrowed, from $::env(SLICE_SDC)"
 read_sdc $view_sdc
 
@@ -98,6 +77,11 @@ set origin [$origin_property getValue]
 set period [$period_property getValue]
 set clearance [expr { [$m6 getWidth] / 2 + [$m6 getSpacing] }]
 set die [$block getDieArea]
+
+# Record the reservation beside the abstract, for its checks
+set sink [open $views/rule_slice_m6_reserved.txt w]
+puts $sink "dbu $dbu origin $origin period $period clearance $clearance die_y [$die yMin] [$die yMax]"
+close $sink
 
 # Cover M6 between reserved tracks only, so every reserved track stays open
 set stripes {}

@@ -51,7 +51,8 @@ endef
 top-abstract-slice: $(TOP_VIEWS)/rule_slice.lef
 
 # The views stand as they are while the partition rebuilds its database
-$(TOP_VIEWS)/rule_slice.lef: $(wildcard $(TOP_SLICE_ODB) $(TOP_SLICE_SDC) $(TOP_SLICE_SPEF)) $(TOP_DIR)/slice_views.tcl
+$(TOP_VIEWS)/rule_slice.lef: $(wildcard $(TOP_SLICE_ODB) $(TOP_SLICE_SDC) $(TOP_SLICE_SPEF)) $(TOP_DIR)/slice_views.tcl \
+  $(PROJECT_DIR)/flow/lib/timing_view.tcl
 	@mkdir -p $(TOP_VIEWS)
 	$(call top_view,WC,1,SS)
 	$(call top_view,TC,0,TT)

@@ -1,0 +1,36 @@
+# Timing view constraints
+
+# Copy an SDC without its derates and without the driving cell of the clock ports
+# The driving cell would count into every arc of the model, and the level above
+# applies its own derate to the model's delay arcs.
+proc view_constraints { source_sdc view_sdc clock_ports } {
+  set source [open $source_sdc r]
+  set text [string map [list "\\\n" " "] [read $source]]
+  close $source
+
+  set clock_list [expr { [llength $clock_ports] == 1 ? $clock_ports : "{$clock_ports}" }]
+  set kept {}
+  set dropped 0
+  set narrowed 0
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*set_timing_derate\M} $line] } {
+      incr dropped
+      continue
+    }
+    if { [regexp {^\s*set_driving_cell\M.*\[get_ports \{?([^\s\}]+)\}?\]\s*$} $line -> port]
+         && $port in $clock_ports } {
+      incr dropped
+      continue
+    }
+    if { [regexp {^\s*set_driving_cell\M.*\[all_inputs\]} $line] } {
+      set line [string map [list {[all_inputs]} "\[delete_from_list \[all_inputs\] \[get_ports $clock_list\]\]"] $line]
+      incr narrowed
+    }
+    lappend kept $line
+  }
+
+  set sink [open $view_sdc w]
+  puts $sink [join $kept "\n"]
+  close $sink
+  return [list $dropped $narrowed]
+}
