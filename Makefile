@@ -145,6 +145,9 @@ include $(PROJECT_DIR)/flow/fmu_top/top.mk
 include $(PROJECT_DIR)/tests/checks.mk
 include $(PROJECT_DIR)/tests/flat.mk
 
+# Hand-off views
+include $(PROJECT_DIR)/flow/handoff.mk
+
 # Sign-off of every level
 # Builds each level to GDS, runs the sign-off command on both, then the project's own checks.
 # A failing step is reported and the rest still run, so one pass shows every miss. The partition's

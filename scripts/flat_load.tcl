@@ -1,17 +1,6 @@
 # Flat design load
 
-proc record {args} {
-    puts $::record_file [join $args "\t"]
-    flush $::record_file
-}
-
-proc step {text} {
-    puts "flat: $text ([expr {[clock seconds] - $::start_time}] s)"
-}
-
-proc ps {seconds} {
-    return [format %.2f [sta::time_sta_ui $seconds]]
-}
+source [file join [file dirname [info script]] timing_record.tcl]
 
 set start_time [clock seconds]
 set record_file [open $::env(FLAT_RECORD) w]

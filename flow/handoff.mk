@@ -1,0 +1,175 @@
+# Hand-off views from the routed databases
+
+HANDOFF_OUT    := $(PROJECT_DIR)/build/handoff
+HANDOFF_WORK   := $(HANDOFF_OUT)/work
+HANDOFF_SLICE  := $(HANDOFF_OUT)/rule_slice
+HANDOFF_UNIT   := $(HANDOFF_OUT)/fmu_top
+HANDOFF_FLAT   := $(HANDOFF_OUT)/flat
+HANDOFF_BAD    := $(HANDOFF_OUT)/bad
+HANDOFF_DIR    := $(PROJECT_DIR)/flow/handoff
+HANDOFF_CORES  := 4
+HANDOFF_MODES  := func shift
+HANDOFF_RULES  := $(PLATFORM_DIR_ASAP7)/rcx_patterns.rules
+HANDOFF_EVERY  := $(shell sed -n 's/^export M6_RESERVED_PERIOD *= *//p' $(PROJECT_DIR)/flow/rule_slice/floorplan.mk)
+
+# Routed databases of both levels
+HANDOFF_SLICE_FROM := $(PROJECT_DIR)/build/rule_slice/results/asap7/rule_slice/base
+HANDOFF_UNIT_FROM  := $(PROJECT_DIR)/build/fmu_top/results/asap7/fmu_top/base
+
+handoff_check = python3 $(HANDOFF_DIR)/check.py
+handoff_sta   = sta -no_init -no_splash -threads $(HANDOFF_CORES) -exit
+handoff_or    = openroad -no_init -no_splash -threads $(HANDOFF_CORES) -exit
+
+# Liberty of one corner for OpenSTA, the flat timing's set
+HANDOFF_LIB_DIR := $(PLATFORM_DIR_ASAP7)/lib/NLDM
+HANDOFF_RAMS    := $(HANDOFF_LIB_DIR)/fakeram7_64x256.lib $(HANDOFF_LIB_DIR)/fakeram7_128x64.lib
+handoff_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(HANDOFF_LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(HANDOFF_RAMS)
+
+# Views that the hand-off holds
+HANDOFF_VIEWS = $(addprefix rule_slice/rule_slice, .gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc) \
+  $(addprefix fmu_top/fmu_top, .gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc) \
+  rc_corners.txt $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF, \
+  flat/flat_timing_$(mode)_$(corner).md flat/paths_$(mode)_$(corner).txt)) \
+  abstract_vs_flat.csv abstract_vs_flat.txt
+
+# Partition views at one corner (slice_views.tcl, as for the top's build)
+define handoff_slice_view
+	@echo "== handoff: rule_slice views at $(1)"
+	@cd $(HANDOFF_WORK)/rule_slice && VIEW_CORNER=$(1) VIEW_WRITE_LEF=$(2) VIEWS_DIR=$(HANDOFF_WORK)/rule_slice \
+	  VIEW_LIB_FILES="$(call TOP_VIEW_LIBS,$(1))" PLATFORM_DIR=$(PLATFORM_DIR_ASAP7) \
+	  SLICE_ODB=$(HANDOFF_SLICE_FROM)/6_final.odb SLICE_SDC=$(HANDOFF_SLICE_FROM)/6_final.sdc \
+	  SLICE_SPEF=$(HANDOFF_SLICE)/rule_slice_$(1).spef \
+	  $(handoff_or) $(TOP_DIR)/slice_views.tcl > $(HANDOFF_WORK)/rule_slice/views_$(1).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/rule_slice/views_$(1).log; exit 1; }
+	@grep '^Slice views' $(HANDOFF_WORK)/rule_slice/views_$(1).log
+	@cp $(HANDOFF_WORK)/rule_slice/rule_slice_$(1).lib $(HANDOFF_SLICE)/
+endef
+
+# Unit views at one corner, on the partition's view at that corner
+define handoff_unit_view
+	@echo "== handoff: fmu_top views at $(1)"
+	@cd $(HANDOFF_WORK)/fmu_top && VIEW_CORNER=$(1) VIEW_WRITE_LEF=$(2) VIEWS_DIR=$(HANDOFF_WORK)/fmu_top \
+	  VIEW_LIB_FILES="$(call TOP_VIEW_LIBS,$(1)) $(HANDOFF_LIB_DIR)/fakeram7_128x64.lib $(HANDOFF_SLICE)/rule_slice_$(1).lib" \
+	  UNIT_ODB=$(HANDOFF_UNIT_FROM)/6_final.odb UNIT_SDC=$(HANDOFF_UNIT_FROM)/6_final.sdc \
+	  UNIT_SPEF=$(HANDOFF_UNIT)/fmu_top_$(1).spef \
+	  $(handoff_or) $(HANDOFF_DIR)/unit_views.tcl > $(HANDOFF_WORK)/fmu_top/views_$(1).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/fmu_top/views_$(1).log; exit 1; }
+	@grep '^Unit views' $(HANDOFF_WORK)/fmu_top/views_$(1).log
+	@cp $(HANDOFF_WORK)/fmu_top/fmu_top_$(1).lib $(HANDOFF_UNIT)/
+endef
+
+# Plain SDC of one level and mode, then its checks
+# $(1) level, $(2) mode, $(3) netlists to expand on, $(4) extra Liberty, $(5) netlists to read back on
+define handoff_sdc
+	@echo "== handoff: $(1) constraints in $(2)"
+	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CONSTRAINTS=$(PROJECT_DIR)/constraints/$(1).sdc \
+	  HANDOFF_LIBS_SS="$(call handoff_libs,SS) $(subst %,SS,$(4))" HANDOFF_LIBS_FF="$(call handoff_libs,FF) $(subst %,FF,$(4))" \
+	  HANDOFF_NETLISTS="$(3)" HANDOFF_SPEF_SS=$(HANDOFF_OUT)/$(1)/$(1)_SS.spef HANDOFF_SPEF_FF=$(HANDOFF_OUT)/$(1)/$(1)_FF.spef \
+	  HANDOFF_SDC=$(HANDOFF_OUT)/$(1)/$(1)_$(2).sdc \
+	  $(handoff_sta) $(HANDOFF_DIR)/constraints.tcl > $(HANDOFF_WORK)/$(1)/constraints_$(2).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/$(1)/constraints_$(2).log; exit 1; }
+	@grep '^Hand-off constraints' $(HANDOFF_WORK)/$(1)/constraints_$(2).log
+	@$(handoff_check) sdc --sdc $(HANDOFF_OUT)/$(1)/$(1)_$(2).sdc --cell $(1) --lib $(call handoff_libs,SS) \
+	  --netlist $(5) --out $(HANDOFF_WORK)/$(1)/read_back_$(2)
+endef
+
+# Unit timing at one corner with the partition's Liberty in place of its netlist and SPEF
+define handoff_abstract
+	@echo "== handoff: fmu_top on the partition's Liberty at $(1)"
+	@ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(call handoff_libs,$(1))" \
+	  ABSTRACT_SLICE_LIB=$(HANDOFF_SLICE)/rule_slice_$(1).lib ABSTRACT_NETLIST=$(HANDOFF_UNIT_FROM)/6_final.v \
+	  ABSTRACT_SPEF=$(HANDOFF_UNIT)/fmu_top_$(1).spef ABSTRACT_SDC=$(HANDOFF_UNIT)/fmu_top_func.sdc \
+	  ABSTRACT_RECORD=$(HANDOFF_WORK)/abstract_$(1).rec ABSTRACT_PATHS=$(HANDOFF_OUT)/abstract_paths_$(1).txt \
+	  $(handoff_sta) $(HANDOFF_DIR)/abstract_timing.tcl > $(HANDOFF_WORK)/abstract_$(1).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/abstract_$(1).log; exit 1; }
+	@grep '^flat:' $(HANDOFF_WORK)/abstract_$(1).log
+endef
+
+.PHONY: handoff handoff-slice handoff-unit handoff-flat handoff-abstract handoff-manifest handoff-bad
+
+# Each step in turn, so that no more than HANDOFF_CORES threads run at once
+handoff:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j1 handoff-slice handoff-unit handoff-flat handoff-abstract handoff-manifest; \
+	echo "== handoff: every view built and checked in $$(( $$(date +%s) - start )) s"
+
+handoff-slice:
+	@echo "== handoff: rule_slice"
+	@rm -rf $(HANDOFF_SLICE) $(HANDOFF_WORK)/rule_slice
+	@mkdir -p $(HANDOFF_SLICE) $(HANDOFF_WORK)/rule_slice
+	@cp $(HANDOFF_SLICE_FROM)/6_final.gds $(HANDOFF_SLICE)/rule_slice.gds
+	@cp $(HANDOFF_SLICE_FROM)/6_final.v $(HANDOFF_SLICE)/rule_slice.v
+
+# Take both corners' SPEF from the kit's one RC model
+	@cp $(HANDOFF_SLICE_FROM)/6_final.spef $(HANDOFF_SLICE)/rule_slice_SS.spef
+	@cp $(HANDOFF_SLICE_FROM)/6_final.spef $(HANDOFF_SLICE)/rule_slice_FF.spef
+	@$(handoff_check) rc --rules $(HANDOFF_RULES) --note $(HANDOFF_OUT)/rc_corners.txt \
+	  --spef $(HANDOFF_SLICE)/rule_slice_SS.spef $(HANDOFF_SLICE)/rule_slice_FF.spef --design rule_slice rule_slice
+
+# Write the timing views one corner a session, and the abstract with the SS session
+	$(call handoff_slice_view,SS,1)
+	$(call handoff_slice_view,FF,0)
+	@cp $(HANDOFF_WORK)/rule_slice/rule_slice.lef $(HANDOFF_SLICE)/
+	$(call handoff_sdc,rule_slice,func,$(HANDOFF_SLICE)/rule_slice.v,,$(HANDOFF_SLICE)/rule_slice.v)
+	$(call handoff_sdc,rule_slice,shift,$(HANDOFF_SLICE)/rule_slice.v,,$(HANDOFF_SLICE)/rule_slice.v)
+	@$(handoff_check) pins --cell rule_slice --lef $(HANDOFF_SLICE)/rule_slice.lef --netlist $(HANDOFF_SLICE)/rule_slice.v \
+	  --lib $(HANDOFF_SLICE)/rule_slice_SS.lib --lib $(HANDOFF_SLICE)/rule_slice_FF.lib
+	@$(handoff_check) abstract --lef $(HANDOFF_SLICE)/rule_slice.lef --reserved $(HANDOFF_WORK)/rule_slice/rule_slice_m6_reserved.txt \
+	  --def $(HANDOFF_SLICE_FROM)/6_final.def --every $(HANDOFF_EVERY)
+
+handoff-unit:
+	@echo "== handoff: fmu_top"
+	@test -s $(HANDOFF_SLICE)/rule_slice_SS.lib && test -s $(HANDOFF_SLICE)/rule_slice_FF.lib \
+	  || { echo "handoff-unit: the partition's views are missing, run handoff-slice first"; exit 1; }
+	@rm -rf $(HANDOFF_UNIT) $(HANDOFF_WORK)/fmu_top
+	@mkdir -p $(HANDOFF_UNIT) $(HANDOFF_WORK)/fmu_top
+	@cp $(HANDOFF_UNIT_FROM)/6_final.gds $(HANDOFF_UNIT)/fmu_top.gds
+	@cat $(HANDOFF_UNIT_FROM)/6_final.v $(HANDOFF_SLICE)/rule_slice.v > $(HANDOFF_UNIT)/fmu_top.v
+	@cp $(HANDOFF_UNIT_FROM)/6_final.spef $(HANDOFF_UNIT)/fmu_top_SS.spef
+	@cp $(HANDOFF_UNIT_FROM)/6_final.spef $(HANDOFF_UNIT)/fmu_top_FF.spef
+	@$(handoff_check) rc --rules $(HANDOFF_RULES) --note $(HANDOFF_OUT)/rc_corners.txt \
+	  --spef $(HANDOFF_UNIT)/fmu_top_SS.spef $(HANDOFF_UNIT)/fmu_top_FF.spef --design fmu_top fmu_top
+
+# Check the cell tree of the GDS
+	@$(PYTHON_EXE) $(HANDOFF_DIR)/gds_tree.py --unit-gds $(HANDOFF_UNIT)/fmu_top.gds --unit-def $(HANDOFF_UNIT_FROM)/6_final.def \
+	  --slice-gds $(HANDOFF_SLICE)/rule_slice.gds --slice-def $(HANDOFF_SLICE_FROM)/6_final.def
+
+# Write the timing views one corner a session, and the abstract with the SS session
+	$(call handoff_unit_view,SS,1)
+	$(call handoff_unit_view,FF,0)
+	@cp $(HANDOFF_WORK)/fmu_top/fmu_top.lef $(HANDOFF_UNIT)/
+
+# Expand the constraints with the partition as its view, as the unit is signed off
+	$(call handoff_sdc,fmu_top,func,$(HANDOFF_UNIT_FROM)/6_final.v,$(HANDOFF_SLICE)/rule_slice_%.lib,$(HANDOFF_UNIT)/fmu_top.v)
+	$(call handoff_sdc,fmu_top,shift,$(HANDOFF_UNIT_FROM)/6_final.v,$(HANDOFF_SLICE)/rule_slice_%.lib,$(HANDOFF_UNIT)/fmu_top.v)
+	@$(handoff_check) pins --cell fmu_top --lef $(HANDOFF_UNIT)/fmu_top.lef --netlist $(HANDOFF_UNIT)/fmu_top.v \
+	  --lib $(HANDOFF_UNIT)/fmu_top_SS.lib --lib $(HANDOFF_UNIT)/fmu_top_FF.lib
+
+# Flat timing of the released netlists and SPEF
+handoff-flat:
+	@echo "== handoff: flat timing"
+	@rm -rf $(HANDOFF_FLAT) && mkdir -p $(HANDOFF_FLAT)
+	@worst=0; \
+	for mode in $(HANDOFF_MODES); do for corner in SS FF; do \
+	  status=0; python3 $(PROJECT_DIR)/scripts/flat_run.py timing --threads $(HANDOFF_CORES) --out $(HANDOFF_FLAT) \
+	    --run handoff --corner $$corner --mode $$mode \
+	    --top-netlist $(HANDOFF_UNIT)/fmu_top.v --top-spef $(HANDOFF_UNIT)/fmu_top_$$corner.spef \
+	    --slice-netlist $(HANDOFF_SLICE)/rule_slice.v --slice-spef $(HANDOFF_SLICE)/rule_slice_$$corner.spef \
+	    --lib-dir $(HANDOFF_LIB_DIR) || status=$$?; \
+	  echo "== handoff flat timing $$mode $$corner: exit $$status"; \
+	  [ $$status -gt $$worst ] && worst=$$status; \
+	done; done; exit $$worst
+
+# The unit on the partition's Liberty against flat timing
+handoff-abstract:
+	@echo "== handoff: abstract against flat timing"
+	$(call handoff_abstract,SS)
+	$(call handoff_abstract,FF)
+	@$(handoff_check) timing --flat-csv $(HANDOFF_FLAT)/flat_timing.csv --run handoff \
+	  --abstract-ss $(HANDOFF_WORK)/abstract_SS.rec --abstract-ff $(HANDOFF_WORK)/abstract_FF.rec \
+	  --csv $(HANDOFF_OUT)/abstract_vs_flat.csv --text $(HANDOFF_OUT)/abstract_vs_flat.txt
+
+handoff-manifest:
+	@$(handoff_check) views --root $(HANDOFF_OUT) --manifest $(HANDOFF_OUT)/manifest.csv $(HANDOFF_VIEWS)

@@ -1,0 +1,491 @@
+#!/usr/bin/env python3
+"""Hand-off view checks"""
+
+import argparse
+import csv
+import hashlib
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+INSTANCES = ["u_slice_nw", "u_slice_ne", "u_slice_sw", "u_slice_se"]
+SDC_COMMANDS = {
+    "current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency",
+    "set_clock_transition", "set_propagated_clock", "set_clock_groups", "set_clock_sense", "set_sense",
+    "set_input_delay", "set_output_delay", "set_input_transition", "set_driving_cell", "set_load",
+    "set_timing_derate", "set_case_analysis", "set_false_path", "set_multicycle_path", "set_max_delay",
+    "set_min_delay", "set_disable_timing", "set_max_transition", "set_max_capacitance", "set_max_fanout",
+    "set_fanout_load", "set_units", "set_wire_load_model", "set_operating_conditions", "set_data_check",
+    "group_path", "set_max_area", "set_ideal_network", "set_ideal_net", "set_logic_zero", "set_logic_one",
+    "set_logic_dc", "set_port_fanout_number", "set_resistance", "set_min_pulse_width"}
+SDC_QUERIES = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells", "get_lib_pins",
+               "all_inputs", "all_outputs", "all_clocks", "all_registers", "list"}
+
+
+class Failed(Exception):
+    pass
+
+
+def say(text):
+    print(f"handoff check: {text}", flush=True)
+
+
+def need(path):
+    path = Path(path)
+    if not path.is_file():
+        raise Failed(f"missing view: {path}")
+    if path.stat().st_size == 0:
+        raise Failed(f"empty view: {path}")
+    return path
+
+
+# Pins of each view
+
+def expand(name, msb, lsb):
+    if msb is None:
+        return [name]
+    step = -1 if msb > lsb else 1
+    return [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
+
+
+def lef_macro(path, macro):
+    """Pins of one macro as {name: (direction, use)}, its size, and its shapes as (owner, layer, rect)."""
+    pins = {}
+    shapes = []
+    size = None
+    inside = False
+    owner = layer = None
+    for line in need(path).read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            inside = words[1] == macro
+            continue
+        if not inside:
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == macro:
+            break
+        if words[0] == "SIZE":
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            owner = words[1]
+            pins[owner] = ["", "SIGNAL"]
+        elif words[0] == "OBS":
+            owner = None
+        elif words[0] == "DIRECTION" and owner:
+            pins[owner][0] = words[1]
+        elif words[0] == "USE" and owner:
+            pins[owner][1] = words[1]
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT":
+            numbers = [float(word) for word in words[1:] if word not in (";", "MASK") and re.match(r"-?[\d.]+$", word)]
+            shapes.append((owner, layer, tuple(numbers[-4:])))
+    if not pins or size is None:
+        raise Failed(f"{path} holds no macro {macro} with pins and a size")
+    return {name: tuple(value) for name, value in pins.items()}, size, shapes
+
+
+def liberty_groups(text):
+    """Nested groups of a Liberty file as (kind, name, attributes, children)."""
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", " ")
+    token = re.compile(r'\s*(?:(\w+)\s*\(([^)]*)\)\s*(\{|;)|(\w+)\s*:\s*("[^"]*"|[^;]*?)\s*;|(\}))', re.S)
+    root = ("root", "", {}, [])
+    stack = [root]
+    position = 0
+    while position < len(text):
+        if not text[position:].strip():
+            break
+        match = token.match(text, position)
+        if not match:
+            raise Failed(f"unread Liberty text at offset {position}: {text[position:position + 60]!r}")
+        position = match.end()
+        if match.group(3) == "{":
+            group = (match.group(1), match.group(2).strip().strip('"'), {}, [])
+            stack[-1][3].append(group)
+            stack.append(group)
+        elif match.group(4):
+            stack[-1][2][match.group(4)] = match.group(5).strip('"')
+        elif match.group(6):
+            stack.pop()
+    if len(stack) != 1:
+        raise Failed("the Liberty file ends inside a group")
+    return root
+
+
+def liberty_cell(path, cell_name):
+    """Pins of one cell as {name: direction}, buses expanded by their types."""
+    root = liberty_groups(need(path).read_text())
+    libraries = [group for group in root[3] if group[0] == "library"]
+    if len(libraries) != 1:
+        raise Failed(f"{path} holds {len(libraries)} libraries")
+    library = libraries[0]
+    types = {group[1]: group[2] for group in library[3] if group[0] == "type"}
+    cells = [group for group in library[3] if group[0] == "cell" and group[1] == cell_name]
+    if len(cells) != 1:
+        raise Failed(f"{path} holds no cell {cell_name}")
+    pins = {}
+    for group in cells[0][3]:
+        if group[0] == "pin":
+            pins[group[1]] = group[2].get("direction", "")
+        elif group[0] == "bus":
+            kind = types.get(group[2].get("bus_type", ""))
+            if kind is None:
+                raise Failed(f"{path}: bus {group[1]} has no type")
+            members = {member[1]: member[2].get("direction", group[2].get("direction", ""))
+                       for member in group[3] if member[0] == "pin"}
+            for bit in expand(group[1], int(kind["bit_from"]), int(kind["bit_to"])):
+                pins[bit] = members.get(bit, group[2].get("direction", ""))
+            extra = set(members) - set(pins)
+            if extra:
+                raise Failed(f"{path}: bus {group[1]} holds pins outside its type: {sorted(extra)[:4]}")
+    return pins
+
+
+def netlist_module(path, module):
+    """Ports of one module as {name: direction}, buses expanded."""
+    text = need(path).read_text()
+    match = re.search(rf"^\s*module\s+{re.escape(module)}\b(.*?)^\s*endmodule", text, re.S | re.M)
+    if not match:
+        raise Failed(f"{path} holds no module {module}")
+    ports = {}
+    for kind, msb, lsb, names in re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);",
+                                             match.group(1), re.M):
+        for name in names.split(","):
+            for bit in expand(name.strip(), int(msb) if msb else None, int(lsb) if lsb else None):
+                ports[bit] = kind
+    if not ports:
+        raise Failed(f"{path}: module {module} declares no ports")
+    return ports
+
+
+def compare(first_name, first, second_name, second, problems):
+    only_first = sorted(set(first) - set(second))
+    only_second = sorted(set(second) - set(first))
+    if only_first:
+        problems.append(f"{len(only_first)} pins in the {first_name} but not in the {second_name}: {only_first[:6]}")
+    if only_second:
+        problems.append(f"{len(only_second)} pins in the {second_name} but not in the {first_name}: {only_second[:6]}")
+    differ = sorted(name for name in set(first) & set(second) if first[name] != second[name])
+    for name in differ[:6]:
+        problems.append(f"pin {name} is {first[name]} in the {first_name} and {second[name]} in the {second_name}")
+
+
+def check_pins(args):
+    lef_pins, _, _ = lef_macro(args.lef, args.cell)
+    supply = {name for name, (direction, use) in lef_pins.items() if use in ("POWER", "GROUND")}
+    if not supply:
+        raise Failed(f"{args.lef}: {args.cell} has no supply pin")
+    lef = {name: direction.lower() for name, (direction, use) in lef_pins.items() if name not in supply}
+    netlist = netlist_module(args.netlist, args.cell)
+    problems = []
+    compare("LEF", lef, f"netlist {Path(args.netlist).name}", netlist, problems)
+    for lib in args.lib:
+        liberty = liberty_cell(lib, args.cell)
+        missing_supply = sorted(supply - set(liberty))
+        if missing_supply and len(missing_supply) != len(supply):
+            problems.append(f"supply pins {missing_supply} in the LEF but not in {Path(lib).name}")
+        signals = {name: direction for name, direction in liberty.items() if name not in supply}
+        compare("LEF", lef, f"Liberty {Path(lib).name}", signals, problems)
+    if problems:
+        raise Failed(f"pins of {args.cell} disagree: " + "; ".join(problems))
+    inputs = sum(1 for direction in lef.values() if direction == "input")
+    say(f"{args.cell}: LEF, netlist and {len(args.lib)} Liberty files agree on {len(lef)} signal pins "
+        f"({inputs} inputs, {len(lef) - inputs} outputs), supply {sorted(supply)}")
+
+
+# Partition abstract
+
+def check_abstract(args):
+    pins, (width, height), shapes = lef_macro(args.lef, "rule_slice")
+    tolerance = 0.0005
+
+    # Every signal pin touches the spine edge, the die's south edge
+    off_edge = []
+    for name, (direction, use) in pins.items():
+        if use in ("POWER", "GROUND"):
+            continue
+        rects = [rect for owner, layer, rect in shapes if owner == name]
+        if not rects or any(rect[1] > tolerance or rect[0] < -tolerance or rect[2] > width + tolerance
+                            for rect in rects):
+            off_edge.append(name)
+    if off_edge:
+        raise Failed(f"{len(off_edge)} pins off the spine edge (y = 0): {off_edge[:6]}")
+    say(f"rule_slice: every one of {sum(1 for p in pins.values() if p[1] not in ('POWER', 'GROUND'))} signal pins "
+        f"lies on the spine edge (y = 0)")
+
+    # Reserved M6 tracks, from the database's record and from the DEF's track grid
+    record = need(args.reserved).read_text().split()
+    values = dict(zip(record[0::2], record[1::2]))
+    dbu = int(values["dbu"])
+    origin, period, clearance = (int(values[key]) for key in ("origin", "period", "clearance"))
+    track = None
+    with open(need(args.def_file)) as def_file:
+        for line in def_file:
+            match = re.match(r"TRACKS Y (-?\d+) DO (\d+) STEP (\d+) LAYER M6 ;", line)
+            if match:
+                track = tuple(int(value) for value in match.groups())
+                break
+            if line.startswith("COMPONENTS"):
+                break
+    if track is None:
+        raise Failed(f"{args.def_file} has no M6 track grid in y")
+    grid = [track[0] + index * track[2] for index in range(track[1])]
+    reserved = grid[::args.every]
+    if origin != track[0] or period != track[2] * args.every:
+        raise Failed(f"the database records M6 tracks every {period} from {origin}, the DEF every "
+                     f"{track[2] * args.every} from {track[0]}")
+    die_top = round(height * dbu)
+    reserved = [y for y in reserved if y <= die_top]
+
+    # No M6 shape of the abstract comes within a wire's clearance of a reserved track
+    m6 = sorted((round(rect[1] * dbu), round(rect[3] * dbu), owner) for owner, layer, rect in shapes if layer == "M6")
+    if not m6:
+        raise Failed("the abstract has no M6 shape, so the M6 obstruction was lost")
+    blocked = []
+    for low, high, owner in m6:
+        first = (low + clearance - origin) // period
+        for index in (first, first + 1):
+            y = origin + index * period
+            if y in reserved and low < y + clearance and high > y - clearance:
+                blocked.append((y / dbu, owner or "OBS"))
+    if blocked:
+        raise Failed(f"{len(blocked)} M6 shapes reach into reserved tracks, first at y = {blocked[0][0]:.3f} um "
+                     f"({blocked[0][1]})")
+
+    # Every gap in the M6 obstruction holds one reserved track
+    obstructions = sorted((low, high) for low, high, owner in m6 if owner is None)
+    widths = {round(rect[2] - rect[0], 3) for owner, layer, rect in shapes if layer == "M6" and owner is None}
+    if widths != {round(width, 3)}:
+        raise Failed(f"the M6 obstruction stripes are not all {width} um wide: {sorted(widths)[:4]}")
+    gaps = [(obstructions[index][1], obstructions[index + 1][0]) for index in range(len(obstructions) - 1)
+            if obstructions[index + 1][0] > obstructions[index][1]]
+    if obstructions[0][0] > 0:
+        gaps.insert(0, (0, obstructions[0][0]))
+    if obstructions[-1][1] < die_top:
+        gaps.append((obstructions[-1][1], die_top))
+    open_tracks = []
+    for low, high in gaps:
+        inside = [y for y in reserved if low <= y <= high]
+        if len(inside) != 1:
+            raise Failed(f"the M6 gap {low / dbu:.3f} to {high / dbu:.3f} um holds {len(inside)} reserved tracks")
+        open_tracks.extend(inside)
+    if sorted(open_tracks) != reserved:
+        raise Failed(f"{len(reserved) - len(open_tracks)} reserved M6 tracks lie under the obstruction")
+    say(f"rule_slice: {len(reserved)} reserved M6 tracks (every {args.every}, pitch {period / dbu:.3f} um from "
+        f"{origin / dbu:.3f} um) lie each in its own gap of {len(obstructions)} obstruction stripes, "
+        f"clear by {clearance / dbu:.3f} um either side")
+
+
+# Constraints
+
+def sdc_statements(path):
+    text = need(path).read_text().replace("\\\n", " ")
+    return [line.strip() for line in text.splitlines() if line.strip() and not line.strip().startswith("#")]
+
+
+def check_sdc(args):
+    problems = []
+    statements = sdc_statements(args.sdc)
+    for statement in statements:
+        bare = re.sub(r"\{[^{}]*\}", "{}", statement)
+        command = bare.split()[0]
+        if command not in SDC_COMMANDS:
+            problems.append(f"'{command}' is no SDC command: {statement[:80]}")
+            continue
+        queries = set(re.findall(r"\[\s*(\w+)", bare))
+        if queries - SDC_QUERIES:
+            problems.append(f"calls {sorted(queries - SDC_QUERIES)}: {statement[:80]}")
+        if "$" in bare:
+            problems.append(f"reads a variable: {statement[:80]}")
+    if not any(statement.startswith("create_clock") for statement in statements):
+        problems.append("defines no clock")
+    if problems:
+        raise Failed(f"{args.sdc} is not plain SDC: " + "; ".join(problems[:4]))
+    clocks = sum(1 for statement in statements if statement.startswith("create_clock"))
+    say(f"{Path(args.sdc).name}: {len(statements)} plain SDC statements, {clocks} clocks")
+
+    # Read it back on the netlist
+    script = Path(args.out).with_suffix(".tcl")
+    log = Path(args.out).with_suffix(".log")
+    lines = [f"read_liberty {lib}" for lib in args.lib]
+    lines += [f"read_verilog {netlist}" for netlist in args.netlist]
+    lines += [f"link_design {args.cell}", 'puts "READ_SDC_START"', f"read_sdc {args.sdc}", 'puts "READ_SDC_END"',
+              "puts \"clocks [llength [all_clocks]]\""]
+    script.write_text("\n".join(lines) + "\n")
+    result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
+                            capture_output=True, text=True, timeout=1800)
+    output = result.stdout + result.stderr
+    log.write_text(output)
+    if "READ_SDC_START" not in output:
+        raise Failed(f"sta stopped before reading {args.sdc} (log {log})")
+    if "READ_SDC_END" not in output or result.returncode != 0:
+        raise Failed(f"sta could not read {args.sdc} back (log {log})")
+    section = output.split("READ_SDC_START", 1)[1].split("READ_SDC_END", 1)[0]
+    warnings = [line for line in section.splitlines() if re.match(r"\s*(Warning|Error)", line)]
+    if warnings:
+        raise Failed(f"reading {Path(args.sdc).name} back gave {len(warnings)} warnings, first: {warnings[0]}")
+    read_clocks = re.search(r"^clocks (\d+)", output, re.M)
+    if not read_clocks or int(read_clocks.group(1)) != clocks:
+        raise Failed(f"{args.sdc} read back with other than {clocks} clocks (log {log})")
+    say(f"{Path(args.sdc).name}: read back on {args.cell} with no warning, {clocks} clocks")
+
+
+# RC corners of the kit
+
+def check_rc(args):
+    text = need(args.rules).read_text(errors="replace")
+    match = re.search(r"^DensityRate\s+(\d+)\s+(.*)$", text, re.M)
+    if not match:
+        raise Failed(f"{args.rules} has no DensityRate line, so its RC models cannot be counted")
+    models = int(match.group(1))
+    if models != 1:
+        raise Failed(f"{args.rules} holds {models} RC models; this hand-off takes SS and FF from one")
+    for spef, design in zip(args.spef, args.design):
+        header = need(spef).read_text(errors="replace")[:2000]
+        found = re.search(r'\*DESIGN\s+"([^"]+)"', header)
+        if not found or found.group(1) != design:
+            raise Failed(f"{spef} is not the SPEF of {design}")
+    note = Path(args.note)
+    note.write_text(
+        f"The ASAP7 extraction rules ({args.rules}) hold one RC model (DensityRate {models}, model 0).\n"
+        "The SS and FF SPEF of each level are therefore the same extraction, which the flow's final report\n"
+        "made with that model, and neither is a maximum or a minimum RC corner.\n")
+    say(f"{args.rules}: one RC model, so the SS and FF SPEF come from the same rules ({note})")
+
+
+# Views and manifest
+
+def check_views(args):
+    root = Path(args.root)
+    for name in args.views:
+        need(root / name)
+    say(f"{len(args.views)} views present and not empty")
+    if not args.manifest:
+        return
+    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
+                           check=True).stdout.strip()
+    if dirty:
+        commit += "-dirty"
+    files = sorted(path for path in root.rglob("*") if path.is_file()
+                   and path.relative_to(root).parts[0] not in ("work", "bad") and path.name != Path(args.manifest).name)
+    with open(args.manifest, "w", newline="") as out:
+        writer = csv.writer(out)
+        writer.writerow(["file", "bytes", "sha256", "commit"])
+        for path in files:
+            digest = hashlib.sha256()
+            with open(path, "rb") as source:
+                for block in iter(lambda: source.read(1 << 20), b""):
+                    digest.update(block)
+            writer.writerow([path.relative_to(root), path.stat().st_size, digest.hexdigest(), commit])
+    say(f"wrote {args.manifest}: {len(files)} files at {commit}")
+
+
+# Abstract against flat timing
+
+def read_records(path):
+    rows = [line.split("\t") for line in need(path).read_text().splitlines() if line.strip()]
+    if not rows or rows[-1] != ["end"]:
+        raise Failed(f"{path} stops before its end")
+    found = {}
+    for row in rows:
+        if row[0] == "slack":
+            found[(row[1], row[2], row[3])] = (float(row[4]), row[5], row[6])
+        elif row[0] == "nopath":
+            found[(row[1], row[2], row[3])] = None
+    return found
+
+
+def check_timing(args):
+    flat = {}
+    with open(need(args.flat_csv)) as table:
+        for row in csv.DictReader(table):
+            if row["run"] == args.run and row["mode"] == "func":
+                flat[(row["corner"], row["instance"])] = row
+    abstract = {corner: read_records(path) for corner, path in zip(("SS", "FF"), (args.abstract_ss, args.abstract_ff))}
+    rows = []
+    for instance in INSTANCES:
+        for kind in ("input", "output", "func_input", "func_output"):
+            for corner, side in (("SS", "setup"), ("FF", "hold")):
+                if (corner, instance) not in flat:
+                    raise Failed(f"{args.flat_csv} has no {args.run} func row for {instance} at {corner}")
+                flat_slack = float(flat[(corner, instance)][f"{kind}_{side}_ps"])
+                found = abstract[corner].get((instance, kind, side))
+                if found is None:
+                    raise Failed(f"the abstract run at {corner} found no {side} path through {instance} {kind} pins")
+                slack, start, end = found
+                rows.append({"instance": instance, "ports": kind, "check": side, "corner": corner,
+                             "flat_ps": f"{flat_slack:.2f}", "abstract_ps": f"{slack:.2f}",
+                             "abstract_minus_flat_ps": f"{slack - flat_slack:+.2f}", "abstract_start": start,
+                             "abstract_end": end})
+    with open(args.csv, "w", newline="") as out:
+        writer = csv.DictWriter(out, fieldnames=list(rows[0]))
+        writer.writeheader()
+        writer.writerows(rows)
+    lines = ["Worst port slack of each instance in func: flat timing against the unit timed on the partition's",
+             "Liberty (setup at SS, hold at FF; ps; a positive difference means the abstract reads kinder).", "",
+             f"{'Instance':<12} {'Ports':<12} {'Check':<6} {'Corner':<6} {'Flat':>9} {'Abstract':>9} {'Diff':>8}"]
+    for row in rows:
+        lines.append(f"{row['instance']:<12} {row['ports']:<12} {row['check']:<6} {row['corner']:<6} "
+                     f"{row['flat_ps']:>9} {row['abstract_ps']:>9} {row['abstract_minus_flat_ps']:>8}")
+    kinder = [row for row in rows if float(row["abstract_minus_flat_ps"]) > 0]
+    lines += ["", f"The abstract reads kinder than flat in {len(kinder)} of {len(rows)} rows."]
+    for row in sorted(kinder, key=lambda row: -float(row["abstract_minus_flat_ps"])):
+        lines.append(f"  {row['instance']} {row['ports']} {row['check']} at {row['corner']}: "
+                     f"{row['abstract_minus_flat_ps']} ps (abstract path {row['abstract_start']} to {row['abstract_end']})")
+    Path(args.text).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines), flush=True)
+    say(f"wrote {args.csv} and {args.text}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    pins = commands.add_parser("pins")
+    pins.add_argument("--cell", required=True)
+    pins.add_argument("--lef", required=True)
+    pins.add_argument("--lib", action="append", required=True)
+    pins.add_argument("--netlist", required=True)
+    abstract = commands.add_parser("abstract")
+    abstract.add_argument("--lef", required=True)
+    abstract.add_argument("--reserved", required=True)
+    abstract.add_argument("--def", dest="def_file", required=True)
+    abstract.add_argument("--every", type=int, required=True)
+    sdc = commands.add_parser("sdc")
+    sdc.add_argument("--sdc", required=True)
+    sdc.add_argument("--cell", required=True)
+    sdc.add_argument("--lib", nargs="+", required=True)
+    sdc.add_argument("--netlist", nargs="+", required=True)
+    sdc.add_argument("--out", required=True)
+    rc = commands.add_parser("rc")
+    rc.add_argument("--rules", required=True)
+    rc.add_argument("--spef", nargs="+", required=True)
+    rc.add_argument("--design", nargs="+", required=True)
+    rc.add_argument("--note", required=True)
+    views = commands.add_parser("views")
+    views.add_argument("--root", required=True)
+    views.add_argument("--manifest")
+    views.add_argument("views", nargs="+")
+    timing = commands.add_parser("timing")
+    timing.add_argument("--flat-csv", required=True)
+    timing.add_argument("--run", required=True)
+    timing.add_argument("--abstract-ss", required=True)
+    timing.add_argument("--abstract-ff", required=True)
+    timing.add_argument("--csv", required=True)
+    timing.add_argument("--text", required=True)
+    args = parser.parse_args()
+    handlers = {"pins": check_pins, "abstract": check_abstract, "sdc": check_sdc, "rc": check_rc,
+                "views": check_views, "timing": check_timing}
+    try:
+        handlers[args.command](args)
+    except Failed as problem:
+        say(f"FAIL: {problem}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
