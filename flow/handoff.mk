@@ -35,9 +35,11 @@ HANDOFF_VIEWS = $(addprefix rule_slice/rule_slice, .gds .lef .v _SS.lib _FF.lib 
   abstract_vs_flat.csv abstract_vs_flat.txt
 
 # Partition views at one corner (slice_views.tcl, as for the top's build)
+# Unlike the top's build, the hand-off drops the partition's 25 fF output load, which
+# write_timing_model would otherwise count under every point of the output arcs.
 define handoff_slice_view
 	@echo "== handoff: rule_slice views at $(1)"
-	@cd $(HANDOFF_WORK)/rule_slice && VIEW_CORNER=$(1) VIEW_WRITE_LEF=$(2) VIEWS_DIR=$(HANDOFF_WORK)/rule_slice \
+	@cd $(HANDOFF_WORK)/rule_slice && VIEW_CORNER=$(1) VIEW_WRITE_LEF=$(2) VIEW_DROP_LOADS=1 VIEWS_DIR=$(HANDOFF_WORK)/rule_slice \
 	  VIEW_LIB_FILES="$(call TOP_VIEW_LIBS,$(1))" PLATFORM_DIR=$(PLATFORM_DIR_ASAP7) \
 	  SLICE_ODB=$(HANDOFF_SLICE_FROM)/6_final.odb SLICE_SDC=$(HANDOFF_SLICE_FROM)/6_final.sdc \
 	  SLICE_SPEF=$(HANDOFF_SLICE)/rule_slice_$(1).spef \
@@ -75,16 +77,17 @@ define handoff_sdc
 	  --netlist $(5) --out $(HANDOFF_WORK)/$(1)/read_back_$(2)
 endef
 
-# Unit timing at one corner with the partition's Liberty in place of its netlist and SPEF
+# Unit timing at one corner with a Liberty of the partition in place of its netlist and SPEF
+# $(1) corner, $(2) partition Liberty, $(3) name of the run
 define handoff_abstract
-	@echo "== handoff: fmu_top on the partition's Liberty at $(1)"
+	@echo "== handoff: fmu_top on $(2)"
 	@ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(call handoff_libs,$(1))" \
-	  ABSTRACT_SLICE_LIB=$(HANDOFF_SLICE)/rule_slice_$(1).lib ABSTRACT_NETLIST=$(HANDOFF_UNIT_FROM)/6_final.v \
+	  ABSTRACT_SLICE_LIB=$(2) ABSTRACT_NETLIST=$(HANDOFF_UNIT_FROM)/6_final.v \
 	  ABSTRACT_SPEF=$(HANDOFF_UNIT)/fmu_top_$(1).spef ABSTRACT_SDC=$(HANDOFF_UNIT)/fmu_top_func.sdc \
-	  ABSTRACT_RECORD=$(HANDOFF_WORK)/abstract_$(1).rec ABSTRACT_PATHS=$(HANDOFF_OUT)/abstract_paths_$(1).txt \
-	  $(handoff_sta) $(HANDOFF_DIR)/abstract_timing.tcl > $(HANDOFF_WORK)/abstract_$(1).log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_WORK)/abstract_$(1).log; exit 1; }
-	@grep '^flat:' $(HANDOFF_WORK)/abstract_$(1).log
+	  ABSTRACT_RECORD=$(HANDOFF_WORK)/$(3)_$(1).rec ABSTRACT_PATHS=$(HANDOFF_OUT)/$(3)_paths_$(1).txt \
+	  $(handoff_sta) $(HANDOFF_DIR)/abstract_timing.tcl > $(HANDOFF_WORK)/$(3)_$(1).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/$(3)_$(1).log; exit 1; }
+	@grep '^flat: done' $(HANDOFF_WORK)/$(3)_$(1).log
 endef
 
 .PHONY: handoff handoff-slice handoff-unit handoff-flat handoff-abstract handoff-manifest handoff-bad
@@ -165,11 +168,91 @@ handoff-flat:
 # The unit on the partition's Liberty against flat timing
 handoff-abstract:
 	@echo "== handoff: abstract against flat timing"
-	$(call handoff_abstract,SS)
-	$(call handoff_abstract,FF)
+	$(call handoff_abstract,SS,$(HANDOFF_SLICE)/rule_slice_SS.lib,abstract)
+	$(call handoff_abstract,FF,$(HANDOFF_SLICE)/rule_slice_FF.lib,abstract)
+	$(call handoff_abstract,SS,$(TOP_VIEWS)/rule_slice_WC.lib,build_view)
+	$(call handoff_abstract,FF,$(TOP_VIEWS)/rule_slice_BC.lib,build_view)
 	@$(handoff_check) timing --flat-csv $(HANDOFF_FLAT)/flat_timing.csv --run handoff \
 	  --abstract-ss $(HANDOFF_WORK)/abstract_SS.rec --abstract-ff $(HANDOFF_WORK)/abstract_FF.rec \
+	  --build-ss $(HANDOFF_WORK)/build_view_SS.rec --build-ff $(HANDOFF_WORK)/build_view_FF.rec \
 	  --csv $(HANDOFF_OUT)/abstract_vs_flat.csv --text $(HANDOFF_OUT)/abstract_vs_flat.txt
 
 handoff-manifest:
 	@$(handoff_check) views --root $(HANDOFF_OUT) --manifest $(HANDOFF_OUT)/manifest.csv $(HANDOFF_VIEWS)
+
+# Bad inputs, made from the hand-off's own views
+# Each case must fail with exit 1 and name its cause.
+handoff-bad:
+	@test -s $(HANDOFF_SLICE)/rule_slice.lef && test -s $(HANDOFF_SLICE)/rule_slice_FF.lib && test -s $(HANDOFF_UNIT)/fmu_top_func.sdc \
+	  && test -s $(HANDOFF_OUT)/abstract_vs_flat.csv \
+	  || { echo "handoff-bad: the hand-off views are missing, so no bad case can be made"; exit 1; }
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views
+
+# Make the broken copies
+	@echo "== handoff-bad: making the broken copies in $(HANDOFF_BAD)"
+	@sed -e 's/^  PIN rst_n$$/  PIN rst_nx/' -e 's/^  END rst_n$$/  END rst_nx/' $(HANDOFF_SLICE)/rule_slice.lef > $(HANDOFF_BAD)/renamed_pin.lef
+	@awk '/pin\("rst_n"\)/ { found = 1 } found && /direction : input/ { sub("input", "output"); found = 0 } { print }' \
+	  $(HANDOFF_SLICE)/rule_slice_FF.lib > $(HANDOFF_BAD)/flipped_pin.lib
+	@awk '/^  OBS/ { obs = 1 } { print } obs && /LAYER M6 ;/ { print "     RECT  0.000 0.000 224.532 0.040 ;"; obs = 0 }' \
+	  $(HANDOFF_SLICE)/rule_slice.lef > $(HANDOFF_BAD)/blocked_track.lef
+	@awk '/^  PIN clk$$/ { pin = 1 } pin && /^ *RECT / { $$3 = "1.0"; $$5 = "1.24"; pin = 0 } { print }' \
+	  $(HANDOFF_SLICE)/rule_slice.lef > $(HANDOFF_BAD)/off_edge.lef
+	@{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_UNIT)/fmu_top_func.sdc; } > $(HANDOFF_BAD)/stray_source.sdc
+	@sed '0,/\[get_ports {key_valid}\]/s//[get_ports {key_valid_x}]/' $(HANDOFF_UNIT)/fmu_top_func.sdc > $(HANDOFF_BAD)/unmatched.sdc
+	@sed 's/^DensityRate 1 /DensityRate 2 /' $(HANDOFF_RULES) > $(HANDOFF_BAD)/two_models.rules
+	@sed '/- u_slice_se rule_slice/s/ FS ;/ N ;/' $(HANDOFF_UNIT_FROM)/6_final.def > $(HANDOFF_BAD)/turned.def
+	@grep -v '^handoff,' $(HANDOFF_FLAT)/flat_timing.csv > $(HANDOFF_BAD)/no_rows.csv
+	@cd $(HANDOFF_OUT) && for view in $(HANDOFF_VIEWS); do mkdir -p $(HANDOFF_BAD)/views/$$(dirname $$view); \
+	  ln -s $(HANDOFF_OUT)/$$view $(HANDOFF_BAD)/views/$$view; done
+	@rm $(HANDOFF_BAD)/views/rule_slice/rule_slice_FF.lib
+	@mkdir -p $(HANDOFF_BAD)/empty && cd $(HANDOFF_OUT) && for view in $(HANDOFF_VIEWS); do \
+	  mkdir -p $(HANDOFF_BAD)/empty/$$(dirname $$view); ln -s $(HANDOFF_OUT)/$$view $(HANDOFF_BAD)/empty/$$view; done
+	@rm $(HANDOFF_BAD)/empty/fmu_top/fmu_top.v && touch $(HANDOFF_BAD)/empty/fmu_top/fmu_top.v
+
+# Run each check on its broken copy
+	@failures=0; \
+	expect() { \
+	  name=$$1; cause=$$2; shift 2; \
+	  echo "== bad case $$name: expect exit 1 and '$$cause'"; \
+	  status=0; "$$@" > $(HANDOFF_BAD)/$$name.log 2>&1 || status=$$?; \
+	  line=$$(grep -m1 'FAIL' $(HANDOFF_BAD)/$$name.log || true); \
+	  echo "   exit $$status: $$line"; \
+	  if [ $$status -eq 1 ] && echo "$$line" | grep -qF -- "$$cause"; then echo "   failed for the right reason"; \
+	  else echo "   WRONG: see $(HANDOFF_BAD)/$$name.log"; failures=$$((failures + 1)); fi; \
+	}; \
+	slice_pins="--cell rule_slice --netlist $(HANDOFF_SLICE)/rule_slice.v --lib $(HANDOFF_SLICE)/rule_slice_SS.lib"; \
+	expect renamed_pin "pins in the LEF but not in the netlist rule_slice.v: ['rst_nx']" \
+	  $(handoff_check) pins $$slice_pins --lef $(HANDOFF_BAD)/renamed_pin.lef --lib $(HANDOFF_SLICE)/rule_slice_FF.lib; \
+	expect flipped_pin "pin rst_n is input in the LEF and output in the Liberty flipped_pin.lib" \
+	  $(handoff_check) pins $$slice_pins --lef $(HANDOFF_SLICE)/rule_slice.lef --lib $(HANDOFF_BAD)/flipped_pin.lib; \
+	expect missing_lib "missing view: $(HANDOFF_BAD)/views/rule_slice/rule_slice_FF.lib" \
+	  $(handoff_check) pins $$slice_pins --lef $(HANDOFF_SLICE)/rule_slice.lef --lib $(HANDOFF_BAD)/views/rule_slice/rule_slice_FF.lib; \
+	expect missing_view "missing view: $(HANDOFF_BAD)/views/rule_slice/rule_slice_FF.lib" \
+	  $(handoff_check) views --root $(HANDOFF_BAD)/views $(HANDOFF_VIEWS); \
+	expect empty_view "empty view: $(HANDOFF_BAD)/empty/fmu_top/fmu_top.v" \
+	  $(handoff_check) views --root $(HANDOFF_BAD)/empty $(HANDOFF_VIEWS); \
+	expect blocked_track "M6 shapes reach into reserved tracks, first at y = 0.016 um (OBS)" \
+	  $(handoff_check) abstract --lef $(HANDOFF_BAD)/blocked_track.lef --reserved $(HANDOFF_WORK)/rule_slice/rule_slice_m6_reserved.txt \
+	  --def $(HANDOFF_SLICE_FROM)/6_final.def --every $(HANDOFF_EVERY); \
+	expect off_edge "1 pins off the spine edge (y = 0): ['clk']" \
+	  $(handoff_check) abstract --lef $(HANDOFF_BAD)/off_edge.lef --reserved $(HANDOFF_WORK)/rule_slice/rule_slice_m6_reserved.txt \
+	  --def $(HANDOFF_SLICE_FROM)/6_final.def --every $(HANDOFF_EVERY); \
+	expect stray_source "'source' is no SDC command" \
+	  $(handoff_check) sdc --sdc $(HANDOFF_BAD)/stray_source.sdc --cell fmu_top --lib $(call handoff_libs,SS) \
+	  --netlist $(HANDOFF_UNIT)/fmu_top.v --out $(HANDOFF_BAD)/stray_source_read_back; \
+	expect unmatched "reading unmatched.sdc back gave" \
+	  $(handoff_check) sdc --sdc $(HANDOFF_BAD)/unmatched.sdc --cell fmu_top --lib $(call handoff_libs,SS) \
+	  --netlist $(HANDOFF_UNIT)/fmu_top.v --out $(HANDOFF_BAD)/unmatched_read_back; \
+	expect two_models "holds 2 RC models" \
+	  $(handoff_check) rc --rules $(HANDOFF_BAD)/two_models.rules --note $(HANDOFF_BAD)/rc_corners.txt \
+	  --spef $(HANDOFF_UNIT)/fmu_top_SS.spef --design fmu_top; \
+	expect turned_slice "no rule_slice placement in R0" \
+	  $(PYTHON_EXE) $(HANDOFF_DIR)/gds_tree.py --unit-gds $(HANDOFF_UNIT)/fmu_top.gds --unit-def $(HANDOFF_BAD)/turned.def \
+	  --slice-gds $(HANDOFF_SLICE)/rule_slice.gds --slice-def $(HANDOFF_SLICE_FROM)/6_final.def; \
+	expect no_flat_rows "has no handoff func row" \
+	  $(handoff_check) timing --flat-csv $(HANDOFF_BAD)/no_rows.csv --run handoff \
+	  --abstract-ss $(HANDOFF_WORK)/abstract_SS.rec --abstract-ff $(HANDOFF_WORK)/abstract_FF.rec \
+	  --build-ss $(HANDOFF_WORK)/build_view_SS.rec --build-ff $(HANDOFF_WORK)/build_view_FF.rec \
+	  --csv $(HANDOFF_BAD)/abstract_vs_flat.csv --text $(HANDOFF_BAD)/abstract_vs_flat.txt; \
+	if [ $$failures -ne 0 ]; then echo "handoff-bad: $$failures case(s) did not fail as expected"; exit 1; fi; \
+	echo "handoff-bad: every bad case failed for its own reason"

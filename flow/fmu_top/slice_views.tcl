@@ -18,8 +18,12 @@ puts "Slice views: $corner from $::env(SLICE_ODB)"
 # Drop the clock port's driving cell and the derate
 source [file join [file dirname [info script]] .. lib timing_view.tcl]
 set view_sdc $views/rule_slice_views_$corner.sdc
-lassign [view_constraints $::env(SLICE_SDC) $view_sdc clk] dropped narrowed
+set drop_loads [expr { [info exists ::env(VIEW_DROP_LOADS)] && $::env(VIEW_DROP_LOADS) }]
+lassign [view_constraints $::env(SLICE_SDC) $view_sdc clk $drop_loads] dropped narrowed loads
 puts "Slice views: dropped $dropped clock-driver and derate lines, narrowed $narrowed, from $::env(SLICE_SDC)"
+if { $drop_loads } {
+  puts "Slice views: dropped $loads output loads"
+}
 read_sdc $view_sdc
 
 # Time the routed netlist with its own tree

@@ -20,11 +20,13 @@ link_design fmu_top
 step "linked fmu_top on $::env(ABSTRACT_SLICE_LIB)"
 
 # Check that each instance is the partition's view
+set channel [open $::env(ABSTRACT_SLICE_LIB)]
+regexp {library\s*\(\s*"?([^)"]+)"?\s*\)} [gets $channel] -> view
+close $channel
 foreach instance $instances {
     set cell [get_cells $instance]
-    set library [get_name [[$cell liberty_cell] liberty_library]]
-    if {![$cell is_leaf] || $library ne "rule_slice_$corner"} {
-        error "$instance is not bound to the view rule_slice_$corner"
+    if {![$cell is_leaf] || [get_name [[$cell liberty_cell] liberty_library]] ne $view} {
+        error "$instance is not bound to the view $view"
     }
 }
 

@@ -244,12 +244,14 @@ def check_abstract(args):
     m6 = sorted((round(rect[1] * dbu), round(rect[3] * dbu), owner) for owner, layer, rect in shapes if layer == "M6")
     if not m6:
         raise Failed("the abstract has no M6 shape, so the M6 obstruction was lost")
+    reserved_set = set(reserved)
     blocked = []
     for low, high, owner in m6:
-        first = (low + clearance - origin) // period
-        for index in (first, first + 1):
+        first = -((origin - low + clearance) // period)
+        last = (high + clearance - origin) // period
+        for index in range(first, last + 1):
             y = origin + index * period
-            if y in reserved and low < y + clearance and high > y - clearance:
+            if y in reserved_set and low < y + clearance and high > y - clearance:
                 blocked.append((y / dbu, owner or "OBS"))
     if blocked:
         raise Failed(f"{len(blocked)} M6 shapes reach into reserved tracks, first at y = {blocked[0][0]:.3f} um "
@@ -406,6 +408,7 @@ def check_timing(args):
             if row["run"] == args.run and row["mode"] == "func":
                 flat[(row["corner"], row["instance"])] = row
     abstract = {corner: read_records(path) for corner, path in zip(("SS", "FF"), (args.abstract_ss, args.abstract_ff))}
+    build = {corner: read_records(path) for corner, path in zip(("SS", "FF"), (args.build_ss, args.build_ff))}
     rows = []
     for instance in INSTANCES:
         for kind in ("input", "output", "func_input", "func_output"):
@@ -417,20 +420,27 @@ def check_timing(args):
                 if found is None:
                     raise Failed(f"the abstract run at {corner} found no {side} path through {instance} {kind} pins")
                 slack, start, end = found
+                built = build[corner].get((instance, kind, side))
+                if built is None:
+                    raise Failed(f"the build-view run at {corner} found no {side} path through {instance} {kind} pins")
                 rows.append({"instance": instance, "ports": kind, "check": side, "corner": corner,
                              "flat_ps": f"{flat_slack:.2f}", "abstract_ps": f"{slack:.2f}",
-                             "abstract_minus_flat_ps": f"{slack - flat_slack:+.2f}", "abstract_start": start,
-                             "abstract_end": end})
+                             "abstract_minus_flat_ps": f"{slack - flat_slack:+.2f}",
+                             "build_view_ps": f"{built[0]:.2f}", "build_view_minus_flat_ps": f"{built[0] - flat_slack:+.2f}",
+                             "abstract_start": start, "abstract_end": end})
     with open(args.csv, "w", newline="") as out:
         writer = csv.DictWriter(out, fieldnames=list(rows[0]))
         writer.writeheader()
         writer.writerows(rows)
     lines = ["Worst port slack of each instance in func: flat timing against the unit timed on the partition's",
-             "Liberty (setup at SS, hold at FF; ps; a positive difference means the abstract reads kinder).", "",
-             f"{'Instance':<12} {'Ports':<12} {'Check':<6} {'Corner':<6} {'Flat':>9} {'Abstract':>9} {'Diff':>8}"]
+             "hand-off Liberty (Abstract) and on the views of the unit's build (Build view), setup at SS and hold",
+             "at FF, in ps. A positive difference means the abstract reads kinder than flat.", "",
+             f"{'Instance':<12} {'Ports':<12} {'Check':<6} {'Corner':<6} {'Flat':>9} {'Abstract':>9} {'Diff':>8} "
+             f"{'Build view':>10} {'Diff':>8}"]
     for row in rows:
         lines.append(f"{row['instance']:<12} {row['ports']:<12} {row['check']:<6} {row['corner']:<6} "
-                     f"{row['flat_ps']:>9} {row['abstract_ps']:>9} {row['abstract_minus_flat_ps']:>8}")
+                     f"{row['flat_ps']:>9} {row['abstract_ps']:>9} {row['abstract_minus_flat_ps']:>8} "
+                     f"{row['build_view_ps']:>10} {row['build_view_minus_flat_ps']:>8}")
     kinder = [row for row in rows if float(row["abstract_minus_flat_ps"]) > 0]
     lines += ["", f"The abstract reads kinder than flat in {len(kinder)} of {len(rows)} rows."]
     for row in sorted(kinder, key=lambda row: -float(row["abstract_minus_flat_ps"])):
@@ -474,6 +484,8 @@ def main():
     timing.add_argument("--run", required=True)
     timing.add_argument("--abstract-ss", required=True)
     timing.add_argument("--abstract-ff", required=True)
+    timing.add_argument("--build-ss", required=True)
+    timing.add_argument("--build-ff", required=True)
     timing.add_argument("--csv", required=True)
     timing.add_argument("--text", required=True)
     args = parser.parse_args()

@@ -16,13 +16,13 @@ if { [$block getName] ne "fmu_top" } {
 }
 puts "Unit views: $corner from $::env(UNIT_ODB)"
 
-# Drop the clock ports' driving cells and the derates
+# Drop the clock ports' driving cells, the derates and the output loads
 set view_sdc $views/fmu_top_views_$corner.sdc
-lassign [view_constraints $::env(UNIT_SDC) $view_sdc {clk mgmt_clk}] dropped narrowed
-if { $dropped < 2 } {
-  utl::error FLW 121 "Dropped only $dropped lines from $::env(UNIT_SDC), which should hold both clock drivers."
+lassign [view_constraints $::env(UNIT_SDC) $view_sdc {clk mgmt_clk} 1] dropped narrowed loads
+if { $dropped < 2 || $loads == 0 } {
+  utl::error FLW 121 "Dropped $dropped driver and derate lines and $loads loads from $::env(UNIT_SDC)."
 }
-puts "Unit views: dropped $dropped clock-driver and derate lines, narrowed $narrowed, from $::env(UNIT_SDC)"
+puts "Unit views: dropped $dropped clock-driver and derate lines and $loads output loads, narrowed $narrowed, from $::env(UNIT_SDC)"
 read_sdc $view_sdc
 
 # Time the routed unit with its own trees

@@ -2,8 +2,10 @@
 
 # Copy an SDC without its derates and without the driving cell of the clock ports
 # The driving cell would count into every arc of the model, and the level above
-# applies its own derate to the model's delay arcs.
-proc view_constraints { source_sdc view_sdc clock_ports } {
+# applies its own derate to the model's delay arcs. With drop_loads, the output
+# loads go too, because write_timing_model keeps a set_load under every point of
+# its load tables (the partition's 25 fF added about 84 ps to each output arc at SS).
+proc view_constraints { source_sdc view_sdc clock_ports { drop_loads 0 } } {
   set source [open $source_sdc r]
   set text [string map [list "\\\n" " "] [read $source]]
   close $source
@@ -12,7 +14,12 @@ proc view_constraints { source_sdc view_sdc clock_ports } {
   set kept {}
   set dropped 0
   set narrowed 0
+  set loads 0
   foreach line [split $text "\n"] {
+    if { $drop_loads && [regexp {^\s*set_load\M} $line] } {
+      incr loads
+      continue
+    }
     if { [regexp {^\s*set_timing_derate\M} $line] } {
       incr dropped
       continue
@@ -32,5 +39,5 @@ proc view_constraints { source_sdc view_sdc clock_ports } {
   set sink [open $view_sdc w]
   puts $sink [join $kept "\n"]
   close $sink
-  return [list $dropped $narrowed]
+  return [list $dropped $narrowed $loads]
 }
