@@ -1,0 +1,637 @@
+========================
+Roselite-FMU integration
+========================
+
+Roselite-FMU is delivered as one hard block, ``fmu_top``, in ASAP7.
+It contains four placements of one hardened partition, ``rule_slice``, around a horizontal spine that holds the key intake, selector table, result combine, counters and the register port.
+The core clock ``clk`` runs at 1.2 GHz (0.833 ns) and the management clock ``mgmt_clk`` at 250 MHz.
+The ports, registers and timing of the interface are specified in *Roselite-FMU interface*, and this guide gives what you need to place, connect, power and time the block in your chip.
+
+Every measured figure names the run that made it.
+Run 23 is the latest complete build, and the figures that the release run will replace are marked for it in the source of this guide.
+
+Hand-off views
+==============
+
+You build the views from a clean checkout of the released commit:
+
+.. code-block:: text
+
+   make signoff
+   make handoff
+
+``make signoff`` rebuilds both levels to GDS and signs them off, and ``make handoff`` then writes the views of those databases into ``build/handoff/``.
+Take the views only from a build in which ``make signoff`` has passed every step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``rule_slice``
+     - ``fmu_top``
+   * - layout
+     - GDS
+     - GDS, with one ``rule_slice`` cell placed four times
+   * - abstract
+     - LEF
+     - LEF
+   * - timing model
+     - Liberty at SS and FF
+     - Liberty at SS and FF
+   * - netlist
+     - Verilog
+     - hierarchical Verilog, with ``rule_slice`` as a module of its own
+   * - parasitics
+     - SPEF at each corner
+     - SPEF at each corner
+   * - constraints
+     - SDC for ``func`` and ``shift``
+     - SDC for ``func`` and ``shift``
+
+The folder also holds the flat timing reports of the two levels together and a manifest with the SHA-256 of every file.
+Check each file against the manifest before you use it.
+
+.. FILL: file names and SHA-256 of every row below, from the manifest that make handoff writes in the release run
+
+.. list-table:: Files
+   :header-rows: 1
+
+   * - Level
+     - View
+     - Corner or mode
+     - File
+     - SHA-256
+   * - ``rule_slice``
+     - GDS
+     -
+     -
+     -
+   * - ``rule_slice``
+     - LEF
+     -
+     -
+     -
+   * - ``rule_slice``
+     - Liberty
+     - SS
+     -
+     -
+   * - ``rule_slice``
+     - Liberty
+     - FF
+     -
+     -
+   * - ``rule_slice``
+     - netlist
+     -
+     -
+     -
+   * - ``rule_slice``
+     - SPEF
+     - each corner
+     -
+     -
+   * - ``rule_slice``
+     - SDC
+     - ``func``
+     -
+     -
+   * - ``rule_slice``
+     - SDC
+     - ``shift``
+     -
+     -
+   * - ``fmu_top``
+     - GDS
+     -
+     -
+     -
+   * - ``fmu_top``
+     - LEF
+     -
+     -
+     -
+   * - ``fmu_top``
+     - Liberty
+     - SS
+     -
+     -
+   * - ``fmu_top``
+     - Liberty
+     - FF
+     -
+     -
+   * - ``fmu_top``
+     - netlist
+     -
+     -
+     -
+   * - ``fmu_top``
+     - SPEF
+     - each corner
+     -
+     -
+   * - ``fmu_top``
+     - SDC
+     - ``func``
+     -
+     -
+   * - ``fmu_top``
+     - SDC
+     - ``shift``
+     -
+     -
+   * - both
+     - flat timing reports
+     - SS and FF, ``func`` and ``shift``
+     -
+     -
+
+The kit gives one set of wire RC for every corner, so the SPEF files of the corners carry the same parasitics.
+Run 23's sign-off read 61.46 pF of wire capacitance in the partition and 63.05 pF in the unit at SS, TT and FF alike.
+
+Constraints
+-----------
+
+The hand-off SDCs are the constraint set of each level (``constraints/``) expanded into plain SDC, one file for each mode.
+Clocks, periods, uncertainties, derates, drivers, loads, port delays and exceptions are written out with their numbers, and ``scan_en`` is held by case analysis at 0 in ``func`` and 1 in ``shift``, as in sign-off.
+Each port delay counts from the mean clock arrival at the level's registers, and the SDC names the register clock pin nearest that mean as its reference pin (``-reference_pin``).
+The files source no helper from the installed sign-off command, so any SDC reader takes them.
+The derivation of every number is in *Partition constraint set*.
+
+In run 23 the unit's reference pin was ``u_spine.west_lk_map[2]$_DFF_P_/CLK`` and the partition's ``u_input.in_wr_data[109]$_DFF_P_/CLK``.
+
+.. FILL: reference pin of each level and mode in the release run's hand-off SDCs
+
+Outline and placement
+=====================
+
+Coordinates are in um, with the origin at the lower-left corner of the level's outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Area
+   * - ``fmu_top``
+     - 456.084 x 420.660
+     - 191,856 um\ :sup:`2`
+   * - ``rule_slice``
+     - 224.532 x 178.740
+     - 40,133 um\ :sup:`2`
+
+The outlines have been fixed since the RTL freeze and are derived in *Roselite-FMU design plan*, section "RTL freeze".
+The M9 supply straps of the unit overhang its outline by 0.009 um at the north and south edges, so the unit's GDS extends from y = -0.009 to 420.669.
+
+The four partitions are fixed in the unit as below (run 23's routed database).
+The DEF location is the lower-left corner of the placed outline, and the GDS origin is where the partition's own origin lands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - DEF location
+     - GDS origin
+     - Placed outline
+   * - ``u_slice_nw``
+     - R0 (DEF N)
+     - 0, 241.920
+     - 0, 241.920
+     - x 0 to 224.532, y 241.920 to 420.660
+   * - ``u_slice_ne``
+     - R0 (DEF N)
+     - 231.552, 241.920
+     - 231.552, 241.920
+     - x 231.552 to 456.084, y 241.920 to 420.660
+   * - ``u_slice_sw``
+     - MX (DEF FS)
+     - 0, 0.044
+     - 0, 178.784
+     - x 0 to 224.532, y 0.044 to 178.784
+   * - ``u_slice_se``
+     - MX (DEF FS)
+     - 231.552, 0.044
+     - 231.552, 178.784
+     - x 231.552 to 456.084, y 0.044 to 178.784
+
+The channel between the west and east partitions is 7.02 um wide and holds no cells.
+The spine lies between y = 178.784 and 241.920 (63.136 um).
+The south pair is lifted 0.044 um so that its mirrored M6 tracks fall on the unit's track grid.
+
+Pins
+====
+
+Every signal pin of the unit is on M4 at the west or east end of the spine, at least 2 um from the partitions' corners.
+Each pin is 0.084 x 0.024 um and touches the outline.
+The key bus and the register port enter on the west edge, and the result bus leaves on the east edge.
+The positions below are from run 23's routed database. The pin placer interleaves the groups, so a span gives the lowest and highest pin of its group.
+
+.. list-table:: ``fmu_top`` signal pins
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Direction
+     - Pins
+     - Edge
+     - y (um)
+   * - key intake
+     - ``key_valid``, ``key_data``, ``key_sel``, ``key_desc``
+     - in
+     - 187
+     - west
+     - 205.260 to 235.212
+   * - register port
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 50
+     - west
+     - 187.980 to 239.052
+   * - register port
+     - ``reg_ack``, ``reg_rdata``
+     - out
+     - 33
+     - west
+     - 180.876 to 220.428
+   * - clocks
+     - ``clk``, ``mgmt_clk``
+     - in
+     - 2
+     - west
+     - 239.916, 239.244
+   * - resets
+     - ``rst_n``, ``mgmt_rst_n``
+     - in
+     - 2
+     - west
+     - 213.516, 224.268
+   * - scan
+     - ``scan_en``, ``scan_in``
+     - in
+     - 12
+     - west
+     - 196.236 to 239.820
+   * - result
+     - ``res_valid``, ``res_bitmap``, ``res_matched``, ``res_desc``
+     - out
+     - 130
+     - east
+     - 197.964 to 238.572
+   * - scan
+     - ``scan_out``
+     - out
+     - 11
+     - east
+     - 180.876 to 239.916
+
+That makes 286 pins on the west edge and 141 on the east edge.
+
+The partition's pins are all on its pin edge, y = 0 in its own coordinates, on M5 (0.024 x 0.240 um).
+The inputs take the west half at a spacing of about 0.3 um, ``clk`` sits at the middle, and the outputs take the east half at about 1.6 um.
+In the unit the pin edge faces the spine, at y = 241.920 for the north pair and y = 178.784 for the south pair.
+MX mirrors about the x axis, so the x positions below hold in all four placements.
+
+.. list-table:: ``rule_slice`` signal pins
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Direction
+     - Pins
+     - x (um)
+   * - rule write
+     - ``wr_data``, ``wr_row``, ``wr_lane``, ``wr_en``
+     - in
+     - 238
+     - 1.980 to 72.876
+   * - lookup
+     - ``lk_key``, ``lk_map``, ``lk_valid``
+     - in
+     - 121
+     - 73.164 to 109.068
+   * - reset
+     - ``rst_n``
+     - in
+     - 1
+     - 109.356
+   * - scan
+     - ``scan_en``, ``scan_in``
+     - in
+     - 3
+     - 109.692 to 110.268
+   * - clock
+     - ``clk``
+     - in
+     - 1
+     - 112.284
+   * - result
+     - ``rs_valid``, ``rs_matched``, ``rs_bitmap``
+     - out
+     - 66
+     - 114.252 to 219.324
+   * - scan
+     - ``scan_out``
+     - out
+     - 2
+     - 220.908 to 222.540
+
+The unit's supply pins are its M9 straps, and the partition's are its M6 straps, as described under `Power`_.
+
+Routing layers over the unit
+============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Over each partition
+     - Over the spine and the channel
+   * - M1 to M5
+     - the partition
+     - the unit
+   * - M6
+     - the partition, except every third track, which is left free for your use
+     - the unit, signals and power straps
+   * - M7
+     - the unit's power straps down to the partition
+     - the unit, signals and power straps
+   * - M8, M9
+     - the unit's power grid
+     - the unit's power grid
+
+The free M6 tracks are for the chip's packet bus, which crosses the unit from east to west.
+No other layer over the unit is open to your routing.
+
+Free M6 tracks
+--------------
+
+M6 is horizontal, with a 0.064 um pitch and its first track at 0.016 um.
+The partition keeps the first of every three tracks free, that is every track at y = 0.016 + 0.192 *k* in its own coordinates, 931 tracks from 0.016 to 178.576.
+Because the south pair is lifted onto the unit's track grid, the free tracks of all four placements fall at y = 0.016 + 0.192 *k* in the unit's coordinates as well.
+Over the south pair they run from y = 0.208 to 178.768, over the north pair from 241.936 to 420.496, and each spans the partition's width (x 0 to 224.532 and 231.552 to 456.084).
+
+The tracks are kept free at both levels:
+
+* The partition's database has an M6 obstruction of wire width along every free track, so its router never uses one, and the flow stops if a supply strap touches a free track or its spacing. The partition's own M6 supply straps lie on the two tracks between free ones.
+* The partition's LEF abstract blocks M6 everywhere except a window of 0.096 um around each free track.
+* The unit's database covers each window with an obstruction over every placement (930 of the 931 windows, see `Open items`_), so the unit's router keeps off the tracks too. These obstructions are database objects only and do not appear in the GDS.
+
+In run 23 the unit routes no signal on M6 or M7 over any partition (read from its routed DEF), and its GDS has no M6 shape on any of the 4 x 931 free tracks over the partitions.
+
+Note that the free tracks are not continuous across the unit.
+In the 7.02 um channel the unit's power grid has 133 short M6 straps (0.288 um wide, from x = 227.040 to 229.904), and each of them blocks two free track positions, 266 of the 1,862 in all (run 23's routed DEF).
+A bus wire on one of those tracks must change track or layer in the channel.
+
+Power
+=====
+
+Connect your grid to the unit's M9 straps.
+They run north to south over the whole height, 1.6 um wide, 42 for each net: VSS centred at x = 4.0 + 10.8 *k* and VDD at x = 7.2 + 10.8 *k* (*k* = 0 to 41).
+Below them the M8 straps run east to west, 1.6 um wide at 5.4 um for each net, and M7 straps carry the supply down to the partitions' M6 straps and to the spine's grid.
+Over each partition the unit draws M7 pairs at 10.8 um and a spine of four narrower straps of each net along the partition's centre line.
+The partition's supply pins are its M6 straps, 65 for each net, 0.032 um wide and 2.688 um apart, across its full width.
+
+The specification's limit on static IR drop is 2.5% of the supply for each rail, shared between the levels because a partition's drop adds to the unit's.
+Each level's drop is a static analysis by its sign-off, with ideal supplies at its own supply pins and the power of the workload bench run at TT.
+The unit counts each partition with the 101.5 mW of the partition's own run (run 23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 2.5%
+     - VDD, run 23
+     - VSS, run 23
+     - Worst point, run 23
+   * - ``rule_slice``
+     - 1.0%
+     - 0.563%
+     - 0.542%
+     - ``sram_clock_buffer_10`` at (148.122, 176.310)
+   * - ``fmu_top``
+     - 1.5%
+     - 0.791%
+     - 0.852%
+     - ``u_slice_se`` at (343.818, 89.936)
+
+.. FILL: IR drop of each level and rail from the release run's sign-off reports
+
+Added rail by rail, the two levels drop at most 0.791 + 0.563 = 1.354% on VDD and 0.852 + 0.542 = 1.394% on VSS (run 23) from your supply at the M9 straps, against 2.5%.
+The SRAM power is only what their Liberty views and the sign-off configuration's 5 mW a macro give, and the activity comes from a simulation without cell delays, so glitch power is left out.
+The figures are therefore estimates, and no dynamic drop was analysed.
+
+Clocks
+======
+
+The unit's ``clk`` pin is on the west edge at y = 239.916.
+A trunk runs along the spine to its centre and splits to the four partition clock pins, and the unit's own registers are hung from it to match.
+Insertion and skew are taken from the unit pin at SS, with the 5% late derate and a ``BUFx4_ASAP7_75t_R`` driving the pin.
+
+.. list-table:: ``clk``
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Run 23
+   * - insertion, unit pin to the latest register
+     - 595 ps
+     - 593.0 ps
+   * - skew across the partitions
+     - 100 ps
+     - 93.6 ps
+   * - trunk, unit pin to a partition clock pin
+     - 255 ps (budget)
+     - 218.6 to 219.0 ps
+   * - partition mean against the unit's registers' mean, SS
+     - 25 ps
+     - 5.4 to 11.6 ps
+   * - partition mean against the unit's registers' mean, FF
+     - 25 ps
+     - 4.2 to 23.0 ps
+
+.. FILL: insertion, skew, trunk and partition offsets at SS and FF from the release run's clock insertion reports
+
+The latest register, ``u_slice_se/u_group1.key_q[68]``, sets the insertion (run 23).
+The insertion and skew limits are the specification's, the trunk budget and the offset limit are derived in *Roselite-FMU design plan*, section "Clock tree", and *Partition constraint set*, section "Clock offset".
+
+The partition's constraints put a source latency of 255 ps on its ``clk``, the trunk budget from the unit pin to a partition clock pin.
+It is common to every path of the partition and to the mean from which its port budgets count, so no slack of the partition depends on it.
+When you time the unit, its trunk is in the unit's netlist and SPEF, and the 255 ps plays no part.
+
+``mgmt_clk`` enters on the west edge at y = 239.244 and drives a small tree of its own in the register port front end.
+Its mean register arrival at SS is 223.7 ps (run 23's sign-off).
+
+.. FILL: mgmt_clk mean register arrival at SS from the release run's sign-off report
+
+The two clocks are asynchronous, and every path between them is bounded to 833 ps ignoring the clock trees, with no hold check.
+
+Reset
+=====
+
+``rst_n`` resets the core and ``mgmt_rst_n`` the register port front end.
+Both are active low and asynchronous at the pin, and each is synchronized into its own clock by two flip-flops and then acts as a synchronous reset.
+Hold each reset low for at least one cycle of its clock, and keep both clocks running during reset.
+Each reset pin is bounded to 833 ps to its synchronizer, ignoring the clock tree, with no hold check.
+After a core reset the unit clears every table and accepts keys from the 130th ``clk`` edge after release, as *Roselite-FMU interface*, section "Initialization", gives.
+
+Scan
+====
+
+Every flip-flop is on one of 11 chains, and no chain mixes the clocks.
+Shift runs both clocks at 100 MHz with ``scan_en`` at 1.
+In functional use hold ``scan_en`` at 0. Every ``scan_out`` port is gated with ``scan_en`` and then reads 0.
+
+The lengths below were traced in run 23's routed databases from each ``scan_in`` port to its ``scan_out`` port.
+They agree with the scan shift simulation of run 23 (partition chains 1,093 and 1,092, unit chains 8 to 10), which runs on the placed netlists with each partition chain modelled by one flip-flop at the unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit chain
+     - Clock
+     - Path
+     - Flip-flops
+     - Data out
+   * - 0, 2, 4, 6
+     - ``clk``
+     - ``scan_head[k]``, then chain 0 of ``u_slice_nw``, ``u_slice_ne``, ``u_slice_sw``, ``u_slice_se``
+     - 1,094
+     - inverted
+   * - 1, 3, 5, 7
+     - ``clk``
+     - ``scan_head[k]``, then chain 1 of the same partition
+     - 1,093
+     - true
+   * - 8
+     - ``clk``
+     - unit registers, west half
+     - 1,135
+     - inverted
+   * - 9
+     - ``clk``
+     - unit registers, east half
+     - 1,136
+     - true
+   * - 10
+     - ``mgmt_clk``
+     - register port front end
+     - 350
+     - true
+
+The chains hold 11,369 flip-flops, 4 x 2,185 in the partitions and 2,629 in the unit.
+The ASAP7 scan flip-flop has only an inverted output, so every flip-flop inverts the shifted data.
+The last column gives how a bit leaves the chain against how it entered, from the inversions that the scan shift simulation measured in run 23 (the head register of chains 0 to 7 passes its bit through an inverter as well, so that stretch does not invert).
+
+Port environment
+================
+
+The unit is signed off with the drivers, loads and budgets below, which are the specification's (*Roselite-FMU interface*, section "Electrical environment") and the scan budgets of *Partition constraint set*, section "Unit ports".
+Every input, clocks included, is driven by a ``BUFx4_ASAP7_75t_R``, and every output drives 5 fF.
+Delays are in ps and count from the mean clock arrival at the unit's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, min and max
+     - Output delay, min and max
+     - In ``shift``
+   * - ``key_*``
+     - ``clk``
+     - 0, 375
+     -
+     - as ``func``
+   * - ``res_*``
+     - ``clk``
+     -
+     - 0, 417
+     - as ``func``
+   * - ``reg_*``
+     - ``mgmt_clk``
+     - 0, 1600
+     - 0, 1600
+     - as ``func``
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - ``clk``
+     - 0, 375
+     - 0, 417
+     - 0, 4000
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - ``mgmt_clk``
+     - 0, 1600
+     - 0, 1600
+     - 0, 4000
+   * - ``scan_en``
+     - ``clk``
+     - 0, 375
+     -
+     - held at 1
+   * - ``rst_n``, ``mgmt_rst_n``
+     - none
+     - at most 833 to the synchronizer
+     -
+     - as ``func``
+
+``scan_en`` also reaches ``mgmt_clk`` registers. Those paths fall under the 833 ps bound between the clocks.
+Your side must meet these budgets. The minimum delays of 0 mean that an input must not change before the edge from which the budgets count, and that an output never changes before it.
+
+Verification
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - How
+     - Result
+     - Not covered
+   * - sign-off of each level
+     - the installed ``signoff`` command, every check
+     - SIGNOFF PASS on both levels (run 23), setup +31.1 ps at SS and hold +3.6 ps at FF in the partition, setup +20.2 ps and hold +10.2 ps in the unit
+     - antenna, since the kit has no antenna rules
+   * - DRC
+     - the sign-off command's deck (258 rules) on the GDS of each level
+     - no class of error beyond what a stock ASAP7 block shows (run 23)
+     - markers in rules that stock blocks also break are not judged (15 rules in the partition, 16 in the unit), the deck runs on a sample of windows (83 of 414 in the partition, 396 of 1,978 in the unit), and the SRAMs are black boxes taken as their LEF pins
+   * - LVS
+     - the sign-off command, which traces the GDS's metal and vias to the cells' pins
+     - no opens, no shorts, every port labelled on its pin (run 23)
+     - the kit has no LVS deck, so no device is extracted, and the unit traces each partition to its pins only (the partition's own check covers its inside)
+   * - flat timing
+     - the project's flat timing of both levels at SS and FF, ``func`` and ``shift``, with each instance's SPEF
+     - every path met (run 23), least setup +12.64 ps at SS (``key_valid``) and least hold +3.61 ps at FF, inside the partitions
+     - TT
+   * - scan shift
+     - simulation of every chain
+     - every chain shifts (run 23)
+     - placed netlists only, with the partitions modelled at the unit
+   * - static IR drop
+     - the sign-off command
+     - see `Power`_
+     - dynamic drop
+
+.. FILL: sign-off verdicts and slacks of both levels, flat setup and hold from the release run
+
+The flow's own ``make lvs`` was not used, because it fails as installed.
+The platform defines no CDL netlist and no LVS deck for ASAP7, and on a copy of run 23's routed partition the target stopped at its CDL step with ``can't read "::env(CDL_FILE)": no such variable``.
+
+The SRAM macros have only a typical timing view.
+Sign-off and flat timing derate it by 10% early and late at every corner, so every figure that rests on a macro path is an estimate: the macro paths themselves, the slack of the partitions and the flat timing.
+The power and IR figures rest on 5 mW a macro and are estimates too.
+
+Open items
+==========
+
+* Margins are thin (run 23). Insertion is 593.0 ps against 595, flat ``key_valid`` setup +12.64 ps with no cell left to swap, unit port registers 28.6 ps from their mean against 30, and the east pair's mean 23.0 ps after the unit's registers at FF against 25.
+* The partition's hold at FF passes by 3.6 ps, alone and in flat timing.
+* Three registers of ``u_group1.key_q`` in each partition arrive about 47 ps after the partition's mean and set the insertion and most of the skew across the partitions.
+* 266 of the free M6 track positions are blocked in the channel by the unit's M6 straps, as described under `Free M6 tracks`_.
+* Over each partition the unit's database covers 930 of the 931 free tracks. The track nearest the pin edge (0.016 um inside the partition) is open to the unit's router, and stayed free in run 23 only because the router used no M6 over the partitions.
+* The unit's LEF abstract has not yet been checked for open windows at the free tracks, because ``make handoff`` was not run for this guide. The unit's database blocks those tracks for its own router, so an abstract written from it with every obstruction would hide them from yours.
+* Global placement of the unit diverges at the flow's default step coefficient. It runs at 1.02 and stops at an overflow of 0.19 (run 21), which a later netlist change may need to revisit.
+* The partition's ECO stage stays out of the sign-off chain, because its route left minimum-area and corner-spacing violations (run 09). The unit's ECO round only swaps thresholds.
+* The design comes to 76,852 standard cells after routing (run 23), against the plan's estimate of 96,000. No logic was added to reach a size.
+* Some code is still duplicated between the two SRAM wrappers, their simulation models and the two levels' flow settings.
