@@ -336,3 +336,78 @@ Both runs time the top of run 10, first with the partition of run 09 and then wi
 
 The scan ports are counted apart, because in ``func`` their paths carry no data.
 Before the rebudget the unit's ``scan_in`` ports entered the partitions straight from a unit port and missed setup by 123.7 to 364.8 ps.
+
+Port slack at hand-over
+=======================
+
+The budgets above are those of the design handed over.
+Its functional port slack is taken in the same way as the run-12 figures, by the flat timing script on the release build, and goes beside them below.
+Run 23, the latest complete build, is given with it (``flat_timing.csv``, columns ``func_*``, SS for setup and FF for hold, in ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Build
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - ``u_slice_nw``
+     - run 23
+     - +96.0
+     - +116.7
+     - +460.8
+     - +31.4
+   * - ``u_slice_nw``
+     - handed over
+     - .. FILL: u_slice_nw func_input_setup_ps at SS, release run
+     - .. FILL: u_slice_nw func_input_hold_ps at FF, release run
+     - .. FILL: u_slice_nw func_output_setup_ps at SS, release run
+     - .. FILL: u_slice_nw func_output_hold_ps at FF, release run
+   * - ``u_slice_ne``
+     - run 23
+     - +84.2
+     - +97.4
+     - +133.4
+     - +59.3
+   * - ``u_slice_ne``
+     - handed over
+     - .. FILL: u_slice_ne func_input_setup_ps at SS, release run
+     - .. FILL: u_slice_ne func_input_hold_ps at FF, release run
+     - .. FILL: u_slice_ne func_output_setup_ps at SS, release run
+     - .. FILL: u_slice_ne func_output_hold_ps at FF, release run
+   * - ``u_slice_sw``
+     - run 23
+     - +102.4
+     - +105.3
+     - +467.0
+     - +27.8
+   * - ``u_slice_sw``
+     - handed over
+     - .. FILL: u_slice_sw func_input_setup_ps at SS, release run
+     - .. FILL: u_slice_sw func_input_hold_ps at FF, release run
+     - .. FILL: u_slice_sw func_output_setup_ps at SS, release run
+     - .. FILL: u_slice_sw func_output_hold_ps at FF, release run
+   * - ``u_slice_se``
+     - run 23
+     - +86.7
+     - +103.1
+     - +138.4
+     - +54.3
+   * - ``u_slice_se``
+     - handed over
+     - .. FILL: u_slice_se func_input_setup_ps at SS, release run
+     - .. FILL: u_slice_se func_input_hold_ps at FF, release run
+     - .. FILL: u_slice_se func_output_setup_ps at SS, release run
+     - .. FILL: u_slice_se func_output_hold_ps at FF, release run
+
+Every port path of every instance meets at SS and FF in run 23, with at least +84.2 ps of input setup and +27.8 ps of output hold.
+Every figure of run 23 is above its run-12 value except the east pair's output setup (+133.4 and +138.4 ps against +153.6 and +145.3 ps), whose paths end at the unit's combine registers. The unit was rebuilt several times after run 12, so its side of every port path differs.
+
+Hand-off constraints
+====================
+
+``make handoff`` writes each level's constraint set as plain SDC, one file for each mode.
+The mode's clocks, every number and the reference pin from which the port budgets count are written out, and ``scan_en`` is held as in sign-off, so the files need no environment variable and source no installed helper.
+*Roselite-FMU integration*, section "Constraints", lists what they contain.
