@@ -40,7 +40,7 @@ Take the views only from a build in which ``make signoff`` has passed every step
      - Liberty at SS and FF
    * - netlist
      - Verilog
-     - hierarchical Verilog, with ``rule_slice`` as a module of its own
+     - hierarchical Verilog, with four instances of ``rule_slice``
    * - parasitics
      - SPEF at each corner
      - SPEF at each corner
@@ -159,7 +159,7 @@ Each port delay counts from the mean clock arrival at the level's registers, and
 The files source no helper from the installed sign-off command, so any SDC reader takes them.
 The derivation of every number is in *Partition constraint set*.
 
-In run 23 the unit's reference pin was ``u_spine.west_lk_map[2]$_DFF_P_/CLK`` and the partition's ``u_input.in_wr_data[109]$_DFF_P_/CLK``.
+In the flow's final SDC of run 23 the unit's reference pin was ``u_spine.west_lk_map[2]$_DFF_P_/CLK`` and the partition's ``u_input.in_wr_data[109]$_DFF_P_/CLK``.
 
 .. FILL: reference pin of each level and mode in the release run's hand-off SDCs
 
