@@ -613,14 +613,14 @@ Verification
      - see `Power`_
      - dynamic drop
 
-.. FILL: sign-off verdicts and slacks of both levels, flat setup and hold from the release run
+.. FILL: result of every row above from the release run (sign-off verdicts and slacks of both levels, DRC, LVS, flat setup and hold, scan shift)
 
 The flow's own ``make lvs`` was not used, because it fails as installed.
 The platform defines no CDL netlist and no LVS deck for ASAP7, and on a copy of run 23's routed partition the target stopped at its CDL step with ``can't read "::env(CDL_FILE)": no such variable``.
 
 The SRAM macros have only a typical timing view.
 Sign-off and flat timing derate it by 10% early and late at every corner, so every figure that rests on a macro path is an estimate: the macro paths themselves, the slack of the partitions and the flat timing.
-The power and IR figures rest on 5 mW a macro and are estimates too.
+The power and IR figures are estimates for the reason given under `Power`_.
 
 Open items
 ==========
