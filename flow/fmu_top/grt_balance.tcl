@@ -94,7 +94,7 @@ proc latest_port_register { pins } {
 
 proc trim_late_port_leaves { block pins } {
   set master [[ord::get_db] findMaster $::env(TOP_DELAY_CELL)]
-  set removed 0
+  set edits 0
   for { set step 0 } { $step < $::env(TOP_GRT_TRIM_LIMIT) } { incr step } {
     lassign [latest_port_register $pins] worst worst_pin farthest
     if { $worst <= $::env(TOP_GRT_PORT_TOLERANCE) } {
@@ -125,11 +125,12 @@ proc trim_late_port_leaves { block pins } {
       estimate_parasitics -global_routing
       utl::warn FLW 505 [format "Taking a delay cell out ahead of %s left the port skew at %.1f ps from %.1f, so it was put back." \
         [$leaf getName] $new_farthest $farthest]
+      incr edits 2
       break
     }
-    incr removed
+    incr edits
     puts [format "Global route: delay cell taken out ahead of %s, port register skew %.1f ps to %.1f ps at SS" \
       [$leaf getName] $farthest $new_farthest]
   }
-  return $removed
+  return $edits
 }

@@ -6,8 +6,17 @@ puts "Global route: finished without overflow"
 # Rebalance the register tree on global-route parasitics
 source $::env(TOP_DIR)/grt_balance.tcl
 estimate_parasitics -global_routing
-balance_at_global_route [ord::get_db_block]
-trim_late_port_leaves [ord::get_db_block] [port_register_pins]
+lassign [balance_at_global_route [ord::get_db_block]] balance_added balance_removed
+set trim_edits [trim_late_port_leaves [ord::get_db_block] [port_register_pins]]
+
+# Estimate on placement once after a clock cell change
+# Repair after an incremental route that added or removed a clock cell stopped with EST-0104
+# (inconsistent parasitics state), also after a full route and a new global-route estimate.
+# An estimate on placement clears the state, and the global-route estimate then stands again.
+if { $balance_added + $balance_removed + $trim_edits > 0 } {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
 
 # Repair on global route parasitics
 # The flow's own repair is skipped, because it would repair setup with scan_en free.
