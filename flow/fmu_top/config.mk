@@ -105,7 +105,6 @@ export TOP_LEAF_REACH         = 30
 export TOP_CLOCK_REACH        = 90
 export TOP_GATE_REACH         = 10
 export TOP_REGISTER_REACH     = 50
-export TOP_TRUNK_REACH        = 80
 export TOP_SRAM_HOLD_MARGIN   = 20
 
 # Clock wire RC for balance and repair after the tree, per um

@@ -441,45 +441,6 @@ proc root_arrival { partitions } {
   return [mean [lmap name $partitions { partition_arrival $name WC }]]
 }
 
-# Repeat long trunk branches
-# The tree builder clones the trunk's root beside the east pair, and in run 23 that clone hung 122 um
-# from the buffer that fed it. The east pins then met the west ones at SS but lay about 24 ps after
-# them at FF, because the long wire's delay does not shrink with the cells' at the fast corner, while
-# the west branch is mostly cells. Each root whose input wire is longer than TOP_TRUNK_REACH gets
-# evenly spaced repeaters on it, so that both branches are mostly cell delay. One repeater halves the
-# wire's delay for about one buffer's, and every further stage would add to the insertion, which is
-# the tightest clock limit.
-set trunk_repeaters 0
-foreach input [root_inputs $block clk_trunk_root] {
-  set root [$input getInst]
-  set feed [$input getNet]
-  set driver [$feed getFirstOutput]
-  if { $driver eq "NULL" } {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] from_x from_y
-  lassign [$root getLocation] to_x to_y
-  set length [expr { abs($to_x - $from_x) + abs($to_y - $from_y) }]
-  set count [expr { int(ceil($length / ($::env(TOP_TRUNK_REACH) * double($dbu)))) - 1 }]
-  set load $input
-  for { set index $count } { $index >= 1 } { incr index -1 } {
-    set name "[$root getName]_repeat_$trunk_repeaters"
-    set cell [insert_clock_cell $block $buffer_master $load $name "${name}_net"]
-    $cell setLocation [expr { round($from_x + ($to_x - $from_x) * $index / double($count + 1)) }] \
-      [expr { round($from_y + ($to_y - $from_y) * $index / double($count + 1)) }]
-    set load [$cell findITerm A]
-    incr trunk_repeaters
-  }
-  if { $count > 0 } {
-    puts [format "Clock tree: %s %.1f um from %s, %d repeaters" [$root getName] [expr { $length / double($dbu) }] \
-      [[$driver getInst] getName] $count]
-  }
-}
-if { $trunk_repeaters > 0 } {
-  detailed_placement
-  estimate_parasitics -placement
-}
-
 # Bring the trunk's branches level
 # The tree builder clones the trunk's root toward each pair of partitions, and
 # one pair can lie a repeater further from the unit pin. The earlier branches
