@@ -106,15 +106,18 @@ slice-final: slice-route
 # the port budgets counted from a reference register chosen for both, 8 ps off sign-off's at FF.
 ECO_RESULTS := $(SLICE_WORK)/results/asap7/rule_slice/eco
 ECO_INPUTS   = $(STAMPS)/final $(SLICE_FLOW)/eco.tcl
-ORFS_ECO     = $(ORFS_LATE) SCAN_EN_HELD=0 ECO_RESULTS=$(ECO_RESULTS) \
-  ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 RUN_SCRIPT=$(SLICE_FLOW)/eco.tcl
+# Threads of the ECO round alone, so that the earlier stages keep their hashes
+ECO_CORES   ?= 4
+ORFS_ECO_LATE = $(ORFS_LATE) NUM_CORES=$(ECO_CORES)
+ORFS_ECO     = $(ORFS_ECO_LATE) SCAN_EN_HELD=0 ECO_RESULTS=$(ECO_RESULTS) \
+  ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ROUTE_ITERATIONS=2 RUN_SCRIPT=$(SLICE_FLOW)/eco.tcl
 
 .PHONY: slice-eco
 slice-eco: slice-final
 	$(call stage,eco,$(ECO_INPUTS),$(ECO_RESULTS)/6_final.gds,CORNERS=WC ECO_PASS=setup run RUN_LOG_NAME_STEM=6_eco_setup \
 	  && $(ORFS_ECO) CORNERS=BC ECO_PASS=hold run RUN_LOG_NAME_STEM=6_eco_hold \
-	  && $(ORFS_LATE) FLOW_VARIANT=eco do-6_report do-gds,$(ORFS_ECO))
-	$(ORFS_LATE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/stage_report.tcl \
+	  && $(ORFS_ECO_LATE) FLOW_VARIANT=eco do-6_report do-gds,$(ORFS_ECO))
+	$(ORFS_ECO_LATE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/stage_report.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_report REPORT_STAGE=6_final
 
 SLICE_PLACED ?= $(SLICE_RESULTS)/3_place.odb
