@@ -85,20 +85,21 @@ if { $pass eq "setup" } {
 }
 
 # Legalize only new and resized cells
+# Taps are LOCKED already, so only the cells locked here are set back to PLACED.
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
     lappend changed $inst
   } elseif { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] } {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 puts "ECO $pass pass: [llength $changed] new or resized cells"
