@@ -99,11 +99,11 @@ slice-final: slice-route
 	$(call ORFS_RUN,stage_report.tcl,6_final_report) REPORT_STAGE=6_final
 
 # ECO round on the routed database, written as the flow variant eco
-# Not in the sign-off chain yet: its new route left minimum-area and corner-spacing violations that
-# its own detailed route did not report (run 09).
 # Sign-off holds scan_en at 0 in func and times one corner a session, and each pass does the same:
-# setup at the slow corner, then hold at the fast corner with a new route. With both corners loaded,
-# the port budgets counted from a reference register chosen for both, 8 ps off sign-off's at FF.
+# setup at the slow corner, then hold at the fast corner. With both corners loaded, the port budgets
+# counted from a reference register chosen for both, 8 ps off sign-off's at FF. Only the touched nets
+# are routed again, and the round is not part of make signoff.
+# Run the stage with make -o slice-final slice-eco, since the earlier targets' reports run on NUM_CORES.
 ECO_RESULTS := $(SLICE_WORK)/results/asap7/rule_slice/eco
 ECO_INPUTS   = $(STAMPS)/final $(SLICE_FLOW)/eco.tcl
 # Threads of the ECO round alone, so that the earlier stages keep their hashes
