@@ -52,7 +52,7 @@ A first try with the router's 64 iterations was stopped after its second, which 
 
 The one edit is ``hold12544`` (``HB4xp67_ASAP7_75t_R``), placed at (84.834, 18.900) um in place of part of a decap cell.
 The repair itself had left both of its nets without wires.
-Against run 23's final DEF, only those two nets differ in their wiring apart from the mark described next. Among the cells, only the buffer and the fill beside it differ, besides the taps' status.
+Against run 23's final DEF, only those two nets differ in their wiring apart from the mark described next. Among the cells, only the buffer and the fill beside it differ, besides the taps, which this first run left ``PLACED`` at their places.
 
 The router's 200 markers (``Metal Spacing``, 89 on M1 and 111 on M2) all lie on 61 clock nets that carry the tree's non-default rule, at their pin connections, and stayed the same through both iterations.
 Their segments in the DEF are the same as in run 23's, but those at the pins have lost their ``TAPER`` mark in the router's rewrite, so the router holds them to the rule's double spacing.
@@ -83,6 +83,15 @@ Sign-off's drc and routing checks on the ECO variant, from a copy of ``signoff/r
      - PASS, 6 of 6
      - PASS, 3 of 3
 
+The stage ran again with the script of 7ad4ba8, in 1,671 s.
+Its DEF has the same nets section as the first run's, and its taps stay as in run 23, so against run 23 only the buffer and the fill beside it differ among the cells.
+The router again ended at its 200 markers, the stage report read the figures below, and sign-off's checks on this second database read:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 220 s
+   PASS  drc          3 of 3 items passed, 558 s
+
 The stage report of the ECO variant reads its own SDC, written by the hold pass with ``scan_en`` held at 0:
 
 .. list-table::
@@ -108,8 +117,7 @@ Not checked
 ===========
 
 - Only drc and routing ran on the ECO variant. Its lvs, slack, clocks, electrical and every other check have not run, and the stage is not part of ``make signoff``.
-- The deck ran on 83 of 414 windows, and whether one of them covers the new buffer was not determined. The routing check covers the whole die.
+- The deck ran on 83 of 414 windows in both runs, and whether one of them covers the new buffer was not determined. No other draw (``--seed``) was run. The routing check covers the whole die.
 - The round changed one cell. A larger edit, and the DRT-1231 retry, have not been exercised.
-- The fix that keeps the taps ``LOCKED`` (7ad4ba8) was tried on run 23's database in a scratch session (3,356 taps stay ``LOCKED``), but the stage has not run with it. This run's ECO database has its taps ``PLACED``, at their places.
 - Every router iteration visits the whole die, so the 200 markers on the clock nets cost about 13 minutes each. Restoring their ``TAPER`` mark before the route was not tried.
 - ``ECO_CORES`` is not part of the stage's hash, so changing it does not rerun the stage.
