@@ -282,7 +282,7 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 0
      - 0
      - 224.532 x 178.74, 456.084 x 420.660
-   * - 24
+   * - 25
      - ``rule_slice``, ``make slice-eco``
      - ECO variant with only the touched nets rerouted and the database written before extraction, sign-off drc and routing pass
      - +32.3 (stage report)

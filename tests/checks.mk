@@ -8,6 +8,7 @@ CHECKS_WORK     ?= build/checks
 CHECKS_RTL      ?= $(CHECKS_ROOT)/rtl
 CHECKS_SLICE_DB ?= $(CHECKS_ROOT)/build/rule_slice/results/asap7/rule_slice/base/3_place.odb
 CHECKS_TOP_DB   ?= $(CHECKS_ROOT)/build/fmu_top/results/asap7/fmu_top/base/3_place.odb
+CHECKS_TOP_LOGS ?= $(CHECKS_ROOT)/build/fmu_top/logs/asap7/fmu_top/base
 
 .PHONY: check-fourstate check-scan check-scan-slice check-scan-top
 
@@ -76,4 +77,9 @@ check-own-bad:
 	@cat $(CHECKS_BAD)/small_core.log
 	@grep -q '^FAIL  starting utilization' $(CHECKS_BAD)/small_core.log \
 	  || { echo "check-own-bad: floorplan check passed a core 40 rows short"; exit 1; }
+	rm -rf $(CHECKS_BAD)/diverged && mkdir -p $(CHECKS_BAD)/diverged
+	cp $(CHECKS_TOP_LOGS)/3_3_place_gp.log $(CHECKS_BAD)/diverged/
+	echo '[WARNING GPL-0999] Revert to iter: 1178 overflow: 0.230 HPWL: 354491849' >> $(CHECKS_BAD)/diverged/3_3_place_gp.log
+	@if $(CHECKS_ROOT)/flow/fmu_top/check_logs.sh $(CHECKS_BAD)/diverged 3_; then \
+	  echo "check-own-bad: the stage log check passed a diverged placement"; exit 1; fi
 	@echo "check-own-bad: every bad input failed"

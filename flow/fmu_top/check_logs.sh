@@ -19,3 +19,11 @@ if grep -H -E '\[WARNING STA-0(3[0-9][0-9]|4[0-9][0-9])\].*(not found|no valid o
   exit 1
 fi
 echo "check_logs: every constraint matched"
+
+# Fail on a global placement that diverged
+# The placer then goes back to an earlier snapshot and carries on, short of its overflow target.
+if grep -H -E '\[WARNING GPL-0(323|324|998|999)\]' "${logs[@]}"; then
+  echo "check_logs: global placement diverged and went back to a snapshot" >&2
+  exit 1
+fi
+echo "check_logs: no placement divergence"

@@ -1,5 +1,5 @@
 =====================================================
-Run 24: the slice's ECO round reroutes only its nets
+Run 25: the slice's ECO round reroutes only its nets
 =====================================================
 
 The slice's ECO stage (``make slice-eco``) had stayed out of the sign-off chain since run 09.
@@ -76,10 +76,10 @@ Sign-off's drc and routing checks on the ECO variant, from a copy of ``signoff/r
    * - Run 09, ECO database written after extraction
      - FAIL: ``Min_Area/M2`` 11,907, ``Corner_Spacing/M3`` 1,188
      - not reported
-   * - Run 24, ECO database extracted again in the probe
+   * - Run 25, ECO database extracted again in the probe
      - FAIL: ``Min_Area`` 12,512 (M2), 1,154 (M3), 1,339 (M4), 426 (M5); ``Corner_Spacing`` 132 (M2), 1,160 (M3), 495 (M4), 29 (M5), 2 (M6)
      - not run
-   * - Run 24, ECO database as written
+   * - Run 25, ECO database as written
      - PASS, 6 of 6
      - PASS, 3 of 3
 

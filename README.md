@@ -77,6 +77,6 @@ Each miss stands in `signoff/pending` with its figure and run; the list is empty
 - Global placement of the unit diverges at the flow's default step coefficient; it runs at 1.02 and stops at an overflow of 0.19 (run 21), which the next netlist change may need to revisit.
 - The partition's hold at FF passes by 3.6 ps (run 17), alone and in flat timing.
 - The partition's latest registers, three of `u_group1.key_q` on a split leaf 83 um from its repeater, arrive about 47 ps after the partition's mean after routing, against 25 on the tree's estimates; they now set the insertion (593.0 ps) and, with the earliest registers, most of the skew across partitions (93.6 ps).
-- The slice's ECO stage (`make slice-eco`) reroutes only the nets that its edits touch, and its GDS passed sign-off's drc and routing checks (run 24, one hold buffer). It is not part of `make signoff`, and no other sign-off check has run on its database. A larger edit has not been routed by it yet. Its detailed route spends about 13 minutes per iteration on 4 threads and reports 200 spacing markers of its own on unchanged clock wires (run 24's record). The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
+- The slice's ECO stage (`make slice-eco`) reroutes only the nets that its edits touch, and its GDS passed sign-off's drc and routing checks (run 25, one hold buffer, on run 23's partition). It is not part of `make signoff`, and no other sign-off check has run on its database. A larger edit has not been routed by it yet. Its detailed route spends about 13 minutes per iteration on 4 threads and reports 200 spacing markers of its own on unchanged clock wires (run 25's record). The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
 - The full design comes to 76,852 (4 x 15,461 + 15,008) standard cells after routing (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
 - `duplicates` still lists the two SRAM wrappers and their simulation models, which differ only in the macro and its sizes and stay as the frozen RTL has them, port lists and instance patterns that the RTL modules and benches share, the Python checks' common entry code, and settings of the same shape in the two levels' flow files. The flow's repeated delay-cell insertion, repeater loop and ECO candidate loop became one procedure each in run 23, which left every partition database and the unit's databases up to the ECO round as they were.
