@@ -55,7 +55,7 @@ define handoff_unit_view
 	@cd $(HANDOFF_WORK)/fmu_top && VIEW_CORNER=$(1) VIEW_WRITE_LEF=$(2) VIEWS_DIR=$(HANDOFF_WORK)/fmu_top \
 	  VIEW_LIB_FILES="$(call TOP_VIEW_LIBS,$(1)) $(HANDOFF_LIB_DIR)/fakeram7_128x64.lib $(HANDOFF_SLICE)/rule_slice_$(1).lib" \
 	  UNIT_ODB=$(HANDOFF_UNIT_FROM)/6_final.odb UNIT_SDC=$(HANDOFF_UNIT_FROM)/6_final.sdc \
-	  UNIT_SPEF=$(HANDOFF_UNIT)/fmu_top_$(1).spef \
+	  UNIT_SPEF=$(HANDOFF_UNIT)/fmu_top_$(1).spef SLICE_RESERVED=$(HANDOFF_WORK)/rule_slice/rule_slice_m6_reserved.txt \
 	  $(handoff_or) $(HANDOFF_DIR)/unit_views.tcl > $(HANDOFF_WORK)/fmu_top/views_$(1).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/fmu_top/views_$(1).log; exit 1; }
 	@grep '^Unit views' $(HANDOFF_WORK)/fmu_top/views_$(1).log
@@ -143,6 +143,9 @@ handoff-unit:
 	$(call handoff_unit_view,SS,1)
 	$(call handoff_unit_view,FF,0)
 	@cp $(HANDOFF_WORK)/fmu_top/fmu_top.lef $(HANDOFF_UNIT)/
+	@$(handoff_check) unit-abstract --lef $(HANDOFF_UNIT)/fmu_top.lef \
+	  --reserved $(HANDOFF_WORK)/rule_slice/rule_slice_m6_reserved.txt --def $(HANDOFF_UNIT_FROM)/6_final.def \
+	  --slice-width $$(awk '/^ *SIZE/ { print $$2; exit }' $(HANDOFF_SLICE)/rule_slice.lef)
 
 # Expand the constraints with the partition as its view, as the unit is signed off
 	$(call handoff_sdc,fmu_top,func,$(HANDOFF_UNIT_FROM)/6_final.v,$(HANDOFF_SLICE)/rule_slice_%.lib,$(HANDOFF_UNIT)/fmu_top.v)
@@ -197,6 +200,8 @@ handoff-bad:
 	  $(HANDOFF_SLICE)/rule_slice.lef > $(HANDOFF_BAD)/blocked_track.lef
 	@awk '/^  PIN clk$$/ { pin = 1 } pin && /^ *RECT / { $$3 = "1.0"; $$5 = "1.24"; pin = 0 } { print }' \
 	  $(HANDOFF_SLICE)/rule_slice.lef > $(HANDOFF_BAD)/off_edge.lef
+	@awk '/^  OBS/ { obs = 1 } { print } obs && /LAYER M6 ;/ { print "     RECT  10.000 242.100 20.000 242.160 ;"; obs = 0 }' \
+	  $(HANDOFF_UNIT)/fmu_top.lef > $(HANDOFF_BAD)/unit_blocked_track.lef
 	@{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_UNIT)/fmu_top_func.sdc; } > $(HANDOFF_BAD)/stray_source.sdc
 	@sed '0,/\[get_ports {key_valid}\]/s//[get_ports {key_valid_x}]/' $(HANDOFF_UNIT)/fmu_top_func.sdc > $(HANDOFF_BAD)/unmatched.sdc
 	@sed 's/^DensityRate 1 /DensityRate 2 /' $(HANDOFF_RULES) > $(HANDOFF_BAD)/two_models.rules
@@ -237,6 +242,10 @@ handoff-bad:
 	expect off_edge "1 pins off the spine edge (y = 0): ['clk']" \
 	  $(handoff_check) abstract --lef $(HANDOFF_BAD)/off_edge.lef --reserved $(HANDOFF_WORK)/rule_slice/rule_slice_m6_reserved.txt \
 	  --def $(HANDOFF_SLICE_FROM)/6_final.def --every $(HANDOFF_EVERY); \
+	expect unit_blocked_track "M6 shapes of the unit abstract cover reserved tracks, first over u_slice_nw at y = 242.128 um (OBS)" \
+	  $(handoff_check) unit-abstract --lef $(HANDOFF_BAD)/unit_blocked_track.lef \
+	  --reserved $(HANDOFF_WORK)/rule_slice/rule_slice_m6_reserved.txt --def $(HANDOFF_UNIT_FROM)/6_final.def \
+	  --slice-width $$(awk '/^ *SIZE/ { print $$2; exit }' $(HANDOFF_SLICE)/rule_slice.lef); \
 	expect stray_source "'source' is no SDC command" \
 	  $(handoff_check) sdc --sdc $(HANDOFF_BAD)/stray_source.sdc --cell fmu_top --lib $(call handoff_libs,SS) \
 	  --netlist $(HANDOFF_UNIT)/fmu_top.v --out $(HANDOFF_BAD)/stray_source_read_back; \

@@ -281,6 +281,105 @@ def check_abstract(args):
         f"clear by {clearance / dbu:.3f} um either side")
 
 
+def def_placements_and_m6(path, master):
+    """Placements of one master as (x, y, orient), the die, and the M6 wire segments of the nets."""
+    placements = []
+    die = None
+    segments = []
+    section = None
+    statement = ""
+    with open(need(path)) as def_file:
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "DIEAREA":
+                numbers = [int(word) for word in words if re.match(r"-?\d+$", word)]
+                die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            elif words[0] in ("COMPONENTS", "NETS") and len(words) > 1:
+                section = words[0]
+                continue
+            elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            if section is None:
+                continue
+            statement += " " + line.strip()
+            if not line.rstrip().endswith(";"):
+                continue
+            if section == "COMPONENTS":
+                match = re.search(r"^\s*-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                                  statement)
+                if match and match.group(2) == master:
+                    placements.append((match.group(1), int(match.group(3)), int(match.group(4)), match.group(5)))
+            else:
+                for match in re.finditer(r"(?:ROUTED|NEW)\s+M6\s+(?:\d+\s+)?\(\s*(-?\d+)\s+(-?\d+)[^)]*\)"
+                                         r"\s*\(\s*(\*|-?\d+)\s+(\*|-?\d+)[^)]*\)", statement):
+                    x0, y0 = int(match.group(1)), int(match.group(2))
+                    x1 = x0 if match.group(3) == "*" else int(match.group(3))
+                    y1 = y0 if match.group(4) == "*" else int(match.group(4))
+                    segments.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+            statement = ""
+    if die is None:
+        raise Failed(f"{path} has no DIEAREA")
+    return placements, die, segments
+
+
+def check_unit_abstract(args):
+    pins, (width, height), shapes = lef_macro(args.lef, "fmu_top")
+    record = need(args.reserved).read_text().split()
+    values = dict(zip(record[0::2], record[1::2]))
+    dbu = int(values["dbu"])
+    origin, period, clearance = (int(values[key]) for key in ("origin", "period", "clearance"))
+    slice_top = int(record[-1])
+    slice_width = round(float(args.slice_width) * dbu)
+    placements, die, segments = def_placements_and_m6(args.def_file, "rule_slice")
+    if len(placements) != 4:
+        raise Failed(f"{args.def_file} places rule_slice {len(placements)} times, not 4")
+
+    # Reserved tracks over each placement, in the unit's coordinates
+    # A track closer to the placement's edge than a wire's clearance stays covered
+    windows = []
+    edge_tracks = 0
+    for name, x, y, orient in placements:
+        for track in range(origin, slice_top + 1, period):
+            if orient == "N":
+                unit_y = y + track
+            elif orient == "FS":
+                unit_y = y + slice_top - track
+            else:
+                raise Failed(f"{name} is placed {orient}, not N or FS")
+            if unit_y - clearance < y or unit_y + clearance > y + slice_top:
+                edge_tracks += 1
+                continue
+            windows.append((name, x, x + slice_width, unit_y))
+
+    # No M6 shape of the abstract and no M6 wire of the unit reaches into a window
+    def blocking(rects):
+        found = []
+        for x0, y0, x1, y1, owner in rects:
+            for name, wx0, wx1, wy in windows:
+                if x0 < wx1 and x1 > wx0 and y0 < wy + clearance and y1 > wy - clearance:
+                    found.append((name, wy / dbu, owner))
+                    break
+        return found
+    m6 = [(round(rect[0] * dbu), round(rect[1] * dbu), round(rect[2] * dbu), round(rect[3] * dbu), owner or "OBS")
+          for owner, layer, rect in shapes if layer == "M6"]
+    if not m6:
+        raise Failed("the unit abstract has no M6 shape, so the M6 obstruction was lost")
+    blocked = blocking(m6)
+    if blocked:
+        raise Failed(f"{len(blocked)} M6 shapes of the unit abstract cover reserved tracks, first over {blocked[0][0]} "
+                     f"at y = {blocked[0][1]:.3f} um ({blocked[0][2]})")
+    routed = blocking([segment + ("wire",) for segment in segments])
+    if routed:
+        raise Failed(f"{len(routed)} M6 wires of the unit lie on reserved tracks, first over {routed[0][0]} "
+                     f"at y = {routed[0][1]:.3f} um")
+    say(f"fmu_top: {len(windows)} reserved M6 tracks over the four placements lie open in the abstract "
+        f"({len(m6)} M6 shapes), and none of the unit's {len(segments)} M6 wire segments reaches into one; "
+        f"{edge_tracks} tracks at the placements' edges stay covered")
+
+
 # Constraints
 
 def sdc_statements(path):
@@ -464,6 +563,11 @@ def main():
     abstract.add_argument("--reserved", required=True)
     abstract.add_argument("--def", dest="def_file", required=True)
     abstract.add_argument("--every", type=int, required=True)
+    unit_abstract = commands.add_parser("unit-abstract")
+    unit_abstract.add_argument("--lef", required=True)
+    unit_abstract.add_argument("--reserved", required=True)
+    unit_abstract.add_argument("--def", dest="def_file", required=True)
+    unit_abstract.add_argument("--slice-width", required=True)
     sdc = commands.add_parser("sdc")
     sdc.add_argument("--sdc", required=True)
     sdc.add_argument("--cell", required=True)
@@ -489,7 +593,7 @@ def main():
     timing.add_argument("--csv", required=True)
     timing.add_argument("--text", required=True)
     args = parser.parse_args()
-    handlers = {"pins": check_pins, "abstract": check_abstract, "sdc": check_sdc, "rc": check_rc,
+    handlers = {"pins": check_pins, "abstract": check_abstract, "unit-abstract": check_unit_abstract, "sdc": check_sdc, "rc": check_rc,
                 "views": check_views, "timing": check_timing}
     try:
         handlers[args.command](args)

@@ -38,6 +38,124 @@ if { !$::env(VIEW_WRITE_LEF) } {
   exit
 }
 
-# Write the abstract
-write_abstract_lef -bloat_occupied_layers $views/fmu_top.lef
-puts "Unit views: wrote $views/fmu_top.lef"
+# Write the abstract with every routing layer blocked
+set raw_lef $views/fmu_top_bloated.lef
+write_abstract_lef -bloat_occupied_layers $raw_lef
+
+# Read the partition's M6 reservation, in its own coordinates
+set source [open $::env(SLICE_RESERVED) r]
+set record [string trim [read $source]]
+close $source
+foreach key {origin period clearance} {
+  set $key [lindex $record [expr { [lsearch -exact $record $key] + 1 }]]
+}
+set slice_top [lindex $record end]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# Find the reserved tracks over each placement
+# An MX placement maps partition y to its bottom edge plus the height minus y. The track at the
+# pin edge lies 16 nm inside the placement, closer to the spine than a wire's clearance, where the
+# unit's wiring meets the partition pins, so it stays covered.
+set windows {}
+set boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "rule_slice" } {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for { set y $origin } { $y <= $slice_top } { incr y $period } {
+    switch [$inst getOrient] {
+      R0 { set unit_y [expr { [$box yMin] + $y }] }
+      MX { set unit_y [expr { [$box yMin] + $slice_top - $y }] }
+      default { utl::error FLW 122 "[$inst getName] is placed [$inst getOrient], not R0 or MX." }
+    }
+    if { $unit_y - $clearance >= [$box yMin] && $unit_y + $clearance <= [$box yMax] } {
+      lappend windows [list [$box xMin] [$box xMax] $unit_y]
+    }
+  }
+}
+if { [llength $boxes] != 4 } {
+  utl::error FLW 123 "Found [llength $boxes] rule_slice placements, expected 4."
+}
+
+# Cover M6 over each placement between its reserved tracks
+set m6_rects {}
+foreach box $boxes {
+  lassign $box x0 y0 x1 y1
+  set tracks [lsort -integer [lmap window $windows {
+    expr { [lindex $window 0] == $x0 && [lindex $window 2] >= $y0 && [lindex $window 2] <= $y1
+      ? [lindex $window 2] : [continue] } }]]
+  set bottom $y0
+  foreach y $tracks {
+    if { $y - $clearance > $bottom } {
+      lappend m6_rects [list $x0 $bottom $x1 [expr { $y - $clearance }]]
+    }
+    set bottom [expr { $y + $clearance }]
+  }
+  if { $y1 > $bottom } {
+    lappend m6_rects [list $x0 $bottom $x1 $y1]
+  }
+}
+
+# Cover M6 everywhere outside the placements
+set xs [lsort -integer -unique [concat [$die xMin] [$die xMax] {*}[lmap box $boxes { list [lindex $box 0] [lindex $box 2] }]]]
+set ys [lsort -integer -unique [concat [$die yMin] [$die yMax] {*}[lmap box $boxes { list [lindex $box 1] [lindex $box 3] }]]]
+for { set i 0 } { $i < [llength $xs] - 1 } { incr i } {
+  for { set j 0 } { $j < [llength $ys] - 1 } { incr j } {
+    set cx [expr { ([lindex $xs $i] + [lindex $xs $i+1]) / 2.0 }]
+    set cy [expr { ([lindex $ys $j] + [lindex $ys $j+1]) / 2.0 }]
+    set inside 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if { $cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1 } {
+        set inside 1
+      }
+    }
+    if { !$inside } {
+      lappend m6_rects [list [lindex $xs $i] [lindex $ys $j] [lindex $xs $i+1] [lindex $ys $j+1]]
+    }
+  }
+}
+
+# Replace the abstract's M6 obstruction
+# The M9 straps overhang the outline, so the bloated obstruction reaches past the die in y;
+# the rectangles outside the placements follow the die here.
+set source [open $raw_lef r]
+set lines [split [read $source] "\n"]
+close $source
+set out {}
+set in_obs 0
+set skip 0
+set replaced 0
+foreach line $lines {
+  if { [regexp {^\s*OBS\s*$} $line] } {
+    set in_obs 1
+  } elseif { $in_obs && [regexp {^\s*END\s*$} $line] } {
+    set in_obs 0
+    set skip 0
+  }
+  if { $in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer] } {
+    set skip [expr { $layer eq "M6" }]
+    if { $skip } {
+      lappend out $line
+      foreach rect $m6_rects {
+        lappend out [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $rect { expr { $value / double($dbu) } }]]
+      }
+      incr replaced
+      continue
+    }
+  }
+  if { !$skip } {
+    lappend out $line
+  }
+}
+if { $replaced != 1 } {
+  utl::error FLW 124 "Found $replaced M6 obstructions in $raw_lef, expected one."
+}
+set sink [open $views/fmu_top.lef w]
+puts $sink [join $out "\n"]
+close $sink
+puts [format "Unit views: wrote %s, %d reserved M6 tracks open over the partitions, %d M6 obstruction rectangles" \
+  $views/fmu_top.lef [llength $windows] [llength $m6_rects]]
