@@ -282,6 +282,15 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 0
      - 0
      - 224.532 x 178.74, 456.084 x 420.660
+   * - 24
+     - both, ``make signoff``
+     - register leaves within 50 um of their drivers, fixed outlines, from an empty build folder on dc55821, every step passed; insertion 556.8 ps, skew 72.9 ps
+     - +15.0 slice, +26.8 top, +15.47 flat
+     - 0
+     - +1.6 slice, +13.4 top, +1.63 flat (FF)
+     - 0
+     - 0
+     - 224.532 x 178.74, 456.084 x 420.660
    * - 25
      - ``rule_slice``, ``make slice-eco``
      - ECO variant with only the touched nets rerouted and the database written before extraction, sign-off drc and routing pass
