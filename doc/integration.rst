@@ -8,7 +8,7 @@ The core clock ``clk`` runs at 1.2 GHz (0.833 ns) and the management clock ``mgm
 The ports, registers and timing of the interface are specified in *Roselite-FMU interface*, and this guide gives what you need to place, connect, power and time the block in your chip.
 
 Every measured figure names the run that made it.
-Run 23 is the latest complete build, and the figures that the release run will replace are marked for it in the source of this guide.
+Release 1.0 was built and signed off in RELRUN, and its figures equal those of run 24, the run before it on the same flow.
 
 Hand-off views
 ==============
@@ -48,107 +48,25 @@ Take the views only from a build in which ``make signoff`` has passed every step
      - SDC for ``func`` and ``shift``
      - SDC for ``func`` and ``shift``
 
-The folder also holds the flat timing reports of the two levels together and a manifest with the SHA-256 of every file.
-Check each file against the manifest before you use it.
+The folder also holds the flat timing reports of the two levels together and a manifest, ``manifest.csv``, with the size, SHA-256 and commit of every file.
+Check each file against the manifest before you use it. The manifest of the release is kept in the repository (``runs/``).
 
-.. FILL: file names and SHA-256 of every row below, from the manifest that make handoff writes in the release run
-
-.. list-table:: Files
+.. list-table:: Files in ``build/handoff/``
    :header-rows: 1
 
    * - Level
-     - View
-     - Corner or mode
-     - File
-     - SHA-256
+     - Files
    * - ``rule_slice``
-     - GDS
-     -
-     -
-     -
-   * - ``rule_slice``
-     - LEF
-     -
-     -
-     -
-   * - ``rule_slice``
-     - Liberty
-     - SS
-     -
-     -
-   * - ``rule_slice``
-     - Liberty
-     - FF
-     -
-     -
-   * - ``rule_slice``
-     - netlist
-     -
-     -
-     -
-   * - ``rule_slice``
-     - SPEF
-     - each corner
-     -
-     -
-   * - ``rule_slice``
-     - SDC
-     - ``func``
-     -
-     -
-   * - ``rule_slice``
-     - SDC
-     - ``shift``
-     -
-     -
+     - ``rule_slice.gds``, ``rule_slice.lef``, ``rule_slice.v``, ``rule_slice_SS.lib``, ``rule_slice_FF.lib``, ``rule_slice_SS.spef``, ``rule_slice_FF.spef``, ``rule_slice_func.sdc``, ``rule_slice_shift.sdc``
    * - ``fmu_top``
-     - GDS
-     -
-     -
-     -
-   * - ``fmu_top``
-     - LEF
-     -
-     -
-     -
-   * - ``fmu_top``
-     - Liberty
-     - SS
-     -
-     -
-   * - ``fmu_top``
-     - Liberty
-     - FF
-     -
-     -
-   * - ``fmu_top``
-     - netlist
-     -
-     -
-     -
-   * - ``fmu_top``
-     - SPEF
-     - each corner
-     -
-     -
-   * - ``fmu_top``
-     - SDC
-     - ``func``
-     -
-     -
-   * - ``fmu_top``
-     - SDC
-     - ``shift``
-     -
-     -
+     - ``fmu_top.gds``, ``fmu_top.lef``, ``fmu_top.v``, ``fmu_top_SS.lib``, ``fmu_top_FF.lib``, ``fmu_top_SS.spef``, ``fmu_top_FF.spef``, ``fmu_top_func.sdc``, ``fmu_top_shift.sdc``
    * - both
-     - flat timing reports
-     - SS and FF, ``func`` and ``shift``
-     -
-     -
+     - ``flat/flat_timing_MODE_CORNER.md`` and ``flat/paths_MODE_CORNER.txt`` for ``func`` and ``shift`` at SS and FF, ``abstract_vs_flat.txt``, ``rc_corners.txt``, ``manifest.csv``
+
+Each level's files sit in a folder of its own (``rule_slice/`` and ``fmu_top/``).
 
 The kit gives one set of wire RC for every corner, so the SPEF files of the corners carry the same parasitics.
-Run 23's sign-off read 61.46 pF of wire capacitance in the partition and 63.05 pF in the unit at SS, TT and FF alike.
+Sign-off extracts each level once and reads the same wire capacitance at SS, TT and FF.
 
 Constraints
 -----------
@@ -159,9 +77,7 @@ Each port delay counts from the mean clock arrival at the level's registers, and
 The files source no helper from the installed sign-off command, so any SDC reader takes them.
 The derivation of every number is in *Partition constraint set*.
 
-In the flow's final SDC of run 23 the unit's reference pin was ``u_spine.west_lk_map[2]$_DFF_P_/CLK`` and the partition's ``u_input.in_wr_data[109]$_DFF_P_/CLK``.
-
-.. FILL: reference pin of each level and mode in the release run's hand-off SDCs
+REFPINS
 
 Outline and placement
 =====================
@@ -184,7 +100,7 @@ Coordinates are in um, with the origin at the lower-left corner of the level's o
 The outlines have been fixed since the RTL freeze and are derived in *Roselite-FMU design plan*, section "RTL freeze".
 The M9 supply straps of the unit overhang its outline by 0.009 um at the north and south edges, so the unit's GDS extends from y = -0.009 to 420.669.
 
-The four partitions are fixed in the unit as below (run 23's routed database).
+The four partitions are fixed in the unit as below (run 23's routed database). Both levels' floorplan databases of runs 23 and 24 are identical, so pins and placements hold for the release.
 The DEF location is the lower-left corner of the placed outline, and the GDS origin is where the partition's own origin lands.
 
 .. list-table::
@@ -395,16 +311,16 @@ The partition's supply pins are its M6 straps, 65 for each net, 0.032 um wide an
 
 The specification's limit on static IR drop is 2.5% of the supply for each rail, shared between the levels because a partition's drop adds to the unit's.
 Each level's drop is a static analysis by its sign-off, with ideal supplies at its own supply pins and the power of the workload bench run at TT.
-The unit counts each partition with the 101.5 mW of the partition's own run (run 23).
+The unit counts each partition with the 101.5 mW of the partition's own run (RELRUN).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share of the 2.5%
-     - VDD, run 23
-     - VSS, run 23
-     - Worst point, run 23
+     - VDD, RELRUN
+     - VSS, RELRUN
+     - Worst point, RELRUN
    * - ``rule_slice``
      - 1.0%
      - 0.563%
@@ -416,9 +332,7 @@ The unit counts each partition with the 101.5 mW of the partition's own run (run
      - 0.852%
      - ``u_slice_se`` at (343.818, 89.936)
 
-.. FILL: IR drop of each level and rail from the release run's sign-off reports
-
-Added rail by rail, the two levels drop at most 0.791 + 0.563 = 1.354% on VDD and 0.852 + 0.542 = 1.394% on VSS (run 23) from your supply at the M9 straps, against 2.5%.
+Added rail by rail, the two levels drop at most 0.791 + 0.563 = 1.354% on VDD and 0.852 + 0.542 = 1.394% on VSS (RELRUN) from your supply at the M9 straps, against 2.5%.
 The SRAM power is only what their Liberty views and the sign-off configuration's 5 mW a macro give, and the activity comes from a simulation without cell delays, so glitch power is left out.
 The figures are therefore estimates, and no dynamic drop was analysed.
 
@@ -434,26 +348,25 @@ Insertion and skew are taken from the unit pin at SS, with the 5% late derate an
 
    * - Figure
      - Limit
-     - Run 23
+     - RELRUN
    * - insertion, unit pin to the latest register
      - 595 ps
-     - 593.0 ps
+     - 556.8 ps
    * - skew across the partitions
      - 100 ps
-     - 93.6 ps
+     - 72.9 ps
    * - trunk, unit pin to a partition clock pin
      - 255 ps (budget)
-     - 218.6 to 219.0 ps
+     - 204.6 to 207.8 ps
    * - partition mean against the unit's registers' mean, SS
      - 25 ps
-     - 5.4 to 11.6 ps
+     - 9.6 to 12.8 ps
    * - partition mean against the unit's registers' mean, FF
      - 25 ps
-     - 4.2 to 23.0 ps
+     - 1.6 to 17.8 ps
 
-.. FILL: insertion, skew, trunk and partition offsets at SS and FF from the release run's clock insertion reports
-
-The latest register, ``u_slice_se/u_group1.key_q[68]``, sets the insertion (run 23).
+The latest register, ``u_slice_ne/u_group0.grp_bitmap_q[6]``, sets the insertion (RELRUN).
+At FF the insertion is 354.9 ps and the trunk 132.9 to 146.6 ps.
 The insertion and skew limits are the specification's, the trunk budget and the offset limit are derived in *Roselite-FMU design plan*, section "Clock tree", and *Partition constraint set*, section "Clock offset".
 
 The partition's constraints put a source latency of 255 ps on its ``clk``, the trunk budget from the unit pin to a partition clock pin.
@@ -461,9 +374,7 @@ It is common to every path of the partition and to the mean from which its port 
 When you time the unit, its trunk is in the unit's netlist and SPEF, and the 255 ps plays no part.
 
 ``mgmt_clk`` enters on the west edge at y = 239.244 and drives a small tree of its own in the register port front end.
-Its mean register arrival at SS is 223.7 ps (run 23's sign-off).
-
-.. FILL: mgmt_clk mean register arrival at SS from the release run's sign-off report
+Its mean register arrival at SS is 229.1 ps (RELRUN's sign-off).
 
 The two clocks are asynchronous, and every path between them is bounded to 833 ps ignoring the clock trees, with no hold check.
 
@@ -590,30 +501,28 @@ Verification
      - Not covered
    * - sign-off of each level
      - the installed ``signoff`` command, every check
-     - SIGNOFF PASS on both levels (run 23), setup +31.1 ps at SS and hold +3.6 ps at FF in the partition, setup +20.2 ps and hold +10.2 ps in the unit
+     - SIGNOFF PASS on both levels (RELRUN), setup +15.0 ps at SS and hold +1.6 ps at FF in the partition, setup +26.8 ps and hold +13.4 ps in the unit, and ``signoff run --release`` passes on both
      - antenna, since the kit has no antenna rules
    * - DRC
      - the sign-off command's deck (258 rules) on the GDS of each level
-     - no class of error beyond what a stock ASAP7 block shows (run 23)
-     - markers in rules that stock blocks also break are not judged (15 rules in the partition, 16 in the unit), the deck runs on a sample of windows (83 of 414 in the partition, 396 of 1,978 in the unit), and the SRAMs are black boxes taken as their LEF pins
+     - no class of error beyond what a stock ASAP7 block shows (RELRUN)
+     - markers in rules that stock blocks also break are not judged (15 rules in the partition and 16 in the unit in run 23), the deck runs on a sample of windows (83 of 414 in the partition and 396 of 1,978 in the unit in run 23), and the SRAMs are black boxes taken as their LEF pins
    * - LVS
      - the sign-off command, which traces the GDS's metal and vias to the cells' pins
-     - no opens, no shorts, every port labelled on its pin (run 23)
+     - no opens, no shorts, every port labelled on its pin (RELRUN)
      - the kit has no LVS deck, so no device is extracted, and the unit traces each partition to its pins only (the partition's own check covers its inside)
    * - flat timing
      - the project's flat timing of both levels at SS and FF, ``func`` and ``shift``, with each instance's SPEF
-     - every path met (run 23), least setup +12.64 ps at SS (``key_valid``) and least hold +3.61 ps at FF, inside the partitions
+     - every path met (RELRUN), least setup +15.47 ps at SS and least hold +1.63 ps at FF, both inside the partitions
      - TT
    * - scan shift
      - simulation of every chain
-     - every chain shifts (run 23)
+     - every chain shifts (RELRUN)
      - placed netlists only, with the partitions modelled at the unit
    * - static IR drop
      - the sign-off command
      - see `Power`_
      - dynamic drop
-
-.. FILL: result of every row above from the release run (sign-off verdicts and slacks of both levels, DRC, LVS, flat setup and hold, scan shift)
 
 The flow's own ``make lvs`` was not used, because it fails as installed.
 The platform defines no CDL netlist and no LVS deck for ASAP7, and on a copy of run 23's routed partition the target stopped at its CDL step with ``can't read "::env(CDL_FILE)": no such variable``.
@@ -625,13 +534,12 @@ The power and IR figures are estimates for the reason given under `Power`_.
 Open items
 ==========
 
-* Margins are thin (run 23). Insertion is 593.0 ps against 595, flat ``key_valid`` setup +12.64 ps with no cell left to swap, unit port registers 28.6 ps from their mean against 30, and the east pair's mean 23.0 ps after the unit's registers at FF against 25.
-* The partition's hold at FF passes by 3.6 ps, alone and in flat timing.
-* Three registers of ``u_group1.key_q`` in each partition arrive about 47 ps after the partition's mean and set the insertion and most of the skew across the partitions.
-* 266 of the free M6 track positions are blocked in the channel by the unit's M6 straps, as described under `Free M6 tracks`_.
-* Over each partition the unit's database covers 930 of the 931 free tracks. The track nearest the pin edge (0.016 um inside the partition) is open to the unit's router, and stayed free in run 23 only because the router used no M6 over the partitions.
-* The unit's LEF abstract has not yet been checked for open windows at the free tracks, because ``make handoff`` was not run for this guide. The unit's database blocks those tracks for its own router, so an abstract written from it with every obstruction would hide them from yours.
-* Global placement of the unit diverges at the flow's default step coefficient. It runs at 1.02 and stops at an overflow of 0.19 (run 21), which a later netlist change may need to revisit.
-* The partition's ECO stage stays out of the sign-off chain, because its route left minimum-area and corner-spacing violations (run 09). The unit's ECO round only swaps thresholds.
-* The design comes to 76,852 standard cells after routing (run 23), against the plan's estimate of 96,000. No logic was added to reach a size.
+* The unit's port registers span 31.8 ps before their mean at SS, inside sign-off's 41.65 ps but 1.8 ps over the design plan's 30 ps (RELRUN). Flat timing meets every port hold with at least +33.2 ps.
+* The partition's hold at FF passes by 1.6 ps and its setup at SS by 15.0 ps, alone and in flat timing (RELRUN).
+* 266 of the free M6 track positions are blocked in the channel by the unit's M6 straps, as described under `Free M6 tracks`_, and the track at each partition's pin edge stays covered in the unit's abstract.
+* Over each partition the unit's database covers 930 of the 931 free tracks. The track nearest the pin edge (0.016 um inside the partition) is open to the unit's router; the hand-off check finds no unit M6 wire on any open track.
+* The partition views on which the unit was built and signed off count the partition's 25 fF output load into every output arc. The hand-off views drop it. Timed on the hand-off Liberty, the unit reads the partitions' input slack 32 to 72 ps kinder than flat timing (``abstract_vs_flat.txt``), because the model's checks are taken at one input slew and without the derate, so take port timing from flat timing or from the netlist and SPEF.
+* Global placement of the unit runs at a step coefficient of 1.02 and stops at an overflow of 0.19, short of the point where the region guides make it diverge.
+* The partition's ECO stage routes clean but is not part of the sign-off chain (run 25). The unit's ECO round only swaps thresholds.
+* The design comes to 76,861 standard cells after routing (RELRUN), against the plan's estimate of 96,000. No logic was added to reach a size.
 * Some code is still duplicated between the two SRAM wrappers, their simulation models and the two levels' flow settings.

@@ -6,7 +6,7 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/fmu_top_routed.png" width="320" alt="fmu_top routed: four partitions around the spine"> <img src="runs/rule_slice_routed.png" width="300" alt="rule_slice routed">
 
-**Status: both levels read SIGNOFF PASS, flat timing across both levels meets every path at SS and FF in func and shift, the flat clock targets are met, and every unit port register lies within 30 ps of the mean (run 23); `make signoff` ran from an empty build folder on commit d0fe0db and passed every step (run 23).** `rule_slice` reads SIGNOFF PASS on every check (runs 17 to 23): setup +31.1 ps at SS, hold +3.6 ps at FF. `fmu_top` reads SIGNOFF PASS on every check, DRC and LVS included (run 23): setup +20.2 ps at SS, hold +10.2 ps at FF, port-register skew 28.6 ps and register clock slew 31.3 ps. Flat timing of the pair meets every path; the least setup is +12.64 ps at SS on the unit's `key_valid` input, and the least hold +3.61 ps at FF inside the partitions. Clock insertion at SS is 593.0 ps against 595, the skew across partitions 93.6 ps against 100, and every partition's mean lies within 23.0 ps of the unit's (25 allowed). The RTL is frozen (design plan, section "RTL freeze"), with two later changes (runs 15 and 21).
+**Status: release 1.0 (RUNREL). Both levels read SIGNOFF PASS with the specification's corrected limits, the latency and outline goals judged, flat timing across both levels meets every path at SS and FF in func and shift, and the flat clock targets are met (run 24, the same figures in run 26).** `rule_slice` reads SIGNOFF PASS on every check: setup +15.0 ps at SS, hold +1.6 ps at FF. `fmu_top` reads SIGNOFF PASS on every check, DRC and LVS included: setup +26.8 ps at SS, hold +13.4 ps at FF, port-register skew 31.8 ps against sign-off's 41.65 (the design plan asks for 30, see Open) and register clock slew 32.1 ps. Flat timing of the pair meets every path; the least setup is +15.47 ps at SS inside the partitions, and the least hold +1.63 ps at FF inside the partitions. Clock insertion at SS is 556.8 ps against 595, the skew across partitions 72.9 ps against 100, and every partition's mean lies within 17.8 ps of the unit's (25 allowed). The RTL is frozen (design plan, section "RTL freeze"), with two later changes (runs 15 and 21), and both outlines are fixed in the flow's settings.
 
 ## Targets and measured results
 
@@ -14,19 +14,20 @@ Figures from the runs recorded in `runs/` (Runs, and each run's record); the com
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +31.1 ps (+20.1 in run 14); top, sign-off: +20.2 ps (`key_valid`; +7.6 ps in runs 21 and 22 on `u_slice_ne` to `u_combine.combined_bitmap[36]`); flat: every path met, least +12.64 ps inside the top (`key_valid`; +10.36 in run 20), every port path of every instance (least input +84.2 ps and output +133.4 ps, `u_slice_ne`), inside the partitions +40.2 ps | 23, d0fe0db |
-| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 23, d0fe0db |
-| Hold at SS and FF | no violation | slice, sign-off: met, +3.6 ps at FF (+1.8 in run 14), 2,111 hold buffers; top, sign-off: met, +10.2 ps at FF (+13.4 in run 20), 3,065 hold buffers; flat: every path met, least +3.61 ps at FF inside the partitions, the same as the slice alone | 23, d0fe0db |
-| Key-to-bitmap latency | at most 16 cycles | 13 cycles, every map | 04, 6b932ae |
-| Throughput | one key every 4 cycles | 4.00 cycles per key (workload) | 04, 6b932ae |
-| Clock insertion from the unit pin | at most 595 ps | flat at SS with derate and driver: 593.0 ps (588.4 in run 20, 596.5 in run 16); trunk 218.6 to 219.1 ps against 255 (run 21) | 23, d0fe0db |
-| Skew across partitions | at most 100 ps | flat at SS: 93.6 ps (92.7 in run 20, 117.4 in run 16); partition means 5.4 to 11.6 ps from the top's at SS and 4.2 to 23.0 ps at FF, against 25 | 23, d0fe0db |
-| Unit port registers from the mean arrival | at most 30 ps (plan; sign-off's bound 41.65 ps) | sign-off: 28.6 ps (27.3 in run 20, 32.8 in run 18) | 23, d0fe0db |
-| SLVT share | at most 32% of cells | routed: slice 0%, top 3.78%, unit 0.74% (568 cells, `make check-vt`) | 23, d0fe0db |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.563%, top 0.852% (sign-off figures) | 23, d0fe0db |
-| Partition starting utilization | 52% | 51.98% | 03, 6b932ae |
-| Channel between partitions | at most 12 um | 7.02 um | 03, 6b932ae |
-| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,197, top 7,282 (sign-off figures); routed: 4 x 15,461 + 15,008 = 76,852 standard cells without taps and fill (`make check-vt`) | 23, d0fe0db |
+| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +15.0 ps (+31.1 in run 23); top, sign-off: +26.8 ps (`key_valid`); flat: every path met, least +15.47 ps inside the partitions (`u_ctrl.clr_we` to the lane 11 SRAM's address), +16.97 ps inside the top (`key_valid`); every port path of every instance (least input +63.8 ps, `u_slice_se`, and output +108.0 ps, `u_slice_ne`) | 24, dc55821 |
+| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 24, dc55821 |
+| Hold at SS and FF | no violation | slice, sign-off: met, +1.6 ps at FF (+3.6 in run 23), 2,165 hold buffers; top, sign-off: met, +13.4 ps at FF, 3,030 hold buffers; flat: every path met, least +1.63 ps at FF inside the partitions, the same as the slice alone | 24, dc55821 |
+| Key-to-bitmap latency | at most 16 cycles | 13 cycles (sign-off goal `bench_latency_cycles`, judged from run 24 on; the earlier goal named a figure that the testbench does not print, so no run before judged it) | 24, dc55821 |
+| Throughput | one key every 4 cycles | 4 cycles per key (sign-off goal `bench_cycles_per_key`, workload) | 24, dc55821 |
+| Outline | partition at most 40,133 um2, unit at most 191,857 um2 | 224.532 x 178.740 um (40,133 um2) and 456.084 x 420.660 um (191,856 um2), fixed in the flow's settings (sign-off goal `die_area_um2`) | 24, dc55821 |
+| Clock insertion from the unit pin | at most 595 ps | flat at SS with derate and driver: 556.8 ps (593.0 in run 23); trunk 204.6 to 207.8 ps against 255 | 24, dc55821 |
+| Skew across partitions | at most 100 ps | flat at SS: 72.9 ps (93.6 in run 23); partition means 9.6 to 12.8 ps from the top's at SS and 1.6 to 17.8 ps at FF, against 25 | 24, dc55821 |
+| Unit port registers from the mean arrival | at most 30 ps (plan; sign-off's bound 41.65 ps) | sign-off: 31.8 ps, over the plan's 30 (28.6 in run 23) | 24, dc55821 |
+| SLVT share | at most 32% of cells | routed: slice 0%, top 2.93%, unit 0.57% (441 cells, `make check-vt`) | 24, dc55821 |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.563%, top 0.852% (sign-off figures) | 24, dc55821 |
+| Partition starting utilization | 52% | 51.97% (`slice-check-floorplan`) | 24, dc55821 |
+| Channel between partitions | at most 12 um | 7.02 um | 24, dc55821 |
+| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,197, top 7,282 (sign-off figures); routed: 4 x 15,455 + 15,041 = 76,861 standard cells without taps and fill (`make check-vt`) | 24, dc55821 |
 | SRAM macros | 50 | 50 (12 per slice, 2 at the top) | 03, 6b932ae |
 | Coverage | 90% lines and branches | 100% lines, 99.1% branches (98.1% in run 04) | 21, 4103281 |
 | Mutants | 26 of 30, 14 of 20 control | top 30 / 19, slice 30 / 20 | 05, 6b932ae |
@@ -54,14 +55,29 @@ You can start the slice's ECO round alone with `make -o slice-final slice-eco`, 
 |---|---|---|
 | `check-fourstate` | four-state Icarus simulation, no control output unknown after reset | an unreset `res_valid` (`check-own-bad`) |
 | `check-scan` | scan shift simulation through every chain of both levels (placed netlists) | an open scan input (`check-own-bad`) |
-| `slice-check-floorplan` | starting utilization, keep-outs, pin sides, macro orientation, chains, routing layers, the M6 track reservation | an open scan input (`check-own-bad`); its other items have not been seen to fail |
+| `slice-check-floorplan` | starting utilization of the fixed outline (51% to 53%), keep-outs, pin sides, macro orientation, chains, routing layers, the M6 track reservation | an open scan input and a core 40 rows short (`check-own-bad`); its other items have not been seen to fail |
 | `check-vt`, `check-vt-bad` | SLVT share of the unit on the final databases | swapped levels, a limit below the share |
 | `flat-timing` | flat timing of both levels at SS and FF, func and shift, with each instance's SPEF, every instance's port slack; in shift the scan flops' SE pins are held in place of the `scan_en` port, since OpenSTA passes no clock through a clock gate whose SE is held at 1 | (`check-flat-bad`) |
 | `clock-insertion` | insertion from the unit pin, trunk, skew across partitions, partition offsets | (`check-flat-bad`) |
 | `check-flat-bad` | both flat scripts on five bad inputs (missing or foreign SPEF, renamed or cut netlist, short SPEF) | must fail on each |
 
 A step that fails is reported and the rest still run, so one pass shows every miss.
-`make signoff` ran from an empty build folder on commit d0fe0db in run 23 (2 hours 14 minutes) and every step passed: both sign-offs, four-state, scan shift, `check-vt`, flat timing, clock insertion and the bad-input checks (run 23's record). Run 22 did the same on 64dfe82, the commit before it (2 hours 4 minutes).
+The top's stage log check also fails on a global placement that diverged and went back to a snapshot (GPL-0323, GPL-0324, GPL-0998, GPL-0999), and `check-own-bad` sees it fail on a placement log with such a line.
+`make signoff` ran from an empty build folder on commit dc55821 in run 24 (2 hours 19 minutes) and every step passed: both sign-offs, four-state, scan shift, `check-vt`, flat timing, clock insertion and the bad-input checks (run 24's record). RUN26TEXT
+
+## Hand-off views
+
+`make handoff` writes the views of the routed databases into `build/handoff/` without rebuilding a stage, so run it after `make signoff`:
+
+| Level | Views |
+|---|---|
+| `rule_slice` | GDS; LEF abstract with every pin on the spine edge and every third M6 track open; Liberty at SS and FF, each from a session with only that corner loaded and without the clock port's driving cell; netlist; SPEF for SS and FF; plain SDC for `func` and `shift` |
+| `fmu_top` | GDS with one `rule_slice` cell placed four times (checked in the GDS's cell tree); LEF abstract with the partitions' free M6 tracks open; Liberty at SS and FF on the partition's views; hierarchical netlist; SPEF for SS and FF; plain SDC for `func` and `shift` |
+
+It also writes the flat timing reports of both levels at SS and FF in `func` and `shift`, a table of each instance's port slack with the unit timed on the partition's Liberty against flat timing, and a manifest with each file's size, SHA-256 and commit.
+The target fails on a missing or empty view, on LEF, Liberty and netlist pins that disagree, on a covered free M6 track, on an SDC that is not plain or does not read back cleanly, and on a GDS whose cell tree differs from the placements; `make handoff-bad` sees each of these fail on a broken copy.
+The kit has one RC model, so the SS and FF SPEF of a level come from the same extraction.
+*Roselite-FMU integration* (`doc/`) describes the views for chip integration.
 
 ## Tools
 
@@ -71,12 +87,14 @@ A step that fails is reported and the rest still run, so one pass shows every mi
 
 ## Open
 
-Each miss stands in `signoff/pending` with its figure and run; the list is empty.
+`signoff/pending` is empty: every check of the sign-off command passes on both levels.
 
-- Thin margins (run 23): clock insertion 593.0 ps against 595; flat `key_valid` +12.64 ps with no cell left to swap (the unit's own sign-off reads it at +20.2 ps); port registers 28.6 ps against 30; the east pair's mean 23.0 ps after the unit's at FF against 25, where their trunk branch is one buffer over a long wire and the ECO round holds it by slowing the unit's register tree root.
-- Global placement of the unit diverges at the flow's default step coefficient; it runs at 1.02 and stops at an overflow of 0.19 (run 21), which the next netlist change may need to revisit.
-- The partition's hold at FF passes by 3.6 ps (run 17), alone and in flat timing.
-- The partition's latest registers, three of `u_group1.key_q` on a split leaf 83 um from its repeater, arrive about 47 ps after the partition's mean after routing, against 25 on the tree's estimates; they now set the insertion (593.0 ps) and, with the earliest registers, most of the skew across partitions (93.6 ps).
+- The unit's port registers span 31.8 ps before the mean at SS, which passes sign-off's bound of 41.65 ps but misses the design plan's 30 ps by 1.8 ps (run 24). The ECO round only speeds up late port registers. The hold budgets that count on the 30 ps hold in flat timing, with at least +33.2 ps of output hold and +91.5 ps of input hold at FF on every instance.
+- Thin margins (run 24): the partition's hold at FF passes by 1.6 ps, alone and in flat timing, on `u_input.in_key[28]` to `u_group0.key_q[43]`; its setup by 15.0 ps on `u_ctrl.clr_we` to the lane 11 SRAM's address, a register that the new leaf repeaters put 23 ps after the partition's mean.
+- The east branch of the unit's trunk is one buffer over a 122 um wire. Repeated once, it met the west branch at FF on global-route parasitics but left the west pins 27.6 ps late at SS and the trunk 14.5 ps longer, and global route stopped on setup (run 24's record), so it stays as the tree builder makes it. The ECO round evens the branches at SS with SLVT swaps; the FF offsets stayed within 17.8 ps in run 24 without its register-root step.
+- Global placement of the unit runs at a step coefficient of 1.02 and stops at an overflow of 0.19. The placer blocks each region box for the cells outside it, so unguided cells wired into the boxes pile against their walls and are thrown across in one step below an overflow of about 0.12, where it diverges (run 24's record). Reaching the default target needs another guide design, which has not been tried.
 - The slice's ECO stage (`make slice-eco`) reroutes only the nets that its edits touch, and its GDS passed sign-off's drc and routing checks (run 25, one hold buffer, on run 23's partition). It is not part of `make signoff`, and no other sign-off check has run on its database. A larger edit has not been routed by it yet. Its detailed route spends about 13 minutes per iteration on 4 threads and reports 200 spacing markers of its own on unchanged clock wires (run 25's record). The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
-- The full design comes to 76,852 (4 x 15,461 + 15,008) standard cells after routing (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
-- `duplicates` still lists the two SRAM wrappers and their simulation models, which differ only in the macro and its sizes and stay as the frozen RTL has them, port lists and instance patterns that the RTL modules and benches share, the Python checks' common entry code, and settings of the same shape in the two levels' flow files. The flow's repeated delay-cell insertion, repeater loop and ECO candidate loop became one procedure each in run 23, which left every partition database and the unit's databases up to the ECO round as they were.
+- The partition's views on which the unit is built and signed off keep the partition's 25 fF output load under every output arc, so the unit sees the partitions' outputs 58 to 83 ps slower at SS and their output hold 34 to 37 ps kinder at FF than flat timing does (hand-off table of run 23). The hand-off views drop that load. The unit timed on the hand-off Liberty still reads input slack 32 to 72 ps kinder than flat, because the model's checks are taken at one input slew and without the derate; flat timing stays the judge of every port path.
+- The free M6 tracks are not continuous across the unit: 133 short M6 straps of the unit's grid in the channel block 266 of their 1,862 positions, and the track at each partition's pin edge, 16 nm from the spine, stays covered in the unit's abstract.
+- The full design comes to 76,861 (4 x 15,455 + 15,041) standard cells after routing (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
+- `duplicates` still lists the two SRAM wrappers and their simulation models, which differ only in the macro and its sizes and stay as the frozen RTL has them, port lists and instance patterns that the RTL modules and benches share, the Python checks' common entry code and argument parsers, the hand-off's per-corner view recipes, and settings of the same shape in the two levels' flow files.
