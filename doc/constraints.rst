@@ -73,8 +73,8 @@ Every input, clocks included, is driven by a ``BUFx4_ASAP7_75t_R``, and every ou
      - 0, 1600 (``shift``: 0, 4000)
      - 0, 1600 (``shift``: 0, 4000)
    * - ``scan_en``
-     - both
-     - 0, 375 on ``clk`` and 0, 1600 on ``mgmt_clk``
+     - ``clk``
+     - 0, 375 (its paths to ``mgmt_clk`` registers fall under the 833 ps bound between the clocks)
      -
 
 The scan ports enter with the key bus on the west edge and leave with the result bus on the east edge, so in ``func`` they take those buses' budgets.
@@ -342,7 +342,7 @@ Port slack at hand-over
 
 The budgets above are those of the design handed over.
 Its functional port slack is taken in the same way as the run-12 figures, by the flat timing script on the release build, and goes beside them below.
-Run 23, the latest complete build, is given with it (``flat_timing.csv``, columns ``func_*``, SS for setup and FF for hold, in ps).
+The release build (RELRUN) is given with run 23, the last build before the partition's clock tree change (``flat_timing.csv``, columns ``func_*``, SS for setup and FF for hold, in ps).
 
 .. list-table::
    :header-rows: 1
@@ -360,11 +360,11 @@ Run 23, the latest complete build, is given with it (``flat_timing.csv``, column
      - +460.8
      - +31.4
    * - ``u_slice_nw``
-     - handed over
-     - .. FILL: u_slice_nw func_input_setup_ps at SS, release run
-     - .. FILL: u_slice_nw func_input_hold_ps at FF, release run
-     - .. FILL: u_slice_nw func_output_setup_ps at SS, release run
-     - .. FILL: u_slice_nw func_output_hold_ps at FF, release run
+     - handed over (RELRUN)
+     - +118.7
+     - +91.5
+     - +448.9
+     - +36.0
    * - ``u_slice_ne``
      - run 23
      - +84.2
@@ -372,11 +372,11 @@ Run 23, the latest complete build, is given with it (``flat_timing.csv``, column
      - +133.4
      - +59.3
    * - ``u_slice_ne``
-     - handed over
-     - .. FILL: u_slice_ne func_input_setup_ps at SS, release run
-     - .. FILL: u_slice_ne func_input_hold_ps at FF, release run
-     - .. FILL: u_slice_ne func_output_setup_ps at SS, release run
-     - .. FILL: u_slice_ne func_output_hold_ps at FF, release run
+     - handed over (RELRUN)
+     - +64.2
+     - +91.7
+     - +108.0
+     - +40.8
    * - ``u_slice_sw``
      - run 23
      - +102.4
@@ -384,11 +384,11 @@ Run 23, the latest complete build, is given with it (``flat_timing.csv``, column
      - +467.0
      - +27.8
    * - ``u_slice_sw``
-     - handed over
-     - .. FILL: u_slice_sw func_input_setup_ps at SS, release run
-     - .. FILL: u_slice_sw func_input_hold_ps at FF, release run
-     - .. FILL: u_slice_sw func_output_setup_ps at SS, release run
-     - .. FILL: u_slice_sw func_output_hold_ps at FF, release run
+     - handed over (RELRUN)
+     - +110.6
+     - +93.9
+     - +453.6
+     - +33.2
    * - ``u_slice_se``
      - run 23
      - +86.7
@@ -396,13 +396,13 @@ Run 23, the latest complete build, is given with it (``flat_timing.csv``, column
      - +138.4
      - +54.3
    * - ``u_slice_se``
-     - handed over
-     - .. FILL: u_slice_se func_input_setup_ps at SS, release run
-     - .. FILL: u_slice_se func_input_hold_ps at FF, release run
-     - .. FILL: u_slice_se func_output_setup_ps at SS, release run
-     - .. FILL: u_slice_se func_output_hold_ps at FF, release run
+     - handed over (RELRUN)
+     - +63.8
+     - +114.0
+     - +109.1
+     - +35.2
 
-Every port path of every instance meets at SS and FF in run 23, with at least +84.2 ps of input setup and +27.8 ps of output hold.
+Every port path of every instance meets at SS and FF in both builds. The design handed over has at least +63.8 ps of input setup and +33.2 ps of output hold. Against run 23 the east pair lost about 20 ps of input setup and 25 ps of output setup, which the flat paths show but which was not traced further; the budgets were not changed.
 Every figure of run 23 is above its run-12 value except the east pair's output setup (+133.4 and +138.4 ps against +153.6 and +145.3 ps), whose paths end at the unit's combine registers. The unit was rebuilt several times after run 12, so its side of every port path differs.
 
 Hand-off constraints
