@@ -8,11 +8,11 @@ fmu_top,core_area_um2,191856
 fmu_top,die_area_um2,191856
 fmu_top,excepted_endpoints,1908
 fmu_top,exceptions,7
-fmu_top,hold_slack_ns,0.010226
+fmu_top,hold_slack_ns,0.013372
 fmu_top,max_delays_ns,0.833
 fmu_top,period_ns,0.833
 fmu_top,power_mw,423.973
-fmu_top,setup_slack_ns,0.020218
+fmu_top,setup_slack_ns,0.026788
 fmu_top,synth_cells,7282
 fmu_top,timed_endpoints,14235
 fmu_top,wire_length_um,384899
@@ -25,11 +25,11 @@ rule_slice,core_area_um2,39162.9
 rule_slice,die_area_um2,40132.8
 rule_slice,excepted_endpoints,5448
 rule_slice,exceptions,2
-rule_slice,hold_slack_ns,0.003612
+rule_slice,hold_slack_ns,0.001633
 rule_slice,multicycles,1
 rule_slice,period_ns,0.833
 rule_slice,power_mw,101.481
-rule_slice,setup_slack_ns,0.031074
+rule_slice,setup_slack_ns,0.014982
 rule_slice,synth_cells,9197
 rule_slice,timed_endpoints,14560
 rule_slice,wire_length_um,353368
