@@ -342,7 +342,7 @@ Port slack at hand-over
 
 The budgets above are those of the design handed over.
 Its functional port slack is taken in the same way as the run-12 figures, by the flat timing script on the release build, and goes beside them below.
-The release build (RELRUN) is given with run 23, the last build before the partition's clock tree change (``flat_timing.csv``, columns ``func_*``, SS for setup and FF for hold, in ps).
+The build handed over (run 24) is given with run 23, the last build before the partition's clock tree change (``flat_timing.csv``, columns ``func_*``, SS for setup and FF for hold, in ps).
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +360,7 @@ The release build (RELRUN) is given with run 23, the last build before the parti
      - +460.8
      - +31.4
    * - ``u_slice_nw``
-     - handed over (RELRUN)
+     - handed over (run 24)
      - +118.7
      - +91.5
      - +448.9
@@ -372,7 +372,7 @@ The release build (RELRUN) is given with run 23, the last build before the parti
      - +133.4
      - +59.3
    * - ``u_slice_ne``
-     - handed over (RELRUN)
+     - handed over (run 24)
      - +64.2
      - +91.7
      - +108.0
@@ -384,7 +384,7 @@ The release build (RELRUN) is given with run 23, the last build before the parti
      - +467.0
      - +27.8
    * - ``u_slice_sw``
-     - handed over (RELRUN)
+     - handed over (run 24)
      - +110.6
      - +93.9
      - +453.6
@@ -396,7 +396,7 @@ The release build (RELRUN) is given with run 23, the last build before the parti
      - +138.4
      - +54.3
    * - ``u_slice_se``
-     - handed over (RELRUN)
+     - handed over (run 24)
      - +63.8
      - +114.0
      - +109.1

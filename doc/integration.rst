@@ -7,8 +7,7 @@ It contains four placements of one hardened partition, ``rule_slice``, around a 
 The core clock ``clk`` runs at 1.2 GHz (0.833 ns) and the management clock ``mgmt_clk`` at 250 MHz.
 The ports, registers and timing of the interface are specified in *Roselite-FMU interface*, and this guide gives what you need to place, connect, power and time the block in your chip.
 
-Every measured figure names the run that made it.
-Release 1.0 was built and signed off in RELRUN, and its figures equal those of run 24, the run before it on the same flow.
+Every measured figure names the run that made it. The figures are those of run 24, the latest build in which ``make signoff`` passed every step, and its views were written by ``make handoff`` (run 26's record).
 
 Hand-off views
 ==============
@@ -77,7 +76,33 @@ Each port delay counts from the mean clock arrival at the level's registers, and
 The files source no helper from the installed sign-off command, so any SDC reader takes them.
 The derivation of every number is in *Partition constraint set*.
 
-REFPINS
+The reference pins of the hand-off SDCs written from run 24's databases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - ``clk``
+     - ``mgmt_clk``
+   * - ``rule_slice``
+     - ``func``
+     - ``u_group1.wd_q[103]$_DFF_P_/CLK``
+     -
+   * - ``rule_slice``
+     - ``shift``
+     - ``u_ctrl.age[5]$_SDFF_PN0_/CLK``
+     -
+   * - ``fmu_top``
+     - ``func``
+     - ``u_context.g_entry[0].word[94]$_DFF_P_/CLK``
+     - ``u_reg_frontend.reg_rdata[7]$_SDFF_PP0_/CLK``
+   * - ``fmu_top``
+     - ``shift``
+     - ``u_counters.overwritten$_DFF_P_/CLK``
+     - ``u_reg_frontend.state[2]$_DFF_P_/CLK``
+
+Each file picks its reference pin with both corners loaded, where sign-off picks one a corner, so a port budget there can count from a pin a few ps off the mean at one corner.
 
 Outline and placement
 =====================
@@ -311,16 +336,16 @@ The partition's supply pins are its M6 straps, 65 for each net, 0.032 um wide an
 
 The specification's limit on static IR drop is 2.5% of the supply for each rail, shared between the levels because a partition's drop adds to the unit's.
 Each level's drop is a static analysis by its sign-off, with ideal supplies at its own supply pins and the power of the workload bench run at TT.
-The unit counts each partition with the 101.5 mW of the partition's own run (RELRUN).
+The unit counts each partition with the 101.5 mW of the partition's own run (run 24).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share of the 2.5%
-     - VDD, RELRUN
-     - VSS, RELRUN
-     - Worst point, RELRUN
+     - VDD, run 24
+     - VSS, run 24
+     - Worst point, run 24
    * - ``rule_slice``
      - 1.0%
      - 0.563%
@@ -332,7 +357,7 @@ The unit counts each partition with the 101.5 mW of the partition's own run (REL
      - 0.852%
      - ``u_slice_se`` at (343.818, 89.936)
 
-Added rail by rail, the two levels drop at most 0.791 + 0.563 = 1.354% on VDD and 0.852 + 0.542 = 1.394% on VSS (RELRUN) from your supply at the M9 straps, against 2.5%.
+Added rail by rail, the two levels drop at most 0.791 + 0.563 = 1.354% on VDD and 0.852 + 0.542 = 1.394% on VSS (run 24) from your supply at the M9 straps, against 2.5%.
 The SRAM power is only what their Liberty views and the sign-off configuration's 5 mW a macro give, and the activity comes from a simulation without cell delays, so glitch power is left out.
 The figures are therefore estimates, and no dynamic drop was analysed.
 
@@ -348,7 +373,7 @@ Insertion and skew are taken from the unit pin at SS, with the 5% late derate an
 
    * - Figure
      - Limit
-     - RELRUN
+     - run 24
    * - insertion, unit pin to the latest register
      - 595 ps
      - 556.8 ps
@@ -365,7 +390,7 @@ Insertion and skew are taken from the unit pin at SS, with the 5% late derate an
      - 25 ps
      - 1.6 to 17.8 ps
 
-The latest register, ``u_slice_ne/u_group0.grp_bitmap_q[6]``, sets the insertion (RELRUN).
+The latest register, ``u_slice_ne/u_group0.grp_bitmap_q[6]``, sets the insertion (run 24).
 At FF the insertion is 354.9 ps and the trunk 132.9 to 146.6 ps.
 The insertion and skew limits are the specification's, the trunk budget and the offset limit are derived in *Roselite-FMU design plan*, section "Clock tree", and *Partition constraint set*, section "Clock offset".
 
@@ -374,7 +399,7 @@ It is common to every path of the partition and to the mean from which its port 
 When you time the unit, its trunk is in the unit's netlist and SPEF, and the 255 ps plays no part.
 
 ``mgmt_clk`` enters on the west edge at y = 239.244 and drives a small tree of its own in the register port front end.
-Its mean register arrival at SS is 229.1 ps (RELRUN's sign-off).
+Its mean register arrival at SS is 229.1 ps (run 24's sign-off).
 
 The two clocks are asynchronous, and every path between them is bounded to 833 ps ignoring the clock trees, with no hold check.
 
@@ -501,23 +526,23 @@ Verification
      - Not covered
    * - sign-off of each level
      - the installed ``signoff`` command, every check
-     - SIGNOFF PASS on both levels (RELRUN), setup +15.0 ps at SS and hold +1.6 ps at FF in the partition, setup +26.8 ps and hold +13.4 ps in the unit, and ``signoff run --release`` passes on both
+     - SIGNOFF PASS on both levels (run 24), setup +15.0 ps at SS and hold +1.6 ps at FF in the partition, setup +26.8 ps and hold +13.4 ps in the unit, and ``signoff run --release`` passes on both (run 26's record)
      - antenna, since the kit has no antenna rules
    * - DRC
      - the sign-off command's deck (258 rules) on the GDS of each level
-     - no class of error beyond what a stock ASAP7 block shows (RELRUN)
+     - no class of error beyond what a stock ASAP7 block shows (run 24)
      - markers in rules that stock blocks also break are not judged (15 rules in the partition and 16 in the unit in run 23), the deck runs on a sample of windows (83 of 414 in the partition and 396 of 1,978 in the unit in run 23), and the SRAMs are black boxes taken as their LEF pins
    * - LVS
      - the sign-off command, which traces the GDS's metal and vias to the cells' pins
-     - no opens, no shorts, every port labelled on its pin (RELRUN)
+     - no opens, no shorts, every port labelled on its pin (run 24)
      - the kit has no LVS deck, so no device is extracted, and the unit traces each partition to its pins only (the partition's own check covers its inside)
    * - flat timing
      - the project's flat timing of both levels at SS and FF, ``func`` and ``shift``, with each instance's SPEF
-     - every path met (RELRUN), least setup +15.47 ps at SS and least hold +1.63 ps at FF, both inside the partitions
+     - every path met (run 24), least setup +15.47 ps at SS and least hold +1.63 ps at FF, both inside the partitions
      - TT
    * - scan shift
      - simulation of every chain
-     - every chain shifts (RELRUN)
+     - every chain shifts (run 24)
      - placed netlists only, with the partitions modelled at the unit
    * - static IR drop
      - the sign-off command
@@ -534,12 +559,12 @@ The power and IR figures are estimates for the reason given under `Power`_.
 Open items
 ==========
 
-* The unit's port registers span 31.8 ps before their mean at SS, inside sign-off's 41.65 ps but 1.8 ps over the design plan's 30 ps (RELRUN). Flat timing meets every port hold with at least +33.2 ps.
-* The partition's hold at FF passes by 1.6 ps and its setup at SS by 15.0 ps, alone and in flat timing (RELRUN).
+* The unit's port registers span 31.8 ps before their mean at SS, inside sign-off's 41.65 ps but 1.8 ps over the design plan's 30 ps (run 24). Flat timing meets every port hold with at least +33.2 ps.
+* The partition's hold at FF passes by 1.6 ps and its setup at SS by 15.0 ps, alone and in flat timing (run 24).
 * 266 of the free M6 track positions are blocked in the channel by the unit's M6 straps, as described under `Free M6 tracks`_, and the track at each partition's pin edge stays covered in the unit's abstract.
 * Over each partition the unit's database covers 930 of the 931 free tracks. The track nearest the pin edge (0.016 um inside the partition) is open to the unit's router; the hand-off check finds no unit M6 wire on any open track.
-* The partition views on which the unit was built and signed off count the partition's 25 fF output load into every output arc. The hand-off views drop it. Timed on the hand-off Liberty, the unit reads the partitions' input slack 32 to 72 ps kinder than flat timing (``abstract_vs_flat.txt``), because the model's checks are taken at one input slew and without the derate, so take port timing from flat timing or from the netlist and SPEF.
+* The partition views on which the unit was built and signed off count the partition's 25 fF output load into every output arc. The hand-off views drop it. Timed on the hand-off Liberty, the unit reads the partitions' input slack 19 to 83 ps kinder than flat timing (run 24) (``abstract_vs_flat.txt``), because the model's checks are taken at one input slew and without the derate, so take port timing from flat timing or from the netlist and SPEF.
 * Global placement of the unit runs at a step coefficient of 1.02 and stops at an overflow of 0.19, short of the point where the region guides make it diverge.
 * The partition's ECO stage routes clean but is not part of the sign-off chain (run 25). The unit's ECO round only swaps thresholds.
-* The design comes to 76,861 standard cells after routing (RELRUN), against the plan's estimate of 96,000. No logic was added to reach a size.
+* The design comes to 76,861 standard cells after routing (run 24), against the plan's estimate of 96,000. No logic was added to reach a size.
 * Some code is still duplicated between the two SRAM wrappers, their simulation models and the two levels' flow settings.

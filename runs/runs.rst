@@ -300,6 +300,15 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - -
      - 0 (sign-off drc and routing)
      - 224.532 x 178.74
+   * - 26
+     - both, ``make signoff``
+     - release attempt from an empty build folder on 88db426; the partition's global route repaired differently from run 24 on the same inputs; record failed at both levels, unit slew 0.347 ns on two pins, flat ``key_valid`` -1.67 ps; hand-off and release bars passed on run 24's build
+     - +7.8 slice, +2.9 top, -1.67 flat
+     - -1.67 flat
+     - +5.9 slice, +18.5 top (FF)
+     - 0
+     - 0
+     - 224.532 x 178.74, 456.084 x 420.660
 
 .. list-table:: Function runs
    :header-rows: 1

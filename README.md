@@ -6,7 +6,7 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/fmu_top_routed.png" width="320" alt="fmu_top routed: four partitions around the spine"> <img src="runs/rule_slice_routed.png" width="300" alt="rule_slice routed">
 
-**Status: release 1.0 (RUNREL). Both levels read SIGNOFF PASS with the specification's corrected limits, the latency and outline goals judged, flat timing across both levels meets every path at SS and FF in func and shift, and the flat clock targets are met (run 24, the same figures in run 26).** `rule_slice` reads SIGNOFF PASS on every check: setup +15.0 ps at SS, hold +1.6 ps at FF. `fmu_top` reads SIGNOFF PASS on every check, DRC and LVS included: setup +26.8 ps at SS, hold +13.4 ps at FF, port-register skew 31.8 ps against sign-off's 41.65 (the design plan asks for 30, see Open) and register clock slew 32.1 ps. Flat timing of the pair meets every path; the least setup is +15.47 ps at SS inside the partitions, and the least hold +1.63 ps at FF inside the partitions. Clock insertion at SS is 556.8 ps against 595, the skew across partitions 72.9 ps against 100, and every partition's mean lies within 17.8 ps of the unit's (25 allowed). The RTL is frozen (design plan, section "RTL freeze"), with two later changes (runs 15 and 21), and both outlines are fixed in the flow's settings.
+**Status: both levels read SIGNOFF PASS with the specification's corrected limits, the latency and outline goals judged, flat timing across both levels meets every path at SS and FF in func and shift, and the flat clock targets are met; `make signoff` from an empty build folder passed every step on dc55821 (run 24). Release 1.0 is not made yet (see Release 1.0).** `rule_slice` reads SIGNOFF PASS on every check: setup +15.0 ps at SS, hold +1.6 ps at FF. `fmu_top` reads SIGNOFF PASS on every check, DRC and LVS included: setup +26.8 ps at SS, hold +13.4 ps at FF, port-register skew 31.8 ps against sign-off's 41.65 (the design plan asks for 30, see Open) and register clock slew 32.1 ps. Flat timing of the pair meets every path; the least setup is +15.47 ps at SS inside the partitions, and the least hold +1.63 ps at FF inside the partitions. Clock insertion at SS is 556.8 ps against 595, the skew across partitions 72.9 ps against 100, and every partition's mean lies within 17.8 ps of the unit's (25 allowed). The RTL is frozen (design plan, section "RTL freeze"), with two later changes (runs 15 and 21), and both outlines are fixed in the flow's settings.
 
 ## Targets and measured results
 
@@ -63,7 +63,7 @@ You can start the slice's ECO round alone with `make -o slice-final slice-eco`, 
 
 A step that fails is reported and the rest still run, so one pass shows every miss.
 The top's stage log check also fails on a global placement that diverged and went back to a snapshot (GPL-0323, GPL-0324, GPL-0998, GPL-0999), and `check-own-bad` sees it fail on a placement log with such a line.
-`make signoff` ran from an empty build folder on commit dc55821 in run 24 (2 hours 19 minutes) and every step passed: both sign-offs, four-state, scan shift, `check-vt`, flat timing, clock insertion and the bad-input checks (run 24's record). RUN26TEXT
+`make signoff` ran from an empty build folder on commit dc55821 in run 24 (2 hours 19 minutes) and every step passed: both sign-offs, four-state, scan shift, `check-vt`, flat timing, clock insertion and the bad-input checks (run 24's record). Run 26 repeated it on 88db426 and failed one step, the partition's `record` check (see Release 1.0).
 
 ## Hand-off views
 
@@ -79,6 +79,21 @@ The target fails on a missing or empty view, on LEF, Liberty and netlist pins th
 The kit has one RC model, so the SS and FF SPEF of a level come from the same extraction.
 *Roselite-FMU integration* (`doc/`) describes the views for chip integration.
 
+## Release 1.0
+
+Release 1.0 is not made yet.
+The release run (run 26) ran `make signoff` from an empty build folder on 88db426, which adds the partition's ECO stage of run 25 and the placement divergence check to the flow of run 24.
+From the same partition clock tree database as run 24, its global route placed and repaired differently (6,628 lines of the stage's DEF differ), and the routed partition read setup +7.8 ps and hold +5.9 ps against run 24's +15.0 and +1.6 ps. Its sign-off then failed the `record` check at both levels, because `runs/signoff.csv` still held run 23's slack, and the unit built on that partition failed sign-off's slew limit on two pins (0.347 ns against 0.32) and flat setup on `key_valid` by 1.67 ps.
+`runs/signoff.csv` now holds run 24's figures. What makes the partition's global route differ between runs with the same inputs and threads is not found yet (runs 22 and 23 repeated every database), so a rebuild from the same commit can miss where run 24 passed, and the release waits for that cause and for one `make signoff` that passes every step on the release commit.
+
+What stands for the release (run 26's record):
+
+- `make signoff` passed every step on dc55821 (run 24), and `signoff run --release` passes on both levels of that build.
+- `make handoff` on run 24's databases wrote and checked every view, and `make handoff-bad` saw each of its checks fail on a broken copy. The manifest is `runs/26_handoff_manifest.csv`.
+- *Roselite-FMU integration* (`doc/integration.rst`) gives the chip team the views, outline, pins, free M6 tracks, power, clocks, scan and port environment, with run 24's figures, and *Partition constraint set* gives each instance's port slack of the design handed over beside the rebudget of run 12.
+
+To build the hand-off from a clean checkout, run `make signoff` and then `make handoff`; the views land in `build/handoff/`.
+
 ## Tools
 
 - `signoff` (1.6d), the installed sign-off command: only its `SIGNOFF PASS` signs a level off. Its configurations are `signoff/rule_slice.toml` and `signoff/fmu_top.toml`, each including the specification's locked limits.
@@ -89,12 +104,13 @@ The kit has one RC model, so the SS and FF SPEF of a level come from the same ex
 
 `signoff/pending` is empty: every check of the sign-off command passes on both levels.
 
+- The build does not repeat: from the same partition clock tree database, run 26's global route repaired the partition differently, its unit then missed flat setup by 1.67 ps and the slew limit on two pins, and three steps of `make signoff` failed (run 26's record). Run 24 passed every step. The cause is not found, and no release is made until it is.
 - The unit's port registers span 31.8 ps before the mean at SS, which passes sign-off's bound of 41.65 ps but misses the design plan's 30 ps by 1.8 ps (run 24). The ECO round only speeds up late port registers. The hold budgets that count on the 30 ps hold in flat timing, with at least +33.2 ps of output hold and +91.5 ps of input hold at FF on every instance.
 - Thin margins (run 24): the partition's hold at FF passes by 1.6 ps, alone and in flat timing, on `u_input.in_key[28]` to `u_group0.key_q[43]`; its setup by 15.0 ps on `u_ctrl.clr_we` to the lane 11 SRAM's address, a register that the new leaf repeaters put 23 ps after the partition's mean.
 - The east branch of the unit's trunk is one buffer over a 122 um wire. Repeated once, it met the west branch at FF on global-route parasitics but left the west pins 27.6 ps late at SS and the trunk 14.5 ps longer, and global route stopped on setup (run 24's record), so it stays as the tree builder makes it. The ECO round evens the branches at SS with SLVT swaps; the FF offsets stayed within 17.8 ps in run 24 without its register-root step.
 - Global placement of the unit runs at a step coefficient of 1.02 and stops at an overflow of 0.19. The placer blocks each region box for the cells outside it, so unguided cells wired into the boxes pile against their walls and are thrown across in one step below an overflow of about 0.12, where it diverges (run 24's record). Reaching the default target needs another guide design, which has not been tried.
 - The slice's ECO stage (`make slice-eco`) reroutes only the nets that its edits touch, and its GDS passed sign-off's drc and routing checks (run 25, one hold buffer, on run 23's partition). It is not part of `make signoff`, and no other sign-off check has run on its database. A larger edit has not been routed by it yet. Its detailed route spends about 13 minutes per iteration on 4 threads and reports 200 spacing markers of its own on unchanged clock wires (run 25's record). The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
-- The partition's views on which the unit is built and signed off keep the partition's 25 fF output load under every output arc, so the unit sees the partitions' outputs 58 to 83 ps slower at SS and their output hold 34 to 37 ps kinder at FF than flat timing does (hand-off table of run 23). The hand-off views drop that load. The unit timed on the hand-off Liberty still reads input slack 32 to 72 ps kinder than flat, because the model's checks are taken at one input slew and without the derate; flat timing stays the judge of every port path.
+- The partition's views on which the unit is built and signed off keep the partition's 25 fF output load under every output arc, so the unit sees the partitions' output setup 57 to 82 ps worse at SS and their output hold 34 to 37 ps kinder at FF than flat timing does (run 24, run 26's record). The hand-off views drop that load. The unit timed on the hand-off Liberty still reads input setup 19 to 83 ps kinder than flat, because the model's checks are taken at one input slew and without the derate; flat timing stays the judge of every port path.
 - The free M6 tracks are not continuous across the unit: 133 short M6 straps of the unit's grid in the channel block 266 of their 1,862 positions, and the track at each partition's pin edge, 16 nm from the spine, stays covered in the unit's abstract.
 - The full design comes to 76,861 (4 x 15,455 + 15,041) standard cells after routing (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
 - `duplicates` still lists the two SRAM wrappers and their simulation models, which differ only in the macro and its sizes and stay as the frozen RTL has them, port lists and instance patterns that the RTL modules and benches share, the Python checks' common entry code and argument parsers, the hand-off's per-corner view recipes, and settings of the same shape in the two levels' flow files.
