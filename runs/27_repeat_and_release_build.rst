@@ -59,16 +59,19 @@ A flow that repeats exactly would run each stage with the layout fixed (``setarc
 Run 27
 ======
 
-``make signoff`` on 66f61d0 started at 14:10. The work stopped while it ran the unit's sign-off, so this record holds what had run by then:
+``make signoff`` on 66f61d0 started at 14:10. The work stopped after the unit's sign-off, while the later steps ran, so this record holds what had run by then:
 
 - Every partition database up to the final one (``6_final.odb``) is bit for bit run 24's, the global route's (1c93dada) included. The GDS files differ in bytes and were not compared further.
 - The partition's sign-off repeats run 24's figures: SIGNOFF PASS, 29 checks passed, setup +14.98 ps at SS, hold +1.63 ps at FF, latency 13 cycles, 4 cycles per key, die area 40,133 um\ :sup:`2`.
 - ``signoff run signoff/rule_slice.toml --release`` on that partition, under its own ``--out``: SIGNOFF PASS, 29 passed, in 637 s.
 - The unit's databases through the tree are run 24's. Its global-route database differs in bytes from run 24's with a log that agrees line for line; its routed database, the one before its ECO round and the final one (``5_2_route.odb``, ``6_final_pre_eco.odb``, ``6_final.odb``) are again bit for bit run 24's.
 - The unit's ECO round read setup -3.8 ps before and +21.8 ps after, and hold +13.4 ps at FF, as in run 24.
-- Not reached when the work stopped: the unit's sign-off, flat timing, clock insertion and the bad-input checks of ``make signoff``, then ``make handoff`` and the unit's ``signoff run --release``. The build folder of run 27 is kept for them.
+- The unit's sign-off (``make signoff``'s step): SIGNOFF PASS, 30 checks passed, setup +26.79 ps at SS, hold +13.37 ps at FF, as in run 24.
+- Not reached when the work stopped: four-state, scan shift, ``check-vt``, flat timing, clock insertion and the bad-input checks of ``make signoff``, then ``make handoff`` and the unit's ``signoff run --release``. The build folder of run 27 is kept for them.
 
 .. code-block:: text
 
    SIGNOFF PASS rule_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    figures: ... setup_slack_ns=0.014982 hold_slack_ns=0.001633 ...
+   SIGNOFF PASS fmu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: ... setup_slack_ns=0.026788 hold_slack_ns=0.013372 ...

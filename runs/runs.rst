@@ -310,11 +310,11 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 0
      - 224.532 x 178.74, 456.084 x 420.660
    * - 27
-     - both, ``make signoff`` (stopped at the unit's sign-off)
-     - the partition's global route repeated 21 times from run 24's tree database: it differs between runs with several threads and a randomized address layout, and repeats with the layout fixed or one thread; release build from an empty build folder on 66f61d0 repeated every partition database and the unit's routed and final databases of run 24; partition SIGNOFF PASS and ``--release`` PASS
-     - +15.0 slice
+     - both, ``make signoff`` (stopped after the unit's sign-off)
+     - the partition's global route repeated 21 times from run 24's tree database: it differs between runs with several threads and a randomized address layout, and repeats with the layout fixed or one thread; release build from an empty build folder on 66f61d0 repeated every partition database and the unit's routed and final databases of run 24; partition SIGNOFF PASS and ``--release`` PASS, unit SIGNOFF PASS
+     - +15.0 slice, +26.8 top
      - 0
-     - +1.6 slice (FF)
+     - +1.6 slice, +13.4 top (FF)
      - 0
      - 0
      - 224.532 x 178.74, 456.084 x 420.660

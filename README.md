@@ -6,7 +6,7 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/fmu_top_routed.png" width="320" alt="fmu_top routed: four partitions around the spine"> <img src="runs/rule_slice_routed.png" width="300" alt="rule_slice routed">
 
-**Status: both levels read SIGNOFF PASS with the specification's corrected limits, the latency and outline goals judged, flat timing across both levels meets every path at SS and FF in func and shift, and the flat clock targets are met; `make signoff` from an empty build folder passed every step on dc55821 (run 24). Release 1.0 is not made yet: its build, run 27 on 66f61d0, repeated run 24's partition and unit databases and the partition's sign-off, and stopped before the unit's sign-off (see Release 1.0).** `rule_slice` reads SIGNOFF PASS on every check: setup +15.0 ps at SS, hold +1.6 ps at FF. `fmu_top` reads SIGNOFF PASS on every check, DRC and LVS included: setup +26.8 ps at SS, hold +13.4 ps at FF, port-register skew 31.8 ps against sign-off's 41.65 (the design plan asks for 30, see Open) and register clock slew 32.1 ps. Flat timing of the pair meets every path; the least setup is +15.47 ps at SS inside the partitions, and the least hold +1.63 ps at FF inside the partitions. Clock insertion at SS is 556.8 ps against 595, the skew across partitions 72.9 ps against 100, and every partition's mean lies within 17.8 ps of the unit's (25 allowed). The RTL is frozen (design plan, section "RTL freeze"), with two later changes (runs 15 and 21), and both outlines are fixed in the flow's settings.
+**Status: both levels read SIGNOFF PASS with the specification's corrected limits, the latency and outline goals judged, flat timing across both levels meets every path at SS and FF in func and shift, and the flat clock targets are met; `make signoff` from an empty build folder passed every step on dc55821 (run 24). Release 1.0 is not made yet: its build, run 27 on 66f61d0, repeated run 24's partition and unit databases and both levels' sign-off, and stopped before its flat timing (see Release 1.0).** `rule_slice` reads SIGNOFF PASS on every check: setup +15.0 ps at SS, hold +1.6 ps at FF. `fmu_top` reads SIGNOFF PASS on every check, DRC and LVS included: setup +26.8 ps at SS, hold +13.4 ps at FF, port-register skew 31.8 ps against sign-off's 41.65 (the design plan asks for 30, see Open) and register clock slew 32.1 ps. Flat timing of the pair meets every path; the least setup is +15.47 ps at SS inside the partitions, and the least hold +1.63 ps at FF inside the partitions. Clock insertion at SS is 556.8 ps against 595, the skew across partitions 72.9 ps against 100, and every partition's mean lies within 17.8 ps of the unit's (25 allowed). The RTL is frozen (design plan, section "RTL freeze"), with two later changes (runs 15 and 21), and both outlines are fixed in the flow's settings.
 
 ## Targets and measured results
 
@@ -83,8 +83,8 @@ The kit has one RC model, so the SS and FF SPEF of a level come from the same ex
 
 Release 1.0 is not made yet.
 Run 26's rebuild on 88db426 differed from run 24 from the partition's global route on (run 26's record). Run 27 found why: that stage's repair orders something by memory address, so with several threads and a randomized address layout it can differ between runs on the same inputs. In 21 trials from run 24's tree database it repeated whenever the layout was fixed (`setarch -R`, 5 of 5) or one thread ran (3 of 3), and gave four different databases otherwise (run 27's record). The flow does not fix the layout yet.
-Run 27 is the release build: `make signoff` from an empty build folder on 66f61d0. Every partition database came out bit for bit as run 24's, and so did the unit's routed and final databases; the partition read SIGNOFF PASS (+15.0 ps setup, +1.6 ps hold), and `signoff run --release` on it passed.
-The work stopped while run 27 ran the unit's sign-off, so the unit's sign-off, flat timing, clock insertion, `make handoff` and the unit's `signoff run --release` on run 27 have not run; they are what the release still needs.
+Run 27 is the release build: `make signoff` from an empty build folder on 66f61d0. Every partition database came out bit for bit as run 24's, and so did the unit's routed and final databases; the partition read SIGNOFF PASS (+15.0 ps setup, +1.6 ps hold), and `signoff run --release` on it passed; the unit read SIGNOFF PASS (+26.8 ps, +13.4 ps).
+The work stopped after the unit's sign-off, so four-state, scan shift, `check-vt`, flat timing, clock insertion, `make handoff` and the unit's `signoff run --release` on run 27 have not run; they are what the release still needs.
 
 What stands for the release (run 26's record):
 
@@ -105,7 +105,7 @@ To build the hand-off from a clean checkout, run `make signoff` and then `make h
 `signoff/pending` is empty: every check of the sign-off command passes on both levels.
 
 - The build does not always repeat: the partition's global-route repair orders something by memory address, so with several threads and a randomized address layout a rebuild from the same inputs can differ (run 26's partition did, and its unit then missed flat setup by 1.67 ps and the slew limit on two pins). Fixing the layout (`setarch -R`) made the stage repeat in 5 of 5 trials (run 27's record), but it has not been tried on a whole build or in CI's container, so the flow does not use it yet. Runs 22, 23, 24 and 27 repeated their routed databases.
-- Release 1.0 waits for run 27's unit sign-off, flat timing and clock insertion, `make handoff` and the unit's `signoff run --release` on its build.
+- Release 1.0 waits for run 27's four-state, scan shift, `check-vt`, flat timing and clock insertion, `make handoff` and the unit's `signoff run --release` on its build.
 - The unit's port registers span 31.8 ps before the mean at SS, which passes sign-off's bound of 41.65 ps but misses the design plan's 30 ps by 1.8 ps (run 24). The ECO round only speeds up late port registers. The hold budgets that count on the 30 ps hold in flat timing, with at least +33.2 ps of output hold and +91.5 ps of input hold at FF on every instance.
 - Thin margins (run 24): the partition's hold at FF passes by 1.6 ps, alone and in flat timing, on `u_input.in_key[28]` to `u_group0.key_q[43]`; its setup by 15.0 ps on `u_ctrl.clr_we` to the lane 11 SRAM's address, a register that the new leaf repeaters put 23 ps after the partition's mean.
 - The east branch of the unit's trunk is one buffer over a 122 um wire. Repeated once, it met the west branch at FF on global-route parasitics but left the west pins 27.6 ps late at SS and the trunk 14.5 ps longer, and global route stopped on setup (run 24's record), so it stays as the tree builder makes it. The ECO round evens the branches at SS with SLVT swaps; the FF offsets stayed within 17.8 ps in run 24 without its register-root step.
