@@ -19,9 +19,20 @@ STAMPS        := $(SLICE_WORK)/stamps
 # DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# OpenROAD's repair in the partition's global route orders work by memory address: with several
+# threads and a randomized address layout the same inputs gave four different databases, with the
+# layout fixed five of five repeated (record of run 27). So every build stage of both levels runs
+# with address-space layout randomization off (setarch -R, inherited by every process the stage
+# starts), and the stage hashes include the setting. Where the kernel refuses it, make warns and
+# the stages run with the layout randomized.
+FIXED_LAYOUT := $(shell setarch $$(uname -m) -R true >/dev/null 2>&1 && echo setarch $$(uname -m) -R)
+ifeq ($(FIXED_LAYOUT),)
+$(warning setarch -R was refused: build stages run with a randomized address layout and may not repeat)
+endif
+
 # -j1: the flow's do-* targets name no order among themselves, so under a parallel parent make
 # (make ci runs two jobs) a later stage could start before the one it reads has written.
-orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
+orfs = $(FIXED_LAYOUT) $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(1) PROJECT_DIR=$(PROJECT_DIR) \
   FLOW_LIB=$(PROJECT_DIR)/flow/lib WORK_HOME=$(SLICE_WORK) \
   SDC_FILE=$(abspath $(SLICE_SDC)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
@@ -34,7 +45,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/$(1) RUN_LOG_NAME_STEM
 
 # Content of each stage's inputs, chained to the stage before
 SLICE_FLOW       := $(PROJECT_DIR)/flow/rule_slice
-hash = { cat $(1); echo '$(DONT_USE) $(NUM_CORES)'; } | sha256sum | cut -c1-16
+hash = { cat $(1); echo '$(DONT_USE) $(NUM_CORES) $(FIXED_LAYOUT)'; } | sha256sum | cut -c1-16
 SLICE_RTL        = $(sort $(wildcard $(addprefix $(PROJECT_DIR)/rtl/, rule_*.sv slice_*.sv lane_*.sv ram_64x256.sv clock_gate.sv)))
 SYNTH_INPUTS     = $(SLICE_RTL) $(abspath $(SLICE_SDC)) $(SLICE_CONFIG) $(SLICE_FLOW)/synth.mk
 FLOORPLAN_INPUTS = $(STAMPS)/synth $(SLICE_FLOW)/floorplan.mk $(PROJECT_DIR)/flow/lib/scan.tcl \

@@ -26,8 +26,9 @@ TOP_SLICE_GDS     ?= $(TOP_SLICE_RESULTS)/6_final.gds
 # list goes on the command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# -j1: the flow's stage targets run in the order given, also under a parallel parent make
-TOP_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
+# -j1: the flow's stage targets run in the order given, also under a parallel parent make.
+# FIXED_LAYOUT (the Makefile's) runs each stage with the address layout fixed.
+TOP_ORFS = $(FIXED_LAYOUT) $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_DIR)/config.mk PROJECT_DIR=$(PROJECT_DIR) \
   WORK_HOME=$(TOP_WORK) TOP_VIEWS=$(TOP_VIEWS) SDC_FILE=$(abspath $(TOP_SDC)) \
   TOP_SDC_FILE=$(abspath $(TOP_SDC)) TOP_SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) \
@@ -41,7 +42,7 @@ define top_view
 	  VIEW_LIB_FILES="$(call TOP_VIEW_LIBS,$(3))" PLATFORM_DIR=$(PLATFORM_DIR_ASAP7) \
 	  SLICE_ODB=$(abspath $(TOP_SLICE_ODB)) SLICE_SDC=$(abspath $(TOP_SLICE_SDC)) \
 	  SLICE_SPEF=$(abspath $(TOP_SLICE_SPEF)) \
-	  openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_DIR)/slice_views.tcl \
+	  $(FIXED_LAYOUT) openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_DIR)/slice_views.tcl \
 	  2>&1 | tee $(TOP_VIEWS)/slice_views_$(1).log
 endef
 
