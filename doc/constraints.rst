@@ -342,7 +342,7 @@ Port slack at hand-over
 
 The budgets above are those of the design handed over.
 Its functional port slack is taken in the same way as the run-12 figures, by the flat timing script on the release build, and goes beside them below.
-The build handed over (run 24) is given with run 23, the last build before the partition's clock tree change (``flat_timing.csv``, columns ``func_*``, SS for setup and FF for hold, in ps).
+The build handed over (run 24) is given with run 23, the last build before the partition's clock tree change (``flat_timing.csv``, columns ``func_*``, SS for setup and FF for hold, in ps). The release 1.0 build, run 28, wrote a ``flat_timing.csv`` equal to run 24's, so the rows of run 24 stand for it.
 
 .. list-table::
    :header-rows: 1

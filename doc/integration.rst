@@ -7,7 +7,7 @@ It contains four placements of one hardened partition, ``rule_slice``, around a 
 The core clock ``clk`` runs at 1.2 GHz (0.833 ns) and the management clock ``mgmt_clk`` at 250 MHz.
 The ports, registers and timing of the interface are specified in *Roselite-FMU interface*, and this guide gives what you need to place, connect, power and time the block in your chip.
 
-Every measured figure names the run that made it. The figures are those of run 24, the latest build in which ``make signoff`` passed every step, and its views were written by ``make handoff`` (run 26's record).
+Every measured figure names the run that made it. The figures were first measured in run 24. Run 28 is the release 1.0 build (commit 05f332e, tag ``v1.0``): ``make signoff`` passed every step, its databases hold run 24's placement, wires and netlists, every sign-off, flat timing and clock figure equals run 24's, and ``make handoff`` wrote views whose Liberty, LEF, netlists, SDC and reports are byte for byte run 24's (run 28's record). So each figure below that names run 24 holds for the release as it stands.
 
 Hand-off views
 ==============
@@ -66,6 +66,60 @@ Each level's files sit in a folder of its own (``rule_slice/`` and ``fmu_top/``)
 
 The kit gives one set of wire RC for every corner, so the SPEF files of the corners carry the same parasitics.
 Sign-off extracts each level once and reads the same wire capacitance at SS, TT and FF.
+
+Abstract against flat timing
+----------------------------
+
+``make handoff`` times the unit with the partition's hand-off Liberty in place of its netlist and SPEF, at SS for setup and FF for hold, and compares each instance's worst port slack with flat timing of the two levels (``abstract_vs_flat.txt``).
+The table below is that file as run 28 wrote it, in ps; run 24's is the same.
+*Abstract* is the unit on the hand-off Liberty; *Build view* is the unit on the partition views that its build and sign-off used, which keep the partition's 25 fF output load.
+A positive difference means the abstract reads kinder than flat.
+The rows *input* and *output* take every port path in ``func``, the rows *func_input* and *func_output* the same without the scan ports.
+
+.. code-block:: text
+
+   Instance     Ports        Check  Corner      Flat  Abstract     Diff Build view     Diff
+   u_slice_nw   input        setup  SS        118.65    146.63   +27.98     146.63   +27.98
+   u_slice_nw   input        hold   FF         87.64    103.40   +15.76     103.40   +15.76
+   u_slice_nw   output       setup  SS        448.89    455.04    +6.15     366.61   -82.28
+   u_slice_nw   output       hold   FF         35.97     42.39    +6.42      72.84   +36.87
+   u_slice_nw   func_input   setup  SS        118.65    146.63   +27.98     146.63   +27.98
+   u_slice_nw   func_input   hold   FF         91.52    104.49   +12.97     104.49   +12.97
+   u_slice_nw   func_output  setup  SS        448.89    455.04    +6.15     366.61   -82.28
+   u_slice_nw   func_output  hold   FF         35.97     42.39    +6.42      72.84   +36.87
+   u_slice_ne   input        setup  SS         64.17    117.56   +53.39     117.56   +53.39
+   u_slice_ne   input        hold   FF         91.65    109.27   +17.62     109.27   +17.62
+   u_slice_ne   output       setup  SS        108.01    119.82   +11.81      51.12   -56.89
+   u_slice_ne   output       hold   FF         40.79     44.37    +3.58      74.76   +33.97
+   u_slice_ne   func_input   setup  SS         64.17    147.43   +83.26     147.43   +83.26
+   u_slice_ne   func_input   hold   FF         91.65    109.27   +17.62     109.27   +17.62
+   u_slice_ne   func_output  setup  SS        108.01    119.82   +11.81      51.12   -56.89
+   u_slice_ne   func_output  hold   FF         40.79     44.37    +3.58      74.76   +33.97
+   u_slice_sw   input        setup  SS        110.63    142.34   +31.71     142.34   +31.71
+   u_slice_sw   input        hold   FF         93.87    107.10   +13.23     107.10   +13.23
+   u_slice_sw   output       setup  SS        453.64    459.39    +5.75     371.91   -81.73
+   u_slice_sw   output       hold   FF         33.20     39.63    +6.43      70.03   +36.83
+   u_slice_sw   func_input   setup  SS        110.63    142.34   +31.71     142.34   +31.71
+   u_slice_sw   func_input   hold   FF         93.87    107.10   +13.23     107.10   +13.23
+   u_slice_sw   func_output  setup  SS        453.64    459.39    +5.75     371.91   -81.73
+   u_slice_sw   func_output  hold   FF         33.20     39.63    +6.43      70.03   +36.83
+   u_slice_se   input        setup  SS         63.80     83.24   +19.44      83.24   +19.44
+   u_slice_se   input        hold   FF        113.98    117.39    +3.41     117.39    +3.41
+   u_slice_se   output       setup  SS        109.08    120.82   +11.74      52.12   -56.96
+   u_slice_se   output       hold   FF         35.16     38.79    +3.63      69.18   +34.02
+   u_slice_se   func_input   setup  SS         63.80    147.28   +83.48     147.28   +83.48
+   u_slice_se   func_input   hold   FF        113.98    117.39    +3.41     117.39    +3.41
+   u_slice_se   func_output  setup  SS        109.08    120.82   +11.74      52.12   -56.96
+   u_slice_se   func_output  hold   FF         35.16     38.79    +3.63      69.18   +34.02
+
+The abstract reads kinder than flat in every row:
+
+* Input setup, by 19 to 83 ps. The model takes its setup checks at one input slew, where in flat timing the write data reach the east pair over long wires with slow edges, and the unit's derate does not apply to the model's check arcs. The largest gaps, 83 ps on ``u_slice_ne`` and ``u_slice_se``, are on ``wr_data``.
+* Input hold, by 3 to 18 ps, which the same two causes would explain; this was not analysed path by path.
+* Output setup, by 6 to 12 ps, and output hold, by 4 to 6 ps. The cause was not looked for.
+
+The views of the unit's build read output setup 57 to 82 ps worse and output hold 34 to 37 ps kinder than flat timing, because of the 25 fF load under every output arc.
+Take the port timing of the partitions from flat timing, or from the partition's netlist and SPEF, and not from the Liberty alone.
 
 Constraints
 -----------
@@ -526,7 +580,7 @@ Verification
      - Not covered
    * - sign-off of each level
      - the installed ``signoff`` command, every check
-     - SIGNOFF PASS on both levels (run 24), setup +15.0 ps at SS and hold +1.6 ps at FF in the partition, setup +26.8 ps and hold +13.4 ps in the unit, and ``signoff run --release`` passes on both (run 26's record)
+     - SIGNOFF PASS on both levels (run 24, and run 28, the release build), setup +15.0 ps at SS and hold +1.6 ps at FF in the partition, setup +26.8 ps and hold +13.4 ps in the unit, and ``signoff run --release`` passes on both (run 28's record)
      - antenna, since the kit has no antenna rules
    * - DRC
      - the sign-off command's deck (258 rules) on the GDS of each level

@@ -54,7 +54,7 @@ What the release does about it
 ------------------------------
 
 Run 27 (below) ran with the flow unchanged, as ``make signoff`` runs from a clean checkout, and its partition global route came out as run 24's (1c93dada).
-A flow that repeats exactly would run each stage with the layout fixed (``setarch -R``). That has been tried on the global-route stage only, not on a whole build, and whether CI's container lets ``setarch`` set the flag has not been tried, so it is not part of the flow yet (see README, "Open").
+A flow that repeats exactly would run each stage with the layout fixed (``setarch -R``). That has been tried on the global-route stage only, not on a whole build, and whether CI's container lets ``setarch`` set the flag has not been tried, so it was not part of the flow at run 27; commit 05f332e made it so, and run 28 built the release with it.
 
 Run 27
 ======
@@ -67,7 +67,7 @@ Run 27
 - The unit's databases through the tree are run 24's. Its global-route database differs in bytes from run 24's with a log that agrees line for line; its routed database, the one before its ECO round and the final one (``5_2_route.odb``, ``6_final_pre_eco.odb``, ``6_final.odb``) are again bit for bit run 24's.
 - The unit's ECO round read setup -3.8 ps before and +21.8 ps after, and hold +13.4 ps at FF, as in run 24.
 - The unit's sign-off (``make signoff``'s step): SIGNOFF PASS, 30 checks passed, setup +26.79 ps at SS, hold +13.37 ps at FF, as in run 24.
-- Not reached when the work stopped: four-state, scan shift, ``check-vt``, flat timing, clock insertion and the bad-input checks of ``make signoff``, then ``make handoff`` and the unit's ``signoff run --release``. The build folder of run 27 is kept for them.
+- Not reached when the work stopped: four-state, scan shift, ``check-vt``, flat timing, clock insertion and the bad-input checks of ``make signoff``, then ``make handoff`` and the unit's ``signoff run --release``. The build folder of run 27 is kept for them. They ran later, each as its own make target on that folder, and passed, and so did ``make handoff`` (run 28's record); the unit's ``--release`` run was not made on run 27, since run 28 became the release build.
 
 .. code-block:: text
 

@@ -311,10 +311,19 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 224.532 x 178.74, 456.084 x 420.660
    * - 27
      - both, ``make signoff`` (stopped after the unit's sign-off)
-     - the partition's global route repeated 21 times from run 24's tree database: it differs between runs with several threads and a randomized address layout, and repeats with the layout fixed or one thread; release build from an empty build folder on 66f61d0 repeated every partition database and the unit's routed and final databases of run 24; partition SIGNOFF PASS and ``--release`` PASS, unit SIGNOFF PASS
+     - the partition's global route repeated 21 times from run 24's tree database: it differs between runs with several threads and a randomized address layout, and repeats with the layout fixed or one thread; release build from an empty build folder on 66f61d0 repeated every partition database and the unit's routed and final databases of run 24; partition SIGNOFF PASS and ``--release`` PASS, unit SIGNOFF PASS; its remaining steps, run afterwards as separate make targets on its build folder, and ``make handoff`` passed (run 28's record)
      - +15.0 slice, +26.8 top
      - 0
      - +1.6 slice, +13.4 top (FF)
+     - 0
+     - 0
+     - 224.532 x 178.74, 456.084 x 420.660
+   * - 28
+     - both, ``make signoff``, ``make handoff``, ``--release``
+     - release 1.0 on 05f332e, every build stage with the address layout fixed; ``make signoff`` from an empty build folder passed every step; databases hold run 24's placement, wires and netlists (global-route databases differ in bytes); both levels SIGNOFF PASS; ``make handoff`` and ``make handoff-bad`` pass; ``--release`` PASS on both levels
+     - +15.0 slice, +26.8 top, +15.47 flat
+     - 0
+     - +1.6 slice, +13.4 top (FF), +1.63 flat
      - 0
      - 0
      - 224.532 x 178.74, 456.084 x 420.660

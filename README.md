@@ -6,31 +6,32 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/fmu_top_routed.png" width="320" alt="fmu_top routed: four partitions around the spine"> <img src="runs/rule_slice_routed.png" width="300" alt="rule_slice routed">
 
-**Status: both levels read SIGNOFF PASS with the specification's corrected limits, the latency and outline goals judged, flat timing across both levels meets every path at SS and FF in func and shift, and the flat clock targets are met; `make signoff` from an empty build folder passed every step on dc55821 (run 24). Release 1.0 is not made yet: its build, run 27 on 66f61d0, repeated run 24's partition and unit databases and both levels' sign-off, and stopped before its flat timing (see Release 1.0).** `rule_slice` reads SIGNOFF PASS on every check: setup +15.0 ps at SS, hold +1.6 ps at FF. `fmu_top` reads SIGNOFF PASS on every check, DRC and LVS included: setup +26.8 ps at SS, hold +13.4 ps at FF, port-register skew 31.8 ps against sign-off's 41.65 (the design plan asks for 30, see Open) and register clock slew 32.1 ps. Flat timing of the pair meets every path; the least setup is +15.47 ps at SS inside the partitions, and the least hold +1.63 ps at FF inside the partitions. Clock insertion at SS is 556.8 ps against 595, the skew across partitions 72.9 ps against 100, and every partition's mean lies within 17.8 ps of the unit's (25 allowed). The RTL is frozen (design plan, section "RTL freeze"), with two later changes (runs 15 and 21), and both outlines are fixed in the flow's settings.
+**Status: release 1.0 is made on 05f332e (tag `v1.0`). Its build, run 28, is `make signoff` from a clean checkout and an empty build folder, and every step passed; `make handoff` wrote and checked every view, and `signoff run --release` passed on both levels (see Release 1.0).** `rule_slice` reads SIGNOFF PASS on every check: setup +15.0 ps at SS, hold +1.6 ps at FF. `fmu_top` reads SIGNOFF PASS on every check, DRC and LVS included: setup +26.8 ps at SS, hold +13.4 ps at FF, port-register skew 31.8 ps against sign-off's 41.65 (the design plan asks for 30, see Open) and register clock slew 32.1 ps. Flat timing of the pair meets every path; the least setup is +15.47 ps at SS inside the partitions, and the least hold +1.63 ps at FF inside the partitions. Clock insertion at SS is 556.8 ps against 595, the skew across partitions 72.9 ps against 100, and every partition's mean lies within 17.8 ps of the unit's (25 allowed). These figures are run 28's. The RTL is frozen (design plan, section "RTL freeze"), with two later changes (runs 15 and 21), and both outlines are fixed in the flow's settings.
 
 ## Targets and measured results
 
 Figures from the runs recorded in `runs/` (Runs, and each run's record); the commit is the one the run was made on.
+Run 28 is the release 1.0 build; its partition and unit databases hold run 24's placement, wires and netlists, and each of its figures below equals run 24's.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +15.0 ps (+31.1 in run 23); top, sign-off: +26.8 ps (`key_valid`); flat: every path met, least +15.47 ps inside the partitions (`u_ctrl.clr_we` to the lane 11 SRAM's address), +16.97 ps inside the top (`key_valid`); every port path of every instance (least input +63.8 ps, `u_slice_se`, and output +108.0 ps, `u_slice_ne`) | 24, dc55821 |
-| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 24, dc55821 |
-| Hold at SS and FF | no violation | slice, sign-off: met, +1.6 ps at FF (+3.6 in run 23), 2,165 hold buffers; top, sign-off: met, +13.4 ps at FF, 3,030 hold buffers; flat: every path met, least +1.63 ps at FF inside the partitions, the same as the slice alone | 24, dc55821 |
-| Key-to-bitmap latency | at most 16 cycles | 13 cycles (sign-off goal `bench_latency_cycles`, judged from run 24 on; the earlier goal named a figure that the testbench does not print, so no run before judged it) | 24, dc55821 |
-| Throughput | one key every 4 cycles | 4 cycles per key (sign-off goal `bench_cycles_per_key`, workload) | 24, dc55821 |
-| Outline | partition at most 40,133 um2, unit at most 191,857 um2 | 224.532 x 178.740 um (40,133 um2) and 456.084 x 420.660 um (191,856 um2), fixed in the flow's settings (sign-off goal `die_area_um2`) | 24, dc55821 |
-| Clock insertion from the unit pin | at most 595 ps | flat at SS with derate and driver: 556.8 ps (593.0 in run 23); trunk 204.6 to 207.8 ps against 255 | 24, dc55821 |
-| Skew across partitions | at most 100 ps | flat at SS: 72.9 ps (93.6 in run 23); partition means 9.6 to 12.8 ps from the top's at SS and 1.6 to 17.8 ps at FF, against 25 | 24, dc55821 |
-| Unit port registers from the mean arrival | at most 30 ps (plan; sign-off's bound 41.65 ps) | sign-off: 31.8 ps, over the plan's 30 (28.6 in run 23) | 24, dc55821 |
-| SLVT share | at most 32% of cells | routed: slice 0%, top 2.93%, unit 0.57% (441 cells, `make check-vt`) | 24, dc55821 |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.563%, top 0.852% (sign-off figures) | 24, dc55821 |
-| Partition starting utilization | 52% | 51.97% (`slice-check-floorplan`) | 24, dc55821 |
-| Channel between partitions | at most 12 um | 7.02 um | 24, dc55821 |
-| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,197, top 7,282 (sign-off figures); routed: 4 x 15,455 + 15,041 = 76,861 standard cells without taps and fill (`make check-vt`) | 24, dc55821 |
-| SRAM macros | 50 | 50 (12 per slice, 2 at the top) | 03, 6b932ae |
-| Coverage | 90% lines and branches | 100% lines, 99.1% branches (98.1% in run 04) | 21, 4103281 |
-| Mutants | 26 of 30, 14 of 20 control | top 30 / 19, slice 30 / 20 | 05, 6b932ae |
+| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +15.0 ps (+31.1 in run 23); top, sign-off: +26.8 ps (`key_valid`); flat: every path met, least +15.47 ps inside the partitions (`u_ctrl.clr_we` to the lane 11 SRAM's address), +16.97 ps inside the top (`key_valid`); every port path of every instance (least input +63.8 ps, `u_slice_se`, and output +108.0 ps, `u_slice_ne`) | 28, 05f332e |
+| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 28, 05f332e |
+| Hold at SS and FF | no violation | slice, sign-off: met, +1.6 ps at FF (+3.6 in run 23), 2,165 hold buffers; top, sign-off: met, +13.4 ps at FF, 3,030 hold buffers; flat: every path met, least +1.63 ps at FF inside the partitions, the same as the slice alone | 28, 05f332e |
+| Key-to-bitmap latency | at most 16 cycles | 13 cycles (sign-off goal `bench_latency_cycles`, judged from run 24 on; the earlier goal named a figure that the testbench does not print, so no run before judged it) | 28, 05f332e |
+| Throughput | one key every 4 cycles | 4 cycles per key (sign-off goal `bench_cycles_per_key`, workload) | 28, 05f332e |
+| Outline | partition at most 40,133 um2, unit at most 191,857 um2 | 224.532 x 178.740 um (40,133 um2) and 456.084 x 420.660 um (191,856 um2), fixed in the flow's settings (sign-off goal `die_area_um2`) | 28, 05f332e |
+| Clock insertion from the unit pin | at most 595 ps | flat at SS with derate and driver: 556.8 ps (593.0 in run 23); trunk 204.6 to 207.8 ps against 255 | 28, 05f332e |
+| Skew across partitions | at most 100 ps | flat at SS: 72.9 ps (93.6 in run 23); partition means 9.6 to 12.8 ps from the top's at SS and 1.6 to 17.8 ps at FF, against 25 | 28, 05f332e |
+| Unit port registers from the mean arrival | at most 30 ps (plan; sign-off's bound 41.65 ps) | sign-off: 31.8 ps, over the plan's 30 (28.6 in run 23) | 28, 05f332e |
+| SLVT share | at most 32% of cells | routed: slice 0%, top 2.93%, unit 0.57% (441 cells, `make check-vt`) | 28, 05f332e |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.563%, top 0.852% (sign-off figures) | 28, 05f332e |
+| Partition starting utilization | 52% | 51.97% (`slice-check-floorplan`) | 28, 05f332e |
+| Channel between partitions | at most 12 um | 7.02 um | 28, 05f332e |
+| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,197, top 7,282 (sign-off figures); routed: 4 x 15,455 + 15,041 = 76,861 standard cells without taps and fill (`make check-vt`) | 28, 05f332e |
+| SRAM macros | 50 | 50 (12 per slice, 2 at the top, counted in the final databases written as DEF) | 28, 05f332e |
+| Coverage | 90% lines and branches | top 100% lines, 99.1% branches (98.1% in run 04); slice 100% and 100% | 28, 05f332e |
+| Mutants | 26 of 30, 14 of 20 control | top 30 / 19, slice 30 / 20 | 28, 05f332e |
 
 Figures that rest on the SRAMs' typical-only timing view, derated by 10%, are estimates.
 
@@ -63,7 +64,8 @@ You can start the slice's ECO round alone with `make -o slice-final slice-eco`, 
 
 A step that fails is reported and the rest still run, so one pass shows every miss.
 The top's stage log check also fails on a global placement that diverged and went back to a snapshot (GPL-0323, GPL-0324, GPL-0998, GPL-0999), and `check-own-bad` sees it fail on a placement log with such a line.
-`make signoff` ran from an empty build folder on commit dc55821 in run 24 (2 hours 19 minutes) and every step passed: both sign-offs, four-state, scan shift, `check-vt`, flat timing, clock insertion and the bad-input checks (run 24's record). Run 26 repeated it on 88db426 and failed one step, the partition's `record` check (see Release 1.0).
+`make signoff` ran from an empty build folder on the release commit 05f332e in run 28 (2 hours 35 minutes) and every step passed: both sign-offs, four-state, scan shift, `check-vt`, flat timing, clock insertion and the bad-input checks (run 28's record). It passed in the same way on dc55821 in run 24; run 26, on 88db426 before the address layout was fixed, failed one step, the partition's `record` check (run 26's record).
+Every build stage of both levels runs with the address layout fixed (`setarch -R`), since the partition's global-route repair orders work by memory address (run 27's record); the stage hashes include the setting, and make warns and runs with the layout randomized where the kernel refuses it.
 
 ## Hand-off views
 
@@ -81,33 +83,39 @@ The kit has one RC model, so the SS and FF SPEF of a level come from the same ex
 
 ## Release 1.0
 
-Release 1.0 is not made yet.
-Run 26's rebuild on 88db426 differed from run 24 from the partition's global route on (run 26's record). Run 27 found why: that stage's repair orders something by memory address, so with several threads and a randomized address layout it can differ between runs on the same inputs. In 21 trials from run 24's tree database it repeated whenever the layout was fixed (`setarch -R`, 5 of 5) or one thread ran (3 of 3), and gave four different databases otherwise (run 27's record). The flow does not fix the layout yet.
-Run 27 is the release build: `make signoff` from an empty build folder on 66f61d0. Every partition database came out bit for bit as run 24's, and so did the unit's routed and final databases; the partition read SIGNOFF PASS (+15.0 ps setup, +1.6 ps hold), and `signoff run --release` on it passed; the unit read SIGNOFF PASS (+26.8 ps, +13.4 ps).
-The work stopped after the unit's sign-off, so four-state, scan shift, `check-vt`, flat timing, clock insertion, `make handoff` and the unit's `signoff run --release` on run 27 have not run; they are what the release still needs.
+Release 1.0 is commit 05f332e, tagged `v1.0`. Later commits on main change only records and documents.
 
-What stands for the release (run 26's record):
+| Step | Run | Result |
+|---|---|---|
+| `make signoff`, clean clone of 05f332e, empty build folder | 28 | every step passed (16:54 to 19:29): `rule_slice` SIGNOFF PASS (29 checks), `fmu_top` SIGNOFF PASS (30 checks), four-state, scan shift, `check-vt`, flat timing, clock insertion, bad-input checks |
+| `make handoff` on run 28's databases | 28 | every view built and checked in 519 s; 38 of its 48 files byte for byte run 24's, the other ten (SPEF, GDS, flat timing logs) differing in dates and times only |
+| `make handoff-bad` | 28 | every bad case failed for its own reason |
+| `signoff run signoff/rule_slice.toml --release` (own `--out`) | 28 | SIGNOFF PASS, 29 passed, 12 minutes |
+| `signoff run signoff/fmu_top.toml --release` (own `--out`) | 28 | SIGNOFF PASS, 30 passed, 30 minutes |
 
-- `make signoff` passed every step on dc55821 (run 24), and `signoff run --release` passes on both levels of that build.
-- `make handoff` on run 24's databases wrote and checked every view, and `make handoff-bad` saw each of its checks fail on a broken copy. The manifest is `runs/26_handoff_manifest.csv`.
-- *Roselite-FMU integration* (`doc/integration.rst`) gives the chip team the views, outline, pins, free M6 tracks, power, clocks, scan and port environment, with run 24's figures, and *Partition constraint set* gives each instance's port slack of the design handed over beside the rebudget of run 12.
+Run 28's partition databases are bit for bit run 24's but for the global-route one, and its unit's final database holds run 24's placement, wires and netlist (its DEF is the same); every sign-off figure, flat timing table and clock insertion table of run 28 equals run 24's. The global-route databases of both levels differ in bytes from run 24's with the same placement, guides and logs, and so do the unit's later databases with the same DEF (run 28's record).
 
-To build the hand-off from a clean checkout, run `make signoff` and then `make handoff`; the views land in `build/handoff/`.
+Closed in this release: every check of the sign-off command on both levels; the latency, throughput and outline goals; flat timing of both levels at SS and FF in `func` and `shift` with one partition constraint set on all four placements, and each instance's port slack before and after the rebudget (*Partition constraint set*); the flat clock targets; the SLVT share; the hand-off views and *Roselite-FMU integration*.
+Open in this release: the items under Open below, among them the port registers' 31.8 ps against the design plan's 30 ps, the partition's 1.6 ps hold margin, and a repeatable build that rests on one whole build with the address layout fixed.
+
+The hand-off holds, per level, GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF at SS and FF and plain SDC for `func` and `shift` (Hand-off views, above), the flat timing reports of both levels, the table of each instance's port slack with the unit timed on the partition's Liberty against flat timing, and a manifest.
+Run 28's manifest is `runs/28_handoff_manifest.csv`; none of the views is committed.
+To build the hand-off from a clean checkout of `v1.0`, run `make signoff` and then `make handoff`; the views land in `build/handoff/`.
 
 ## Tools
 
 - `signoff` (1.6d), the installed sign-off command: only its `SIGNOFF PASS` signs a level off. Its configurations are `signoff/rule_slice.toml` and `signoff/fmu_top.toml`, each including the specification's locked limits.
 - OpenROAD-flow-scripts with OpenROAD and Yosys (with its built-in slang front end), Verilator, Icarus Verilog and KLayout as installed, and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 - Python 3.11 with pytest for the reference model.
+- `setarch` (util-linux), with which every build stage runs with the address layout fixed.
 
 ## Open
 
 `signoff/pending` is empty: every check of the sign-off command passes on both levels.
 
-- The build does not always repeat: the partition's global-route repair orders something by memory address, so with several threads and a randomized address layout a rebuild from the same inputs can differ (run 26's partition did, and its unit then missed flat setup by 1.67 ps and the slew limit on two pins). Fixing the layout (`setarch -R`) made the stage repeat in 5 of 5 trials (run 27's record), but it has not been tried on a whole build or in CI's container, so the flow does not use it yet. Runs 22, 23, 24 and 27 repeated their routed databases.
-- Release 1.0 waits for run 27's four-state, scan shift, `check-vt`, flat timing and clock insertion, `make handoff` and the unit's `signoff run --release` on its build.
-- The unit's port registers span 31.8 ps before the mean at SS, which passes sign-off's bound of 41.65 ps but misses the design plan's 30 ps by 1.8 ps (run 24). The ECO round only speeds up late port registers. The hold budgets that count on the 30 ps hold in flat timing, with at least +33.2 ps of output hold and +91.5 ps of input hold at FF on every instance.
-- Thin margins (run 24): the partition's hold at FF passes by 1.6 ps, alone and in flat timing, on `u_input.in_key[28]` to `u_group0.key_q[43]`; its setup by 15.0 ps on `u_ctrl.clr_we` to the lane 11 SRAM's address, a register that the new leaf repeaters put 23 ps after the partition's mean.
+- The global-route databases of both levels still differ in bytes between builds with the address layout fixed (run 28, against run 24), though in both the placement, the nets, every net's routing guides and the log, but for times and memory, are run 24's; the partition's databases after it are run 24's bit for bit, and the unit's routed and final databases differ in bytes with the same DEF. Which bytes differ was not looked for. Before the layout was fixed, a rebuild could come out otherwise (run 26's partition did, and its unit then missed flat setup by 1.67 ps and the slew limit on two pins); one whole build with it fixed (run 28) has repeated run 24, which does not prove that every build will. Whether CI's machine lets `setarch -R` set the flag is seen only in CI's log, where make warns if it does not.
+- The unit's port registers span 31.8 ps before the mean at SS, which passes sign-off's bound of 41.65 ps but misses the design plan's 30 ps by 1.8 ps (runs 24 and 28). The ECO round only speeds up late port registers. The hold budgets that count on the 30 ps hold in flat timing, with at least +33.2 ps of output hold and +91.5 ps of input hold at FF on every instance.
+- Thin margins (runs 24 and 28): the partition's hold at FF passes by 1.6 ps, alone and in flat timing, on `u_input.in_key[28]` to `u_group0.key_q[43]`; its setup by 15.0 ps on `u_ctrl.clr_we` to the lane 11 SRAM's address, a register that the new leaf repeaters put 23 ps after the partition's mean.
 - The east branch of the unit's trunk is one buffer over a 122 um wire. Repeated once, it met the west branch at FF on global-route parasitics but left the west pins 27.6 ps late at SS and the trunk 14.5 ps longer, and global route stopped on setup (run 24's record), so it stays as the tree builder makes it. The ECO round evens the branches at SS with SLVT swaps; the FF offsets stayed within 17.8 ps in run 24 without its register-root step.
 - Global placement of the unit runs at a step coefficient of 1.02 and stops at an overflow of 0.19. The placer blocks each region box for the cells outside it, so unguided cells wired into the boxes pile against their walls and are thrown across in one step below an overflow of about 0.12, where it diverges (run 24's record). Reaching the default target needs another guide design, which has not been tried.
 - The slice's ECO stage (`make slice-eco`) reroutes only the nets that its edits touch, and its GDS passed sign-off's drc and routing checks (run 25, one hold buffer, on run 23's partition). It is not part of `make signoff`, and no other sign-off check has run on its database. A larger edit has not been routed by it yet. Its detailed route spends about 13 minutes per iteration on 4 threads and reports 200 spacing markers of its own on unchanged clock wires (run 25's record). The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
