@@ -15,15 +15,15 @@ if { [$block getName] ne "rule_slice" } {
 }
 puts "Slice views: $corner from $::env(SLICE_ODB)"
 
-# Drop the clock port's driving cell and the derate
+# Take the port conditions and the derates out of the SDC
 source [file join [file dirname [info script]] .. lib timing_view.tcl]
 set view_sdc $views/rule_slice_views_$corner.sdc
-set drop_loads [expr { [info exists ::env(VIEW_DROP_LOADS)] && $::env(VIEW_DROP_LOADS) }]
-lassign [view_constraints $::env(SLICE_SDC) $view_sdc clk $drop_loads] dropped narrowed loads
-puts "Slice views: dropped $dropped clock-driver and derate lines, narrowed $narrowed, from $::env(SLICE_SDC)"
-if { $drop_loads } {
-  puts "Slice views: dropped $loads output loads"
+set derate_sdc $views/rule_slice_derates_$corner.sdc
+lassign [view_constraints $::env(SLICE_SDC) $view_sdc $derate_sdc] dropped derates
+if { $derates == 0 } {
+  utl::error FLW 106 "$::env(SLICE_SDC) holds no derate."
 }
+puts "Slice views: dropped $dropped port lines and set $derates derates aside, from $::env(SLICE_SDC)"
 read_sdc $view_sdc
 
 # Time the routed netlist with its own tree
@@ -55,9 +55,18 @@ if { $::env(SLICE_SPEF) ne "" } {
   puts "Slice views: no SPEF, so the $corner view times the placed netlist with ideal clocks"
 }
 
-# Write the timing view
+# Characterize at the slews that the unit's wires and trees can give
+# The east pair's inputs arrived at up to 215 ps over the unit's longest wires in
+# flat timing at SS, and the unit's trunk reaches the clock pins at 12 to 38 ps.
+# A view that serves hold carries the earliest output arrival.
+set clock_slews {10 40 80}
+set data_slews {10 40 100 200 320}
+set side [expr { $corner in {FF BC} ? "min" : "max" }]
 set lib_name rule_slice_$corner
-write_timing_model -library_name $lib_name -cell_name rule_slice $views/$lib_name.lib
+characterize_view $lib_name rule_slice $views/model_$corner clk $clock_slews $data_slews $derate_sdc
+exec python3 [file join [file dirname [info script]] .. lib timing_view.py] --name $lib_name \
+  --work $views/model_$corner --clock-slews {*}$clock_slews --data-slews {*}$data_slews \
+  --side $side --out $views/$lib_name.lib >@ stdout
 puts "Slice views: wrote $views/$lib_name.lib"
 
 if { !$::env(VIEW_WRITE_LEF) } {

@@ -52,12 +52,16 @@ endef
 top-abstract-slice: $(TOP_VIEWS)/rule_slice.lef
 
 # The views stand as they are while the partition rebuilds its database
+# The three sessions run side by side and the target fails if any one does.
 $(TOP_VIEWS)/rule_slice.lef: $(wildcard $(TOP_SLICE_ODB) $(TOP_SLICE_SDC) $(TOP_SLICE_SPEF)) $(TOP_DIR)/slice_views.tcl \
-  $(PROJECT_DIR)/flow/lib/timing_view.tcl
+  $(PROJECT_DIR)/flow/lib/timing_view.tcl $(PROJECT_DIR)/flow/lib/timing_view.py
 	@mkdir -p $(TOP_VIEWS)
-	$(call top_view,WC,1,SS)
-	$(call top_view,TC,0,TT)
-	$(call top_view,BC,0,FF)
+	{ $(call top_view,WC,1,SS); } > /dev/null & slow=$$!; \
+	{ $(call top_view,TC,0,TT); } > /dev/null & typical=$$!; \
+	{ $(call top_view,BC,0,FF); } > /dev/null & fast=$$!; \
+	failed=0; for job in $$slow $$typical $$fast; do wait $$job || failed=$$((failed + 1)); done; \
+	grep -h '^Slice views\|^timing view\|^FAIL' $(TOP_VIEWS)/slice_views_WC.log $(TOP_VIEWS)/slice_views_TC.log $(TOP_VIEWS)/slice_views_BC.log; \
+	if [ $$failed -ne 0 ]; then echo "top-abstract-slice: $$failed view session(s) failed"; rm -f $@; exit 1; fi
 
 # Each target reruns its own stages and builds missing earlier ones
 top-synth: $(TOP_VIEWS)/rule_slice.lef

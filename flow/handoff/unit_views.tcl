@@ -16,22 +16,29 @@ if { [$block getName] ne "fmu_top" } {
 }
 puts "Unit views: $corner from $::env(UNIT_ODB)"
 
-# Drop the clock ports' driving cells, the derates and the output loads
+# Take the port conditions and the derates out of the SDC
 set view_sdc $views/fmu_top_views_$corner.sdc
-lassign [view_constraints $::env(UNIT_SDC) $view_sdc {clk mgmt_clk} 1] dropped narrowed loads
-if { $dropped < 2 || $loads == 0 } {
-  utl::error FLW 121 "Dropped $dropped driver and derate lines and $loads loads from $::env(UNIT_SDC)."
+set derate_sdc $views/fmu_top_derates_$corner.sdc
+lassign [view_constraints $::env(UNIT_SDC) $view_sdc $derate_sdc] dropped derates
+if { $dropped == 0 || $derates == 0 } {
+  utl::error FLW 121 "Found $dropped port lines and $derates derates in $::env(UNIT_SDC)."
 }
-puts "Unit views: dropped $dropped clock-driver and derate lines and $loads output loads, narrowed $narrowed, from $::env(UNIT_SDC)"
+puts "Unit views: dropped $dropped port lines and set $derates derates aside, from $::env(UNIT_SDC)"
 read_sdc $view_sdc
 
 # Time the routed unit with its own trees
 read_spef $::env(UNIT_SPEF)
 set_propagated_clock [all_clocks]
 
-# Write the timing view
+# Characterize as the partition is, at the slews of its view
+set clock_slews {10 40 80}
+set data_slews {10 40 100 200 320}
+set side [expr { $corner in {FF BC} ? "min" : "max" }]
 set lib_name fmu_top_$corner
-write_timing_model -library_name $lib_name -cell_name fmu_top $views/$lib_name.lib
+characterize_view $lib_name fmu_top $views/model_$corner {clk mgmt_clk} $clock_slews $data_slews $derate_sdc
+exec python3 [file join [file dirname [info script]] .. lib timing_view.py] --name $lib_name \
+  --work $views/model_$corner --clock-slews {*}$clock_slews --data-slews {*}$data_slews \
+  --side $side --out $views/$lib_name.lib >@ stdout
 puts "Unit views: wrote $views/$lib_name.lib"
 
 if { !$::env(VIEW_WRITE_LEF) } {

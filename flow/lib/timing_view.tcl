@@ -1,37 +1,27 @@
-# Timing view constraints
+# Timing view constraints and characterization
 
-# Copy an SDC without its derates and without the driving cell of the clock ports
-# The driving cell would count into every arc of the model, and the level above
-# applies its own derate to the model's delay arcs. With drop_loads, the output
-# loads go too, because write_timing_model keeps a set_load under every point of
-# its load tables (the partition's 25 fF added about 84 ps to each output arc at SS).
-proc view_constraints { source_sdc view_sdc clock_ports { drop_loads 0 } } {
+# Copy an SDC for characterization
+# The port conditions go: write_timing_model would count a driving cell into
+# every arc and a set_load under every point of its load tables, and the
+# characterization sets its own input slews and port delays. The derates go
+# to a file of their own, which the check characterization reads and the delay
+# arcs leave out, since the level above derates the model's delay arcs itself.
+proc view_constraints { source_sdc view_sdc derate_sdc } {
   set source [open $source_sdc r]
   set text [string map [list "\\\n" " "] [read $source]]
   close $source
 
-  set clock_list [expr { [llength $clock_ports] == 1 ? $clock_ports : "{$clock_ports}" }]
   set kept {}
+  set derates {}
   set dropped 0
-  set narrowed 0
-  set loads 0
   foreach line [split $text "\n"] {
-    if { $drop_loads && [regexp {^\s*set_load\M} $line] } {
-      incr loads
-      continue
-    }
     if { [regexp {^\s*set_timing_derate\M} $line] } {
-      incr dropped
+      lappend derates $line
       continue
     }
-    if { [regexp {^\s*set_driving_cell\M.*\[get_ports \{?([^\s\}]+)\}?\]\s*$} $line -> port]
-         && $port in $clock_ports } {
+    if { [regexp {^\s*(set_driving_cell|set_input_transition|set_load|set_input_delay|set_output_delay)\M} $line] } {
       incr dropped
       continue
-    }
-    if { [regexp {^\s*set_driving_cell\M.*\[all_inputs\]} $line] } {
-      set line [string map [list {[all_inputs]} "\[delete_from_list \[all_inputs\] \[get_ports $clock_list\]\]"] $line]
-      incr narrowed
     }
     lappend kept $line
   }
@@ -39,5 +29,110 @@ proc view_constraints { source_sdc view_sdc clock_ports { drop_loads 0 } } {
   set sink [open $view_sdc w]
   puts $sink [join $kept "\n"]
   close $sink
-  return [list $dropped $narrowed $loads]
+  set sink [open $derate_sdc w]
+  puts $sink [join $derates "\n"]
+  close $sink
+  return [list $dropped [llength $derates]]
+}
+
+# Characterize a block for its timing view
+# write_timing_model gives the delay arcs at each clock slew, without derates.
+# Its check arcs are scalars at one input slew and without derates, so the
+# checks are found again here with the derates read, at every clock and data
+# slew, the way write_timing_model finds them (inputs unclocked at 0, margin
+# counted from the capture clock's latency). The delay arcs are the latest
+# arrival at each output; for a view that serves hold, the earliest arrival is
+# recorded beside it. timing_view.py merges the results into one Liberty file.
+proc characterize_view { name cell work clock_ports clock_slews data_slews derate_sdc } {
+  file mkdir $work
+  set clocks [get_ports $clock_ports]
+  set inputs {}
+  foreach port [all_inputs] {
+    if { [get_full_name $port] ni $clock_ports } {
+      lappend inputs $port
+    }
+  }
+  set outputs [all_outputs]
+  puts [format "Views %s: %d data inputs, %d outputs, clock slews {%s}, data slews {%s} ps" \
+    $name [llength $inputs] [llength $outputs] $clock_slews $data_slews]
+
+  # Write the delay arcs at each clock slew, and the earliest and latest output arrivals
+  set arrivals [open $work/${name}_arrivals.csv w]
+  puts $arrivals "port,clock,transition,clock_slew,min,max"
+  set index 0
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clocks
+    set_input_transition [lindex $data_slews 0] $inputs
+    write_timing_model -library_name $name -cell_name $cell $work/${name}_clock$index.lib
+    foreach clock [all_clocks] {
+      set clock_name [get_name $clock]
+      set_output_delay 0 -clock $clock $outputs
+      foreach port $outputs {
+        foreach rf {rise fall} {
+          set ends [find_timing_paths -from $clock -${rf}_to $port -path_delay min_max \
+            -group_path_count 1 -sort_by_slack]
+          set found {}
+          foreach end $ends {
+            dict set found [$end min_max] [expr { [$end data_arrival_time] * 1e12 }]
+          }
+          if { [dict exists $found min] && [dict exists $found max] } {
+            puts $arrivals [format "%s,%s,%s,%s,%.4f,%.4f" [get_full_name $port] $clock_name $rf \
+              $clock_slew [dict get $found min] [dict get $found max]]
+          }
+        }
+      }
+      unset_output_delay $outputs
+    }
+    incr index
+  }
+  close $arrivals
+
+  # Find the checks with the derates at each clock and data slew
+  source $derate_sdc
+  sta::set_use_default_arrival_clock 1
+  set_input_delay 0 $inputs
+  set checks [open $work/${name}_checks.csv w]
+  puts $checks "port,clock,check,transition,clock_slew,data_slew,value"
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clocks
+    foreach data_slew $data_slews {
+      set_input_transition $data_slew $inputs
+      set count 0
+      foreach port $inputs {
+        set port_name [get_full_name $port]
+        foreach rf {rise fall} {
+          set margins {}
+          foreach end [find_timing_paths -${rf}_from $port -path_delay min_max \
+                         -group_path_count 1 -endpoint_path_count 1] {
+            if { [$end target_clk] eq "NULL" } {
+              continue
+            }
+            set arrival [$end data_arrival_time]
+            set latency [$end target_clk_delay]
+            if { [$end min_max] eq "max" } {
+              set check setup
+              set margin [expr { ($arrival - $latency + [$end margin]) * 1e12 }]
+            } else {
+              set check hold
+              set margin [expr { ($latency - $arrival + [$end margin]) * 1e12 }]
+            }
+            set key [list [get_name [$end target_clk]] $check]
+            if { ![dict exists $margins $key] || [dict get $margins $key] < $margin } {
+              dict set margins $key $margin
+            }
+          }
+          dict for {key margin} $margins {
+            lassign $key clock_name check
+            puts $checks [format "%s,%s,%s,%s,%s,%s,%.4f" $port_name $clock_name $check $rf \
+              $clock_slew $data_slew $margin]
+            incr count
+          }
+        }
+      }
+      puts [format "Views %s: clock slew %s ps, data slew %s ps, %d checks" $name $clock_slew $data_slew $count]
+    }
+  }
+  close $checks
+  unset_input_delay $inputs
+  sta::set_use_default_arrival_clock 0
 }
