@@ -34,19 +34,16 @@ HANDOFF_VIEWS = $(addprefix rule_slice/rule_slice, .gds .lef .v _SS.lib _FF.lib 
   flat/flat_timing_$(mode)_$(corner).md flat/paths_$(mode)_$(corner).txt)) \
   abstract_vs_flat.csv abstract_vs_flat.txt
 
-# Partition views at one corner (slice_views.tcl, as for the top's build)
-# Unlike the top's build, the hand-off drops the partition's 25 fF output load, which
-# write_timing_model would otherwise count under every point of the output arcs.
+# Partition views of the unit's build at one corner
+# The hand-off takes the Liberty and LEF that the unit was built and signed off on, so
+# only the library name changes, from the flow's corner name to the hand-off's.
 define handoff_slice_view
-	@echo "== handoff: rule_slice views at $(1)"
-	@cd $(HANDOFF_WORK)/rule_slice && VIEW_CORNER=$(1) VIEW_WRITE_LEF=$(2) VIEW_DROP_LOADS=1 VIEWS_DIR=$(HANDOFF_WORK)/rule_slice \
-	  VIEW_LIB_FILES="$(call TOP_VIEW_LIBS,$(1))" PLATFORM_DIR=$(PLATFORM_DIR_ASAP7) \
-	  SLICE_ODB=$(HANDOFF_SLICE_FROM)/6_final.odb SLICE_SDC=$(HANDOFF_SLICE_FROM)/6_final.sdc \
-	  SLICE_SPEF=$(HANDOFF_SLICE)/rule_slice_$(1).spef \
-	  $(handoff_or) $(TOP_DIR)/slice_views.tcl > $(HANDOFF_WORK)/rule_slice/views_$(1).log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_WORK)/rule_slice/views_$(1).log; exit 1; }
-	@grep '^Slice views' $(HANDOFF_WORK)/rule_slice/views_$(1).log
-	@cp $(HANDOFF_WORK)/rule_slice/rule_slice_$(1).lib $(HANDOFF_SLICE)/
+	@echo "== handoff: rule_slice view at $(1) from the unit's build view $(2)"
+	@test $(TOP_VIEWS)/rule_slice_$(2).lib -nt $(HANDOFF_SLICE_FROM)/6_final.odb \
+	  || { echo "handoff-slice: $(TOP_VIEWS)/rule_slice_$(2).lib is missing or older than the partition database"; exit 1; }
+	@sed '1s/^library (rule_slice_$(2))/library (rule_slice_$(1))/' $(TOP_VIEWS)/rule_slice_$(2).lib > $(HANDOFF_SLICE)/rule_slice_$(1).lib
+	@head -n 1 $(HANDOFF_SLICE)/rule_slice_$(1).lib | grep -qx 'library (rule_slice_$(1)) {' \
+	  || { echo "handoff-slice: $(TOP_VIEWS)/rule_slice_$(2).lib does not begin with library (rule_slice_$(2))"; exit 1; }
 endef
 
 # Unit views at one corner, on the partition's view at that corner
@@ -111,10 +108,11 @@ handoff-slice:
 	@$(handoff_check) rc --rules $(HANDOFF_RULES) --note $(HANDOFF_OUT)/rc_corners.txt \
 	  --spef $(HANDOFF_SLICE)/rule_slice_SS.spef $(HANDOFF_SLICE)/rule_slice_FF.spef --design rule_slice rule_slice
 
-# Write the timing views one corner a session, and the abstract with the SS session
-	$(call handoff_slice_view,SS,1)
-	$(call handoff_slice_view,FF,0)
-	@cp $(HANDOFF_WORK)/rule_slice/rule_slice.lef $(HANDOFF_SLICE)/
+# Take the views that the unit was built on
+	$(call handoff_slice_view,SS,WC)
+	$(call handoff_slice_view,FF,BC)
+	@cp $(TOP_VIEWS)/rule_slice.lef $(HANDOFF_SLICE)/
+	@cp $(TOP_VIEWS)/rule_slice_m6_reserved.txt $(HANDOFF_WORK)/rule_slice/
 	$(call handoff_sdc,rule_slice,func,$(HANDOFF_SLICE)/rule_slice.v,,$(HANDOFF_SLICE)/rule_slice.v)
 	$(call handoff_sdc,rule_slice,shift,$(HANDOFF_SLICE)/rule_slice.v,,$(HANDOFF_SLICE)/rule_slice.v)
 	@$(handoff_check) pins --cell rule_slice --lef $(HANDOFF_SLICE)/rule_slice.lef --netlist $(HANDOFF_SLICE)/rule_slice.v \
