@@ -50,6 +50,7 @@ set m6 [$tech findLayer M6]
 set m6_grid [$block findTrackGrid $m6]
 set origin [lindex [$m6_grid getGridY] 0]
 set pitch [expr { [lindex [$m6_grid getGridY] 1] - $origin }]
+set free_centres {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if { [$box getTechLayer] ne $m6 } {
@@ -59,7 +60,61 @@ foreach obstruction [$block getObstructions] {
   if { ($centre - $origin) % $pitch != 0 } {
     utl::error FLW 265 "A reserved M6 track at [expr { $centre / double($dbu) }] um is off the unit's M6 tracks."
   }
+  lappend free_centres $centre
+  set half_window [expr { ([$box yMax] - [$box yMin]) / 2 }]
 }
+
+# Check that no supply shape on M6 covers a free track in the channel
+# A free position counts from the north and south edges of each pair, the pin-edge
+# track included, with the reservation's own window around the track.
+source $::env(TOP_DIR)/geometry.tcl
+set free_centres [lsort -integer -unique $free_centres]
+if { [llength $free_centres] < 2 } {
+  utl::error FLW 268 "Found [llength $free_centres] reserved M6 tracks, too few to give their period."
+}
+set free_period [expr { [lindex $free_centres 1] - [lindex $free_centres 0] }]
+set free_phase [expr { [lindex $free_centres 0] % $free_period }]
+set channel_m6 {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if { [$sbox xMax] <= $slice_width || [$sbox xMin] >= $east_x } {
+        continue
+      }
+      if { [$sbox isVia] } {
+        set via [$sbox getBlockVia]
+        if { $via eq "NULL" } {
+          set via [$sbox getTechVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [[$sbox getTechLayer] getName]
+      }
+      if { "M6" in $layers } {
+        lappend channel_m6 [list [$sbox yMin] [$sbox yMax]]
+      }
+    }
+  }
+}
+set positions 0
+set covered {}
+foreach {low high} [list $south_y $spine_low $spine_high $unit_height] {
+  set first [expr { $low + (($free_phase - $low) % $free_period + $free_period) % $free_period }]
+  for { set y $first } { $y <= $high } { incr y $free_period } {
+    incr positions
+    foreach span $channel_m6 {
+      if { [lindex $span 0] < $y + $half_window && [lindex $span 1] > $y - $half_window } {
+        lappend covered $y
+        break
+      }
+    }
+  }
+}
+if { [llength $covered] > 0 } {
+  utl::error FLW 267 [format "Supply shapes on M6 cover %d of %d free track positions in the channel, first at y %.3f um." \
+    [llength $covered] $positions [um [lindex $covered 0]]]
+}
+puts "Channel tracks: $positions free positions open between x [um $slice_width] and [um $east_x] um"
 
 # Check that every supply pin is on its net
 set open_pins 0
