@@ -202,6 +202,8 @@ handoff-bad:
 	  $(HANDOFF_SLICE)/rule_slice.lef > $(HANDOFF_BAD)/off_edge.lef
 	@awk '/^  OBS/ { obs = 1 } { print } obs && /LAYER M6 ;/ { print "     RECT  10.000 242.100 20.000 242.160 ;"; obs = 0 }' \
 	  $(HANDOFF_UNIT)/fmu_top.lef > $(HANDOFF_BAD)/unit_blocked_track.lef
+	@awk '/^  OBS/ { obs = 1 } { print } obs && /LAYER M6 ;/ { print "     RECT  225.000 242.100 231.000 242.160 ;"; obs = 0 }' \
+	  $(HANDOFF_UNIT)/fmu_top.lef > $(HANDOFF_BAD)/unit_blocked_channel.lef
 	@{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_UNIT)/fmu_top_func.sdc; } > $(HANDOFF_BAD)/stray_source.sdc
 	@sed '0,/\[get_ports {key_valid}\]/s//[get_ports {key_valid_x}]/' $(HANDOFF_UNIT)/fmu_top_func.sdc > $(HANDOFF_BAD)/unmatched.sdc
 	@sed 's/^DensityRate 1 /DensityRate 2 /' $(HANDOFF_RULES) > $(HANDOFF_BAD)/two_models.rules
@@ -244,6 +246,10 @@ handoff-bad:
 	  --def $(HANDOFF_SLICE_FROM)/6_final.def --every $(HANDOFF_EVERY); \
 	expect unit_blocked_track "M6 shapes of the unit abstract cover reserved tracks, first over u_slice_nw at y = 242.128 um (OBS)" \
 	  $(handoff_check) unit-abstract --lef $(HANDOFF_BAD)/unit_blocked_track.lef \
+	  --reserved $(HANDOFF_WORK)/rule_slice/rule_slice_m6_reserved.txt --def $(HANDOFF_UNIT_FROM)/6_final.def \
+	  --slice-width $$(awk '/^ *SIZE/ { print $$2; exit }' $(HANDOFF_SLICE)/rule_slice.lef); \
+	expect unit_blocked_channel "M6 shapes of the unit abstract cover reserved tracks, first over the channel between u_slice_nw and u_slice_ne at y = 242.128 um (OBS)" \
+	  $(handoff_check) unit-abstract --lef $(HANDOFF_BAD)/unit_blocked_channel.lef \
 	  --reserved $(HANDOFF_WORK)/rule_slice/rule_slice_m6_reserved.txt --def $(HANDOFF_UNIT_FROM)/6_final.def \
 	  --slice-width $$(awk '/^ *SIZE/ { print $$2; exit }' $(HANDOFF_SLICE)/rule_slice.lef); \
 	expect stray_source "'source' is no SDC command" \

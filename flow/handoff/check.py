@@ -282,10 +282,12 @@ def check_abstract(args):
 
 
 def def_placements_and_m6(path, master):
-    """Placements of one master as (x, y, orient), the die, and the M6 wire segments of the nets."""
+    """Placements of one master as (x, y, orient), the die, the M6 wire segments of the nets, and the M6
+    shapes of the supply nets as rectangles."""
     placements = []
     die = None
     segments = []
+    supply = []
     section = None
     statement = ""
     with open(need(path)) as def_file:
@@ -296,7 +298,7 @@ def def_placements_and_m6(path, master):
             if words[0] == "DIEAREA":
                 numbers = [int(word) for word in words if re.match(r"-?\d+$", word)]
                 die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
-            elif words[0] in ("COMPONENTS", "NETS") and len(words) > 1:
+            elif words[0] in ("COMPONENTS", "NETS", "SPECIALNETS") and len(words) > 1:
                 section = words[0]
                 continue
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -312,17 +314,44 @@ def def_placements_and_m6(path, master):
                                   statement)
                 if match and match.group(2) == master:
                     placements.append((match.group(1), int(match.group(3)), int(match.group(4)), match.group(5)))
-            else:
+            elif section == "NETS":
                 for match in re.finditer(r"(?:ROUTED|NEW)\s+M6\s+(?:\d+\s+)?\(\s*(-?\d+)\s+(-?\d+)[^)]*\)"
                                          r"\s*\(\s*(\*|-?\d+)\s+(\*|-?\d+)[^)]*\)", statement):
                     x0, y0 = int(match.group(1)), int(match.group(2))
                     x1 = x0 if match.group(3) == "*" else int(match.group(3))
                     y1 = y0 if match.group(4) == "*" else int(match.group(4))
                     segments.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+            else:
+                supply.extend(special_m6(statement))
             statement = ""
     if die is None:
         raise Failed(f"{path} has no DIEAREA")
-    return placements, die, segments
+    return placements, die, segments, supply
+
+
+def special_m6(statement):
+    """M6 rectangles of one special net: its M6 paths at their width, and its vias to M6 at the size that
+    the grid generator writes into their names."""
+    rects = []
+    for match in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+(?:\+\s+SHAPE\s+\S+\s+)?"
+                             r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(?:\(\s*(\*|-?\d+)\s+(\*|-?\d+)\s*\)|(\S+))",
+                             statement):
+        layer, width, x0, y0 = match.group(1), int(match.group(2)), int(match.group(3)), int(match.group(4))
+        if match.group(7):
+            via = re.match(r"via(\d)_(\d)_(\d+)_(\d+)_", match.group(7))
+            if not via or "6" not in via.group(1, 2):
+                continue
+            half_x, half_y = int(via.group(3)) // 2, int(via.group(4)) // 2
+            rects.append((x0 - half_x, y0 - half_y, x0 + half_x, y0 + half_y))
+        elif layer == "M6":
+            x1 = x0 if match.group(5) == "*" else int(match.group(5))
+            y1 = y0 if match.group(6) == "*" else int(match.group(6))
+            half = width // 2
+            if y0 == y1:
+                rects.append((min(x0, x1), y0 - half, max(x0, x1), y0 + half))
+            else:
+                rects.append((x0 - half, min(y0, y1), x0 + half, max(y0, y1)))
+    return rects
 
 
 def check_unit_abstract(args):
@@ -333,7 +362,7 @@ def check_unit_abstract(args):
     origin, period, clearance = (int(values[key]) for key in ("origin", "period", "clearance"))
     slice_top = int(record[-1])
     slice_width = round(float(args.slice_width) * dbu)
-    placements, die, segments = def_placements_and_m6(args.def_file, "rule_slice")
+    placements, die, segments, supply = def_placements_and_m6(args.def_file, "rule_slice")
     if len(placements) != 4:
         raise Failed(f"{args.def_file} places rule_slice {len(placements)} times, not 4")
 
@@ -341,6 +370,7 @@ def check_unit_abstract(args):
     # A track closer to the placement's edge than a wire's clearance stays covered
     windows = []
     edge_tracks = 0
+    pair_tracks = {}
     for name, x, y, orient in placements:
         for track in range(origin, slice_top + 1, period):
             if orient == "N":
@@ -353,8 +383,23 @@ def check_unit_abstract(args):
                 edge_tracks += 1
                 continue
             windows.append((name, x, x + slice_width, unit_y))
+            pair_tracks.setdefault(y, {}).setdefault((x, name), []).append(unit_y)
 
-    # No M6 shape of the abstract and no M6 wire of the unit reaches into a window
+    # The same tracks across the channel between each pair
+    channel_windows = 0
+    for y, members in sorted(pair_tracks.items()):
+        if len(members) != 2:
+            raise Failed(f"{len(members)} rule_slice placements stand at y = {y / dbu:.3f} um, not a pair")
+        (west_x, west), (east_x, east) = sorted(members)
+        if members[(west_x, west)] != members[(east_x, east)]:
+            raise Failed(f"{west} and {east} leave different M6 tracks free")
+        if east_x - (west_x + slice_width) <= 0:
+            raise Failed(f"{west} and {east} leave no channel between them")
+        for unit_y in members[(west_x, west)]:
+            windows.append((f"the channel between {west} and {east}", west_x + slice_width, east_x, unit_y))
+            channel_windows += 1
+
+    # No M6 shape of the abstract and no M6 wire or strap of the unit reaches into a window
     def blocking(rects):
         found = []
         for x0, y0, x1, y1, owner in rects:
@@ -375,8 +420,15 @@ def check_unit_abstract(args):
     if routed:
         raise Failed(f"{len(routed)} M6 wires of the unit lie on reserved tracks, first over {routed[0][0]} "
                      f"at y = {routed[0][1]:.3f} um")
-    say(f"fmu_top: {len(windows)} reserved M6 tracks over the four placements lie open in the abstract "
-        f"({len(m6)} M6 shapes), and none of the unit's {len(segments)} M6 wire segments reaches into one; "
+    if not supply:
+        raise Failed(f"{args.def_file} has no M6 supply shape, so its special nets were not read")
+    straps = blocking([rect + ("supply",) for rect in supply])
+    if straps:
+        raise Failed(f"{len(straps)} M6 supply shapes of the unit lie on reserved tracks, first over {straps[0][0]} "
+                     f"at y = {straps[0][1]:.3f} um")
+    say(f"fmu_top: {len(windows) - channel_windows} reserved M6 tracks over the four placements and "
+        f"{channel_windows} across the channels between the pairs lie open in the abstract ({len(m6)} M6 shapes), "
+        f"and none of the unit's {len(segments)} M6 wire segments or {len(supply)} M6 supply shapes reaches into one; "
         f"{edge_tracks} tracks at the placements' edges stay covered")
 
 

@@ -80,13 +80,41 @@ if { [llength $boxes] != 4 } {
   utl::error FLW 123 "Found [llength $boxes] rule_slice placements, expected 4."
 }
 
-# Cover M6 over each placement between its reserved tracks
-set m6_rects {}
+# Join each pair's placements across the channel
+# The unit's grid keeps M6 out of the channel beside the pairs, so the free
+# tracks run open from the west edge of a pair to its east edge.
+set bands {}
 foreach box $boxes {
   lassign $box x0 y0 x1 y1
-  set tracks [lsort -integer [lmap window $windows {
-    expr { [lindex $window 0] == $x0 && [lindex $window 2] >= $y0 && [lindex $window 2] <= $y1
-      ? [lindex $window 2] : [continue] } }]]
+  dict lappend bands [list $y0 $y1] $x0 $x1
+}
+if { [dict size $bands] != 2 } {
+  utl::error FLW 125 "The placements form [dict size $bands] rows, expected two pairs."
+}
+set pairs {}
+dict for {rows xs} $bands {
+  lassign $rows y0 y1
+  set pair_tracks {}
+  foreach x [lsort -integer -unique $xs] {
+    set tracks [lsort -integer [lmap window $windows {
+      expr { [lindex $window 0] == $x && [lindex $window 2] >= $y0 && [lindex $window 2] <= $y1
+        ? [lindex $window 2] : [continue] } }]]
+    if { $tracks eq {} } {
+      continue
+    }
+    if { $pair_tracks ne {} && $tracks ne $pair_tracks } {
+      utl::error FLW 126 "The placements between y [expr { $y0 / double($dbu) }] and [expr { $y1 / double($dbu) }] um have different free tracks."
+    }
+    set pair_tracks $tracks
+  }
+  lappend pairs [list [tcl::mathfunc::min {*}$xs] $y0 [tcl::mathfunc::max {*}$xs] $y1 $pair_tracks]
+}
+
+# Cover M6 over each pair between its reserved tracks
+set m6_rects {}
+set channel_tracks 0
+foreach pair $pairs {
+  lassign $pair x0 y0 x1 y1 tracks
   set bottom $y0
   foreach y $tracks {
     if { $y - $clearance > $bottom } {
@@ -97,18 +125,19 @@ foreach box $boxes {
   if { $y1 > $bottom } {
     lappend m6_rects [list $x0 $bottom $x1 $y1]
   }
+  incr channel_tracks [llength $tracks]
 }
 
-# Cover M6 everywhere outside the placements
-set xs [lsort -integer -unique [concat [$die xMin] [$die xMax] {*}[lmap box $boxes { list [lindex $box 0] [lindex $box 2] }]]]
-set ys [lsort -integer -unique [concat [$die yMin] [$die yMax] {*}[lmap box $boxes { list [lindex $box 1] [lindex $box 3] }]]]
+# Cover M6 everywhere outside the pairs
+set xs [lsort -integer -unique [concat [$die xMin] [$die xMax] {*}[lmap pair $pairs { list [lindex $pair 0] [lindex $pair 2] }]]]
+set ys [lsort -integer -unique [concat [$die yMin] [$die yMax] {*}[lmap pair $pairs { list [lindex $pair 1] [lindex $pair 3] }]]]
 for { set i 0 } { $i < [llength $xs] - 1 } { incr i } {
   for { set j 0 } { $j < [llength $ys] - 1 } { incr j } {
     set cx [expr { ([lindex $xs $i] + [lindex $xs $i+1]) / 2.0 }]
     set cy [expr { ([lindex $ys $j] + [lindex $ys $j+1]) / 2.0 }]
     set inside 0
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
+    foreach pair $pairs {
+      lassign $pair x0 y0 x1 y1
       if { $cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1 } {
         set inside 1
       }
@@ -121,7 +150,7 @@ for { set i 0 } { $i < [llength $xs] - 1 } { incr i } {
 
 # Replace the abstract's M6 obstruction
 # The M9 straps overhang the outline, so the bloated obstruction reaches past the die in y;
-# the rectangles outside the placements follow the die here.
+# the rectangles outside the pairs follow the die here.
 set source [open $raw_lef r]
 set lines [split [read $source] "\n"]
 close $source
@@ -157,5 +186,5 @@ if { $replaced != 1 } {
 set sink [open $views/fmu_top.lef w]
 puts $sink [join $out "\n"]
 close $sink
-puts [format "Unit views: wrote %s, %d reserved M6 tracks open over the partitions, %d M6 obstruction rectangles" \
-  $views/fmu_top.lef [llength $windows] [llength $m6_rects]]
+puts [format "Unit views: wrote %s, %d reserved M6 tracks open over the partitions, %d of them across the channel, %d M6 obstruction rectangles" \
+  $views/fmu_top.lef [llength $windows] $channel_tracks [llength $m6_rects]]
