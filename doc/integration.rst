@@ -379,6 +379,8 @@ Note that the free tracks are not continuous across the unit.
 In the 7.02 um channel the unit's power grid has 133 short M6 straps (0.288 um wide, from x = 227.040 to 229.904), and each of them blocks two free track positions, 266 of the 1,862 in all (run 23's routed DEF).
 A bus wire on one of those tracks must change track or layer in the channel.
 
+Later builds of the unit keep M6 out of the channel beside both pairs, so each free track runs open from x = 0 to 456.084 over a pair, and the unit's abstract leaves it open across the channel too (run 29, on run 28's floorplan database). Release 1.0's views predate this and have the straps.
+
 Power
 =====
 
@@ -615,7 +617,7 @@ Open items
 
 * The unit's port registers span 31.8 ps before their mean at SS, inside sign-off's 41.65 ps but 1.8 ps over the design plan's 30 ps (run 24). Flat timing meets every port hold with at least +33.2 ps.
 * The partition's hold at FF passes by 1.6 ps and its setup at SS by 15.0 ps, alone and in flat timing (run 24).
-* 266 of the free M6 track positions are blocked in the channel by the unit's M6 straps, as described under `Free M6 tracks`_, and the track at each partition's pin edge stays covered in the unit's abstract.
+* In release 1.0, 266 of the free M6 track positions are blocked in the channel by the unit's M6 straps, as described under `Free M6 tracks`_. The grid that clears them has not yet been routed or signed off. The track at each partition's pin edge stays covered in the unit's abstract.
 * Over each partition the unit's database covers 930 of the 931 free tracks. The track nearest the pin edge (0.016 um inside the partition) is open to the unit's router; the hand-off check finds no unit M6 wire on any open track.
 * The partition views on which the unit was built and signed off count the partition's 25 fF output load into every output arc. The hand-off views drop it. Timed on the hand-off Liberty, the unit reads the partitions' input slack 19 to 83 ps kinder than flat timing (run 24) (``abstract_vs_flat.txt``), because the model's checks are taken at one input slew and without the derate, so take port timing from flat timing or from the netlist and SPEF.
 * Global placement of the unit runs at a step coefficient of 1.02 and stops at an overflow of 0.19, short of the point where the region guides make it diverge.

@@ -327,6 +327,15 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 0
      - 0
      - 224.532 x 178.74, 456.084 x 420.660
+   * - 29
+     - ``fmu_top``, grid step on run 28's floorplan database
+     - floorplan grid with no M6 in the channel: 0 of 1,862 free channel positions covered (266 in run 28); the drop of run 28's routed unit moves by at most 6 uV with the channel cleared; not routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 456.084 x 420.660
 
 .. list-table:: Function runs
    :header-rows: 1
