@@ -2,17 +2,6 @@
 
 source $::env(TOP_DIR)/geometry.tcl
 
-proc crosses_m6 { sbox } {
-  if { ![$sbox isVia] } {
-    return [expr { [[$sbox getTechLayer] getName] eq "M6" }]
-  }
-  set via [$sbox getBlockVia]
-  if { $via eq "NULL" } {
-    set via [$sbox getTechVia]
-  }
-  return [expr { "M6" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] }]
-}
-
 # Take M6 out of the channel beside both pairs
 # The packet bus crosses the unit on the partitions' free M6 tracks, and the
 # core grid's short M6 straps there would cut them. The channel holds no cells,
@@ -21,7 +10,7 @@ set doomed {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach sbox [$swire getWires] {
-      if { [$sbox xMin] < $slice_width || [$sbox xMax] > $east_x || ![crosses_m6 $sbox] } {
+      if { [$sbox xMin] < $slice_width || [$sbox xMax] > $east_x || ![on_m6 $sbox] } {
         continue
       }
       set south [expr { [$sbox yMin] < $spine_low && [$sbox yMax] > $south_y }]

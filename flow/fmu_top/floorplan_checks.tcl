@@ -81,16 +81,7 @@ foreach net {VDD VSS} {
       if { [$sbox xMax] <= $slice_width || [$sbox xMin] >= $east_x } {
         continue
       }
-      if { [$sbox isVia] } {
-        set via [$sbox getBlockVia]
-        if { $via eq "NULL" } {
-          set via [$sbox getTechVia]
-        }
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-      } else {
-        set layers [[$sbox getTechLayer] getName]
-      }
-      if { "M6" in $layers } {
+      if { [on_m6 $sbox] } {
         lappend channel_m6 [list [$sbox yMin] [$sbox yMax]]
       }
     }

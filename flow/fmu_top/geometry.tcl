@@ -56,3 +56,14 @@ set spine_mid [expr { ($spine_low + $spine_high) / 2 }]
 proc um { value } {
   return [expr { $value / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
+
+proc on_m6 { sbox } {
+  if { ![$sbox isVia] } {
+    return [expr { [[$sbox getTechLayer] getName] eq "M6" }]
+  }
+  set via [$sbox getBlockVia]
+  if { $via eq "NULL" } {
+    set via [$sbox getTechVia]
+  }
+  return [expr { "M6" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] }]
+}
