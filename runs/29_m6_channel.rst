@@ -128,6 +128,10 @@ With that abstract and run 28's grid (its floorplan DEF or its routed DEF) the c
 
    handoff check: FAIL: 400 M6 supply shapes of the unit lie on reserved tracks, first over the channel between u_slice_nw and u_slice_ne at y = 416.656 um
 
+The new writer was also run at SS on run 28's routed unit, as ``make handoff`` runs it.
+Its Liberty is byte for byte run 28's hand-off Liberty, its abstract differs from run 28's only in the M6 obstruction rectangles, and ``check.py pins`` passes on it (427 signal pins).
+``unit-abstract`` fails on that abstract with run 28's DEF, on the 400 M6 shapes (133 straps, 267 vias) of the old grid in the channel, as above.
+
 ``make handoff-bad`` on a copy of run 28's hand-off, with the new abstract in place of the unit's and the floorplan DEF with the new grid as the unit's DEF, failed every case for its own reason, the new one included:
 
 .. code-block:: text
