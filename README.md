@@ -77,7 +77,7 @@ Every build stage of both levels runs with the address layout fixed (`setarch -R
 | `fmu_top` | GDS with one `rule_slice` cell placed four times (checked in the GDS's cell tree); LEF abstract with the partitions' free M6 tracks open; Liberty at SS and FF on the partition's views; hierarchical netlist; SPEF for SS and FF; plain SDC for `func` and `shift` |
 
 It also writes the flat timing reports of both levels at SS and FF in `func` and `shift`, a table of each instance's port slack with the unit timed on the partition's Liberty against flat timing, and a manifest with each file's size, SHA-256 and commit.
-The target fails on a missing or empty view, on LEF, Liberty and netlist pins that disagree, on a covered free M6 track, on an SDC that is not plain or does not read back cleanly, and on a GDS whose cell tree differs from the placements; `make handoff-bad` sees each of these fail on a broken copy.
+The target fails on a missing or empty view, on LEF, Liberty and netlist pins that disagree, on a covered free M6 track over a partition or across the channel, on an SDC that is not plain or does not read back cleanly, and on a GDS whose cell tree differs from the placements; `make handoff-bad` sees each of these fail on a broken copy.
 The kit has one RC model, so the SS and FF SPEF of a level come from the same extraction.
 *Roselite-FMU integration* (`doc/`) describes the views for chip integration.
 
@@ -120,6 +120,6 @@ To build the hand-off from a clean checkout of `v1.0`, run `make signoff` and th
 - Global placement of the unit runs at a step coefficient of 1.02 and stops at an overflow of 0.19. The placer blocks each region box for the cells outside it, so unguided cells wired into the boxes pile against their walls and are thrown across in one step below an overflow of about 0.12, where it diverges (run 24's record). Reaching the default target needs another guide design, which has not been tried.
 - The slice's ECO stage (`make slice-eco`) reroutes only the nets that its edits touch, and its GDS passed sign-off's drc and routing checks (run 25, one hold buffer, on run 23's partition). It is not part of `make signoff`, and no other sign-off check has run on its database. A larger edit has not been routed by it yet. Its detailed route spends about 13 minutes per iteration on 4 threads and reports 200 spacing markers of its own on unchanged clock wires (run 25's record). The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
 - The partition's views on which the unit is built and signed off keep the partition's 25 fF output load under every output arc, so the unit sees the partitions' output setup 57 to 82 ps worse at SS and their output hold 34 to 37 ps kinder at FF than flat timing does (run 24, run 26's record). The hand-off views drop that load. The unit timed on the hand-off Liberty still reads input setup 19 to 83 ps kinder than flat, because the model's checks are taken at one input slew and without the derate; flat timing stays the judge of every port path.
-- The free M6 tracks are not continuous across release 1.0's unit: 133 short M6 straps of its grid in the channel block 266 of their 1,862 positions. The floorplan stage now takes every M6 strap out of the channel beside the pairs right after the grid is made, and the unit abstract and its hand-off check open the tracks across the channel. On run 28's floorplan database the new grid leaves all 1,862 positions open, with every supply shape connected, and the flow's drop analysis of run 28's routed unit changes by at most 6 uV with the channel cleared (run 29). No unit has been routed or signed off with it yet, so sign-off's DRC and IR drop on the new grid and a full `make handoff` are still to run. The track at each partition's pin edge, 16 nm from the spine, stays covered in the unit's abstract, and the unit's router is kept off the free channel tracks only by the hand-off check, not by an obstruction.
+- The free M6 tracks are not continuous across release 1.0's unit: 133 short M6 straps of its grid in the channel block 266 of their 1,862 positions. The floorplan stage now takes every M6 strap out of the channel beside the pairs right after the grid is made, and the unit abstract and its hand-off check open the tracks across the channel. On run 28's floorplan database the new grid leaves all 1,862 positions open, with every supply shape connected, and the flow's drop analysis of run 28's routed unit changes by at most 6 uV with the channel cleared (run 29). No unit has been routed or signed off with it yet, so sign-off's DRC and IR drop on the new grid and a full `make handoff` are still to run. Note that `make handoff` from this commit on fails on release 1.0's databases, because their grid still covers the channel. The track at each partition's pin edge, 16 nm from the spine, stays covered in the unit's abstract, and the unit's router is kept off the free channel tracks only by the hand-off check, not by an obstruction.
 - The full design comes to 76,861 (4 x 15,455 + 15,041) standard cells after routing (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
 - `duplicates` still lists the two SRAM wrappers and their simulation models, which differ only in the macro and its sizes and stay as the frozen RTL has them, port lists and instance patterns that the RTL modules and benches share, the Python checks' common entry code and argument parsers, the hand-off's per-corner view recipes, and settings of the same shape in the two levels' flow files.
