@@ -48,3 +48,12 @@ if { $reserved == 0 } {
   utl::error FLW 230 "No free M6 track found over the partitions."
 }
 puts "M6 reservation: $reserved tracks covered over four partitions"
+
+# Cover M6 in the channel beside both pairs too
+# The free tracks run on across the channel from one partition to the other, and
+# the grid keeps no M6 there, so the unit's router is kept off it as well.
+foreach {low high} [list $south_y $spine_low $spine_high $unit_height] {
+  odb::dbObstruction_create $block $m6 $slice_width $low $east_x $high
+  puts [format "M6 reservation: channel covered from %.3f to %.3f um by %.3f to %.3f um" \
+    [um $slice_width] [um $east_x] [um $low] [um $high]]
+}
