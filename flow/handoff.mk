@@ -31,8 +31,8 @@ handoff_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(HANDOFF_LIB_DIR)/asap7sc7
 HANDOFF_VIEWS = $(addprefix rule_slice/rule_slice, .gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc) \
   $(addprefix fmu_top/fmu_top, .gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc) \
   rc_corners.txt $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF, \
-  flat/flat_timing_$(mode)_$(corner).md flat/paths_$(mode)_$(corner).txt)) \
-  abstract_vs_flat.csv abstract_vs_flat.txt
+  flat/flat_timing_$(mode)_$(corner).md flat/paths_$(mode)_$(corner).txt flat/flat_unit_$(mode)_$(corner).md)) \
+  abstract_vs_flat.csv abstract_vs_flat.txt unit_model_vs_flat.csv unit_model_vs_flat.txt
 
 # Partition views at one corner (slice_views.tcl, as for the top's build)
 # Unlike the top's build, the hand-off drops the partition's 25 fF output load, which
@@ -77,25 +77,43 @@ define handoff_sdc
 	  --netlist $(5) --out $(HANDOFF_WORK)/$(1)/read_back_$(2)
 endef
 
-# Unit timing at one corner with a Liberty of the partition in place of its netlist and SPEF
-# $(1) corner, $(2) partition Liberty, $(3) name of the run
+# Unit timing at one corner with the partition's Liberty in place of its netlist and SPEF
+# $(1) mode, $(2) corner
 define handoff_abstract
-	@echo "== handoff: fmu_top on $(2)"
-	@ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(call handoff_libs,$(1))" \
-	  ABSTRACT_SLICE_LIB=$(2) ABSTRACT_NETLIST=$(HANDOFF_UNIT_FROM)/6_final.v \
-	  ABSTRACT_SPEF=$(HANDOFF_UNIT)/fmu_top_$(1).spef ABSTRACT_SDC=$(HANDOFF_UNIT)/fmu_top_func.sdc \
-	  ABSTRACT_RECORD=$(HANDOFF_WORK)/$(3)_$(1).rec ABSTRACT_PATHS=$(HANDOFF_OUT)/$(3)_paths_$(1).txt \
-	  $(handoff_sta) $(HANDOFF_DIR)/abstract_timing.tcl > $(HANDOFF_WORK)/$(3)_$(1).log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_WORK)/$(3)_$(1).log; exit 1; }
-	@grep '^flat: done' $(HANDOFF_WORK)/$(3)_$(1).log
+	@echo "== handoff: fmu_top on rule_slice_$(2).lib in $(1)"
+	@ABSTRACT_CORNER=$(2) ABSTRACT_MODE=$(1) ABSTRACT_LIBS="$(call handoff_libs,$(2))" \
+	  ABSTRACT_SLICE_LIB=$(HANDOFF_SLICE)/rule_slice_$(2).lib ABSTRACT_NETLIST=$(HANDOFF_UNIT_FROM)/6_final.v \
+	  ABSTRACT_SPEF=$(HANDOFF_UNIT)/fmu_top_$(2).spef ABSTRACT_SDC=$(HANDOFF_UNIT)/fmu_top_$(1).sdc \
+	  ABSTRACT_RECORD=$(HANDOFF_WORK)/abstract_$(1)_$(2).rec ABSTRACT_PATHS=$(HANDOFF_OUT)/abstract_paths_$(1)_$(2).txt \
+	  $(handoff_sta) $(HANDOFF_DIR)/abstract_timing.tcl > $(HANDOFF_WORK)/abstract_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/abstract_$(1)_$(2).log; exit 1; }
+	@grep '^flat: done' $(HANDOFF_WORK)/abstract_$(1)_$(2).log
 endef
 
-.PHONY: handoff handoff-slice handoff-unit handoff-flat handoff-abstract handoff-manifest handoff-bad
+# The unit's own Liberty at one corner, in a wrapper, under the hand-off SDC
+# $(1) mode, $(2) corner
+define handoff_model
+	@echo "== handoff: fmu_top on fmu_top_$(2).lib in $(1)"
+	@$(handoff_check) model-inputs --netlist $(HANDOFF_UNIT)/fmu_top.v --lib $(HANDOFF_UNIT)/fmu_top_$(2).lib \
+	  --sdc $(HANDOFF_UNIT)/fmu_top_$(1).sdc --flat-record $(HANDOFF_FLAT)/flat_unit_$(1)_$(2).rec \
+	  --out-netlist $(HANDOFF_WORK)/model/fmu_top_model.v --out-sdc $(HANDOFF_WORK)/model/model_$(1)_$(2).sdc
+	@MODEL_CORNER=$(2) MODEL_MODE=$(1) MODEL_LIBS="$(call handoff_libs,$(2))" MODEL_UNIT_LIB=$(HANDOFF_UNIT)/fmu_top_$(2).lib \
+	  MODEL_NETLIST=$(HANDOFF_WORK)/model/fmu_top_model.v MODEL_SDC=$(HANDOFF_WORK)/model/model_$(1)_$(2).sdc \
+	  MODEL_RECORD=$(HANDOFF_WORK)/model/model_$(1)_$(2).rec MODEL_PATHS=$(HANDOFF_OUT)/unit_model_paths_$(1)_$(2).txt \
+	  $(handoff_sta) $(HANDOFF_DIR)/model_timing.tcl > $(HANDOFF_WORK)/model/model_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/model/model_$(1)_$(2).log; exit 1; }
+	@grep '^flat: done' $(HANDOFF_WORK)/model/model_$(1)_$(2).log
+endef
+
+.PHONY: handoff handoff-slice handoff-unit handoff-flat handoff-abstract handoff-model handoff-manifest handoff-bad
 
 # Each step in turn, so that no more than HANDOFF_CORES threads run at once
+# The model comparisons and the manifest run on after a failed comparison, so that every table is written.
 handoff:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j1 handoff-slice handoff-unit handoff-flat handoff-abstract handoff-manifest; \
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -j1 handoff-slice handoff-unit handoff-flat \
+	  && $(MAKE) --no-print-directory -k -j1 handoff-abstract handoff-model handoff-manifest || status=1; \
+	if [ $$status -ne 0 ]; then echo "== handoff: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; fi; \
 	echo "== handoff: every view built and checked in $$(( $$(date +%s) - start )) s"
 
 handoff-slice:
@@ -166,19 +184,38 @@ handoff-flat:
 	    --lib-dir $(HANDOFF_LIB_DIR) || status=$$?; \
 	  echo "== handoff flat timing $$mode $$corner: exit $$status"; \
 	  [ $$status -gt $$worst ] && worst=$$status; \
+	  status=0; python3 $(PROJECT_DIR)/scripts/flat_run.py unit --threads $(HANDOFF_CORES) --out $(HANDOFF_FLAT) \
+	    --run handoff --corner $$corner --mode $$mode --top-sdc $(HANDOFF_UNIT)/fmu_top_$$mode.sdc \
+	    --top-netlist $(HANDOFF_UNIT)/fmu_top.v --top-spef $(HANDOFF_UNIT)/fmu_top_$$corner.spef \
+	    --slice-netlist $(HANDOFF_SLICE)/rule_slice.v --slice-spef $(HANDOFF_SLICE)/rule_slice_$$corner.spef \
+	    --lib-dir $(HANDOFF_LIB_DIR) || status=$$?; \
+	  echo "== handoff flat timing of the unit ports $$mode $$corner: exit $$status"; \
+	  [ $$status -gt $$worst ] && worst=$$status; \
 	done; done; exit $$worst
 
 # The unit on the partition's Liberty against flat timing
 handoff-abstract:
 	@echo "== handoff: abstract against flat timing"
-	$(call handoff_abstract,SS,$(HANDOFF_SLICE)/rule_slice_SS.lib,abstract)
-	$(call handoff_abstract,FF,$(HANDOFF_SLICE)/rule_slice_FF.lib,abstract)
-	$(call handoff_abstract,SS,$(TOP_VIEWS)/rule_slice_WC.lib,build_view)
-	$(call handoff_abstract,FF,$(TOP_VIEWS)/rule_slice_BC.lib,build_view)
-	@$(handoff_check) timing --flat-csv $(HANDOFF_FLAT)/flat_timing.csv --run handoff \
-	  --abstract-ss $(HANDOFF_WORK)/abstract_SS.rec --abstract-ff $(HANDOFF_WORK)/abstract_FF.rec \
-	  --build-ss $(HANDOFF_WORK)/build_view_SS.rec --build-ff $(HANDOFF_WORK)/build_view_FF.rec \
+	@rm -f $(HANDOFF_WORK)/abstract_* $(HANDOFF_OUT)/abstract_*
+	$(call handoff_abstract,func,SS)
+	$(call handoff_abstract,func,FF)
+	$(call handoff_abstract,shift,SS)
+	$(call handoff_abstract,shift,FF)
+	@$(handoff_check) timing --flat-csv $(HANDOFF_FLAT)/flat_timing.csv --run handoff --abstract $(HANDOFF_WORK) \
 	  --csv $(HANDOFF_OUT)/abstract_vs_flat.csv --text $(HANDOFF_OUT)/abstract_vs_flat.txt
+
+# The unit's own Liberty against flat timing of its ports
+handoff-model:
+	@echo "== handoff: unit model against flat timing"
+	@test -s $(HANDOFF_UNIT)/fmu_top_SS.lib && test -s $(HANDOFF_UNIT)/fmu_top_FF.lib \
+	  || { echo "handoff-model: the unit's views are missing, run handoff-unit first"; exit 1; }
+	@rm -rf $(HANDOFF_WORK)/model $(HANDOFF_OUT)/unit_model_* && mkdir -p $(HANDOFF_WORK)/model
+	$(call handoff_model,func,SS)
+	$(call handoff_model,func,FF)
+	$(call handoff_model,shift,SS)
+	$(call handoff_model,shift,FF)
+	@$(handoff_check) unit-timing --flat $(HANDOFF_FLAT) --model $(HANDOFF_WORK)/model \
+	  --csv $(HANDOFF_OUT)/unit_model_vs_flat.csv --text $(HANDOFF_OUT)/unit_model_vs_flat.txt
 
 handoff-manifest:
 	@$(handoff_check) views --root $(HANDOFF_OUT) --manifest $(HANDOFF_OUT)/manifest.csv $(HANDOFF_VIEWS)
@@ -187,7 +224,7 @@ handoff-manifest:
 # Each case must fail with exit 1 and name its cause.
 handoff-bad:
 	@test -s $(HANDOFF_SLICE)/rule_slice.lef && test -s $(HANDOFF_SLICE)/rule_slice_FF.lib && test -s $(HANDOFF_UNIT)/fmu_top_func.sdc \
-	  && test -s $(HANDOFF_OUT)/abstract_vs_flat.csv \
+	  && test -s $(HANDOFF_OUT)/abstract_vs_flat.csv && test -s $(HANDOFF_FLAT)/flat_unit_func_FF.rec \
 	  || { echo "handoff-bad: the hand-off views are missing, so no bad case can be made"; exit 1; }
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views
 
@@ -207,6 +244,22 @@ handoff-bad:
 	@sed 's/^DensityRate 1 /DensityRate 2 /' $(HANDOFF_RULES) > $(HANDOFF_BAD)/two_models.rules
 	@sed '/- u_slice_se rule_slice/s/ FS ;/ N ;/' $(HANDOFF_UNIT_FROM)/6_final.def > $(HANDOFF_BAD)/turned.def
 	@grep -v '^handoff,' $(HANDOFF_FLAT)/flat_timing.csv > $(HANDOFF_BAD)/no_rows.csv
+
+# Make model records that equal flat timing, then move one figure out of bounds
+# Records made from flat timing sit within the bounds whatever the models read, so each case fails on its moved figure alone.
+	@mkdir -p $(HANDOFF_BAD)/abstract $(HANDOFF_BAD)/model
+	@awk -F, -v out=$(HANDOFF_BAD)/abstract 'NR == 1 { for (i = 1; i <= NF; i++) column[$$i] = i; next } \
+	  $$1 == "handoff" { file = out "/abstract_" $$2 "_" $$3 ".rec"; files[file] = 1; \
+	    split("input output func_input func_output", kinds, " "); \
+	    for (k = 1; k <= 4; k++) for (s = 1; s <= 2; s++) { side = s == 1 ? "setup" : "hold"; \
+	      value = $$column[kinds[k] "_" side "_ps"]; \
+	      if (file ~ /func_SS/ && $$4 == "u_slice_nw" && kinds[k] == "input" && side == "setup") value += 6; \
+	      printf "slack\t%s\t%s\t%s\t%.2f\tflat\tflat\n", $$4, kinds[k], side, value > file } } \
+	  END { for (file in files) print "end" >> file }' $(HANDOFF_FLAT)/flat_timing.csv
+	@for mode in $(HANDOFF_MODES); do for corner in SS FF; do \
+	  awk -F'\t' -v OFS='\t' -v moved=$$mode$$corner '$$1 == "slack" && $$2 == "unit" && $$3 == "res_out" && $$4 == "hold" \
+	    && moved == "funcFF" { $$5 = sprintf("%.2f", $$5 - 16) } { print }' \
+	    $(HANDOFF_FLAT)/flat_unit_$${mode}_$$corner.rec > $(HANDOFF_BAD)/model/model_$${mode}_$$corner.rec; done; done
 	@cd $(HANDOFF_OUT) && for view in $(HANDOFF_VIEWS); do mkdir -p $(HANDOFF_BAD)/views/$$(dirname $$view); \
 	  ln -s $(HANDOFF_OUT)/$$view $(HANDOFF_BAD)/views/$$view; done
 	@rm $(HANDOFF_BAD)/views/rule_slice/rule_slice_FF.lib
@@ -259,9 +312,13 @@ handoff-bad:
 	  $(PYTHON_EXE) $(HANDOFF_DIR)/gds_tree.py --unit-gds $(HANDOFF_UNIT)/fmu_top.gds --unit-def $(HANDOFF_BAD)/turned.def \
 	  --slice-gds $(HANDOFF_SLICE)/rule_slice.gds --slice-def $(HANDOFF_SLICE_FROM)/6_final.def; \
 	expect no_flat_rows "has no handoff func row" \
-	  $(handoff_check) timing --flat-csv $(HANDOFF_BAD)/no_rows.csv --run handoff \
-	  --abstract-ss $(HANDOFF_WORK)/abstract_SS.rec --abstract-ff $(HANDOFF_WORK)/abstract_FF.rec \
-	  --build-ss $(HANDOFF_WORK)/build_view_SS.rec --build-ff $(HANDOFF_WORK)/build_view_FF.rec \
+	  $(handoff_check) timing --flat-csv $(HANDOFF_BAD)/no_rows.csv --run handoff --abstract $(HANDOFF_BAD)/abstract \
+	  --csv $(HANDOFF_BAD)/no_rows_vs_flat.csv --text $(HANDOFF_BAD)/no_rows_vs_flat.txt; \
+	expect abstract_kinder "FAIL: 1 of 64 rows outside the bounds, first func u_slice_nw input setup SS: +6.00 ps, kinder than flat by more than 5 ps" \
+	  $(handoff_check) timing --flat-csv $(HANDOFF_FLAT)/flat_timing.csv --run handoff --abstract $(HANDOFF_BAD)/abstract \
 	  --csv $(HANDOFF_BAD)/abstract_vs_flat.csv --text $(HANDOFF_BAD)/abstract_vs_flat.txt; \
+	expect model_pessimistic "FAIL: 1 of 28 rows outside the bounds, first func res_out hold FF: -16.00 ps, more pessimistic than flat by more than 15 ps" \
+	  $(handoff_check) unit-timing --flat $(HANDOFF_FLAT) --model $(HANDOFF_BAD)/model \
+	  --csv $(HANDOFF_BAD)/unit_model_vs_flat.csv --text $(HANDOFF_BAD)/unit_model_vs_flat.txt; \
 	if [ $$failures -ne 0 ]; then echo "handoff-bad: $$failures case(s) did not fail as expected"; exit 1; fi; \
 	echo "handoff-bad: every bad case failed for its own reason"

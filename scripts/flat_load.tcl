@@ -106,25 +106,9 @@ set_propagated_clock [all_clocks]
 record input top_sdc $::env(FLAT_TOP_SDC)
 step "read $::env(FLAT_TOP_SDC) in $::env(FLAT_MODE)"
 
-# Shift mode: hold the scan flops' enables rather than the port
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so with the port held
-# every register behind a gate, and every port path of the partitions, went untimed in shift.
-# Holding each scan flop's SE pin at 1 times the shift paths, and leaves the gates' SE free,
-# so that they pass the clock as they do in silicon while scan_en is high.
+# Hold the scan flops' enables rather than the port in shift
 if {$::env(FLAT_MODE) eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set held 0
-    foreach cell [all_registers -cells] {
-        if {[string match ICG* [get_name [$cell liberty_cell]]]} continue
-        set pin [get_pins -quiet [get_full_name $cell]/SE]
-        if {[llength $pin] == 1} {
-            set_case_analysis 1 $pin
-            incr held
-        }
-    }
-    if {!$held} { error "no scan flop SE pin found to hold in shift" }
-    # scan_en is a constant of the mode, so the paths that start at the freed port do not exist in it
-    set_false_path -from [get_ports scan_en]
+    set held [hold_scan_enables]
     record se_held $held
     step "held $held scan flop SE pins at 1 in place of the scan_en port"
 }

@@ -309,6 +309,43 @@ def arrival_results(rows, lines):
         lines.append(f"| {instance} | {means[instance]:.1f} | {time:+.1f} | {port} |")
 
 
+def unit_results(rows, lines):
+    groups = {row[2]: int(row[3]) for row in rows if row[0] == "ports" and row[1] == "unit"}
+    if not groups:
+        raise CannotRun("no unit port group recorded")
+    found = {}
+    for row in rows:
+        if row[0] == "slack" and row[1] == "unit":
+            found[(row[2], row[3])] = (number(row[4], "slack"), row[5], row[6])
+        elif row[0] == "nopath" and row[1] == "unit":
+            found[(row[2], row[3])] = None
+    absent = [f"{group} {side}" for group in groups for side in ("setup", "hold") if (group, side) not in found]
+    if absent:
+        raise CannotRun(f"no figure recorded for: {', '.join(absent)}")
+
+    misses = []
+    lines.append("")
+    lines.append("| Ports | Count | Check | Slack (ps) | Result | Startpoint | Endpoint |")
+    lines.append("|---|---|---|---|---|---|---|")
+    for group, count in groups.items():
+        for side in ("setup", "hold"):
+            if found[(group, side)] is None:
+                lines.append(f"| {group} | {count} | {side} | | no path | | |")
+                continue
+            slack, start, end = found[(group, side)]
+            if slack < 0:
+                misses.append(f"{group} {side} {slack:.2f} ps")
+            lines.append(f"| {group} | {count} | {side} | {slack:.2f} | {'met' if slack >= 0 else 'MISS'} | {start} | {end} |")
+
+    references = [row for row in rows if row[0] == "refpin"]
+    if not references:
+        raise CannotRun("no reference pin arrival recorded")
+    lines += ["", "Clock arrival at the reference pins of the port delays:", "",
+              "| Pin | Earliest (ps) | Latest (ps) |", "|---|---|---|"]
+    lines += [f"| {row[1]} | {number(row[2], row[1]):.2f} | {number(row[3], row[1]):.2f} |" for row in references]
+    return misses
+
+
 def update_csv(args, slacks):
     table = args.out / "flat_timing.csv"
     kept = []
@@ -428,7 +465,7 @@ def clock_results(args, rows, lines):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, epilog="Exit status: 0 when every figure is met, 1 when "
                                      "the run completed with misses, 2 when it could not run.")
-    parser.add_argument("check", choices=["timing", "clock"])
+    parser.add_argument("check", choices=["timing", "clock", "unit"])
     parser.add_argument("--corner", required=True, choices=["SS", "FF"])
     parser.add_argument("--mode", default="func", choices=["func", "shift"])
     parser.add_argument("--top-netlist", type=Path, required=True)
@@ -450,13 +487,14 @@ def main():
         setattr(args, name, path if path.is_absolute() else (Path.cwd() / path).resolve())
     args.out.mkdir(parents=True, exist_ok=True)
 
-    stem = f"{'flat_timing' if args.check == 'timing' else 'clock_insertion'}_{args.mode}_{args.corner}"
+    stem = {"timing": "flat_timing", "clock": "clock_insertion", "unit": "flat_unit"}[args.check]
+    stem = f"{stem}_{args.mode}_{args.corner}"
     report = args.out / f"{stem}.md"
     record = args.out / f"{stem}.rec"
     log = args.out / f"{stem}.log"
     for stale in (report, record):
         stale.unlink(missing_ok=True)
-    title = "Flat timing" if args.check == "timing" else "Clock insertion"
+    title = {"timing": "Flat timing", "clock": "Clock insertion", "unit": "Flat timing of the unit ports"}[args.check]
     lines = [f"# {title}, {args.mode} at {args.corner}", ""]
     try:
         say(f"{title.lower()}, mode {args.mode}, corner {args.corner}")
@@ -465,14 +503,18 @@ def main():
                   f"Partition netlist {args.slice_netlist}", f"Partition SPEF {args.slice_spef}", ""]
         mapped = map_exceptions(args.slice_sdc, args.out / f"exceptions_{args.mode}.tcl")
         say(f"placed {len(mapped) // len(INSTANCES)} partition exception(s) on each instance")
-        script = args.root / "scripts" / ("flat_timing.tcl" if args.check == "timing" else "clock_insertion.tcl")
+        script = args.root / "scripts" / {"timing": "flat_timing.tcl", "clock": "clock_insertion.tcl",
+                                          "unit": "flat_unit.tcl"}[args.check]
         run_sta(args, script, record, log)
         rows = read_record(record)
-        args.own_records = {"slack", "nopath", "ports", "func_ports", "mean", "arrival"} if args.check == "timing" else {"sink", "trunk", "untimed",
-                                                                                         "gates"}
+        args.own_records = {"timing": {"slack", "nopath", "ports", "func_ports", "mean", "arrival"},
+                            "clock": {"sink", "trunk", "untimed", "gates"},
+                            "unit": {"slack", "nopath", "ports", "refpin"}}[args.check]
         notes = check_load(rows, args, lines)
         if args.check == "timing":
             misses = timing_results(args, rows, lines)
+        elif args.check == "unit":
+            misses = unit_results(rows, lines)
         else:
             misses = clock_results(args, rows, lines)
     except CannotRun as problem:

@@ -60,3 +60,54 @@ proc port_paths {instance} {
         }
     }
 }
+
+# Hold each scan flop's enable at 1 in shift, in place of the scan_en port
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so with the port held
+# every register behind a gate, and every port path of the partitions, went untimed in shift.
+# Holding each scan flop's SE pin at 1 times the shift paths, and leaves the gates' SE free,
+# so that they pass the clock as they do in silicon while scan_en is high.
+proc hold_scan_enables {} {
+    unset_case_analysis [get_ports scan_en]
+    set held 0
+    foreach cell [all_registers -cells] {
+        if {[string match ICG* [get_name [$cell liberty_cell]]]} continue
+        set pin [get_pins -quiet [get_full_name $cell]/SE]
+        if {[llength $pin] == 1} {
+            set_case_analysis 1 $pin
+            incr held
+        }
+    }
+    if {!$held} { error "no scan flop SE pin found to hold in shift" }
+
+    # scan_en is a constant of the mode, so the paths that start at the freed port do not exist in it
+    set_false_path -from [get_ports scan_en]
+    return $held
+}
+
+# Group the unit's ports by prefix and direction, clocks and scan_en aside
+proc unit_port_groups {} {
+    set groups [dict create]
+    foreach port [concat [all_inputs] [all_outputs]] {
+        set name [get_full_name $port]
+        switch -glob -- $name {
+            clk - mgmt_clk - scan_en { continue }
+            rst_n - mgmt_rst_n { set group reset }
+            key_* - res_* - reg_* - scan_* - lk_* - wr_* - rs_* { set group [lindex [split $name _] 0] }
+            default { error "unit port $name fits no port group" }
+        }
+        set direction [expr {[get_property $port direction] eq "input" ? "in" : "out"}]
+        dict lappend groups ${group}_$direction $port
+    }
+    return $groups
+}
+
+# Record the worst setup and hold path from or to each port group of the unit
+proc unit_paths {} {
+    dict for {group ports} [unit_port_groups] {
+        record ports unit $group [llength $ports]
+        set way [expr {[string match *_in $group] ? "-from" : "-to"}]
+        foreach side {max min} {
+            worst unit $group $side $way $ports
+        }
+    }
+}

@@ -9,6 +9,7 @@ close [open $paths_report w]
 set corner $::env(ABSTRACT_CORNER)
 set instances {u_slice_nw u_slice_ne u_slice_sw u_slice_se}
 record corner $corner
+record mode $::env(ABSTRACT_MODE)
 
 # Read the corner's Liberty and the partition's view
 foreach lib $::env(ABSTRACT_LIBS) {
@@ -34,6 +35,11 @@ foreach instance $instances {
 read_spef $::env(ABSTRACT_SPEF)
 read_sdc $::env(ABSTRACT_SDC)
 step "read $::env(ABSTRACT_SPEF) and $::env(ABSTRACT_SDC)"
+
+# Hold the scan flops' enables rather than the port in shift, as flat timing does
+if {$::env(ABSTRACT_MODE) eq "shift"} {
+    step "held [hold_scan_enables] scan flop SE pins at 1 in place of the scan_en port"
+}
 
 # Count drivers without parasitics
 set annotation [sta::redirect_string_begin; report_parasitic_annotation; sta::redirect_string_end]

@@ -10,6 +10,13 @@ import sys
 from pathlib import Path
 
 INSTANCES = ["u_slice_nw", "u_slice_ne", "u_slice_sw", "u_slice_se"]
+MODES = ["func", "shift"]
+UNIT_GROUPS = ["key_in", "reg_in", "scan_in", "reset_in", "lk_in", "wr_in", "rs_in", "res_out", "reg_out", "scan_out",
+               "lk_out", "wr_out", "rs_out"]
+
+# Model against flat timing, in ps
+KINDER_LIMIT = 5.0
+PESSIMISM_LIMIT = {"setup": 30.0, "hold": 15.0}
 SDC_COMMANDS = {
     "current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency",
     "set_clock_transition", "set_propagated_clock", "set_clock_groups", "set_clock_sense", "set_sense",
@@ -500,54 +507,205 @@ def read_records(path):
     return found
 
 
+def judge(rows):
+    """Mark each row against the bounds and return the rows outside them."""
+    outside = []
+    for row in rows:
+        if row["flat_ps"] == "" and row["model_ps"] == "":
+            row["result"] = "no path"
+            continue
+        if row["flat_ps"] == "" or row["model_ps"] == "":
+            row["result"] = "outside"
+            row["why"] = "no flat path" if row["flat_ps"] == "" else "no model path"
+            outside.append(row)
+            continue
+        difference = round(float(row["model_ps"]) - float(row["flat_ps"]), 2)
+        row["model_minus_flat_ps"] = f"{difference:+.2f}"
+        if difference > KINDER_LIMIT:
+            row["why"] = f"{difference:+.2f} ps, kinder than flat by more than {KINDER_LIMIT:.0f} ps"
+        elif difference < -PESSIMISM_LIMIT[row["check"]]:
+            row["why"] = (f"{difference:+.2f} ps, more pessimistic than flat by more than "
+                          f"{PESSIMISM_LIMIT[row['check']]:.0f} ps")
+        row["result"] = "outside" if "why" in row else "ok"
+        if "why" in row:
+            outside.append(row)
+    return outside
+
+
+def write_table(rows, columns, titles, head, csv_path, text_path):
+    with open(csv_path, "w", newline="") as out:
+        writer = csv.DictWriter(out, fieldnames=columns + ["flat_ps", "model_ps", "model_minus_flat_ps", "result",
+                                                           "model_start", "model_end"], extrasaction="ignore")
+        writer.writeheader()
+        writer.writerows(rows)
+    widths = [max(len(title), *(len(row[column]) for row in rows)) for column, title in zip(columns, titles)]
+    lines = head + [""]
+    lines.append(" ".join(f"{title:<{width}}" for title, width in zip(titles, widths))
+                 + f" {'Flat':>9} {'Model':>9} {'Diff':>8}  Result")
+    for row in rows:
+        lines.append(" ".join(f"{row[column]:<{width}}" for column, width in zip(columns, widths))
+                     + f" {row['flat_ps'] or 'none':>9} {row['model_ps'] or 'none':>9} "
+                     f"{row.get('model_minus_flat_ps', ''):>8}  {row['result']}")
+    return lines
+
+
+def finish_table(rows, columns, lines, csv_path, text_path):
+    outside = [row for row in rows if row["result"] == "outside"]
+    unjudged = [row for row in rows if row["result"] == "no path"]
+    lines += ["", f"{len(rows) - len(outside) - len(unjudged)} of {len(rows)} rows within the bounds, "
+              f"{len(outside)} outside, {len(unjudged)} without a path in either timing."]
+    for row in outside:
+        lines.append(f"  outside: {' '.join(row[column] for column in columns)}, {row['why']}")
+    for row in unjudged:
+        lines.append(f"  not judged: {' '.join(row[column] for column in columns)}, no path in flat timing or on the model")
+    Path(text_path).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines), flush=True)
+    say(f"wrote {csv_path} and {text_path}")
+    if outside:
+        first = outside[0]
+        raise Failed(f"{len(outside)} of {len(rows)} rows outside the bounds, first "
+                     f"{' '.join(first[column] for column in columns)}: {first['why']} "
+                     f"(model {first['model_ps'] or 'none'} ps, flat {first['flat_ps'] or 'none'} ps)")
+
+
 def check_timing(args):
     flat = {}
     with open(need(args.flat_csv)) as table:
         for row in csv.DictReader(table):
-            if row["run"] == args.run and row["mode"] == "func":
-                flat[(row["corner"], row["instance"])] = row
-    abstract = {corner: read_records(path) for corner, path in zip(("SS", "FF"), (args.abstract_ss, args.abstract_ff))}
-    build = {corner: read_records(path) for corner, path in zip(("SS", "FF"), (args.build_ss, args.build_ff))}
+            if row["run"] == args.run:
+                flat[(row["mode"], row["corner"], row["instance"])] = row
     rows = []
-    for instance in INSTANCES:
-        for kind in ("input", "output", "func_input", "func_output"):
-            for corner, side in (("SS", "setup"), ("FF", "hold")):
-                if (corner, instance) not in flat:
-                    raise Failed(f"{args.flat_csv} has no {args.run} func row for {instance} at {corner}")
-                flat_slack = float(flat[(corner, instance)][f"{kind}_{side}_ps"])
-                found = abstract[corner].get((instance, kind, side))
-                if found is None:
-                    raise Failed(f"the abstract run at {corner} found no {side} path through {instance} {kind} pins")
-                slack, start, end = found
-                built = build[corner].get((instance, kind, side))
-                if built is None:
-                    raise Failed(f"the build-view run at {corner} found no {side} path through {instance} {kind} pins")
-                rows.append({"instance": instance, "ports": kind, "check": side, "corner": corner,
-                             "flat_ps": f"{flat_slack:.2f}", "abstract_ps": f"{slack:.2f}",
-                             "abstract_minus_flat_ps": f"{slack - flat_slack:+.2f}",
-                             "build_view_ps": f"{built[0]:.2f}", "build_view_minus_flat_ps": f"{built[0] - flat_slack:+.2f}",
-                             "abstract_start": start, "abstract_end": end})
-    with open(args.csv, "w", newline="") as out:
-        writer = csv.DictWriter(out, fieldnames=list(rows[0]))
-        writer.writeheader()
-        writer.writerows(rows)
-    lines = ["Worst port slack of each instance in func: flat timing against the unit timed on the partition's",
-             "hand-off Liberty (Abstract) and on the views of the unit's build (Build view), setup at SS and hold",
-             "at FF, in ps. A positive difference means the abstract reads kinder than flat.", "",
-             f"{'Instance':<12} {'Ports':<12} {'Check':<6} {'Corner':<6} {'Flat':>9} {'Abstract':>9} {'Diff':>8} "
-             f"{'Build view':>10} {'Diff':>8}"]
+    for mode in MODES:
+        records = {corner: read_records(Path(args.abstract) / f"abstract_{mode}_{corner}.rec") for corner in ("SS", "FF")}
+        for instance in INSTANCES:
+            for kind in ("input", "output", "func_input", "func_output"):
+                for corner, side in (("SS", "setup"), ("FF", "hold")):
+                    if (mode, corner, instance) not in flat:
+                        raise Failed(f"{args.flat_csv} has no {args.run} {mode} row for {instance} at {corner}")
+                    found = records[corner].get((instance, kind, side))
+                    rows.append({"mode": mode, "instance": instance, "ports": kind, "check": side, "corner": corner,
+                                 "flat_ps": f"{float(flat[(mode, corner, instance)][f'{kind}_{side}_ps']):.2f}",
+                                 "model_ps": f"{found[0]:.2f}" if found else "",
+                                 "model_start": found[1] if found else "", "model_end": found[2] if found else ""})
+    judge(rows)
+    columns = ["mode", "instance", "ports", "check", "corner"]
+    head = ["Worst port slack of each instance, flat timing against the unit timed on the partition's hand-off",
+            "Liberty (Model), setup at SS and hold at FF, in ps. Diff is model minus flat, positive where the model",
+            f"reads kinder. Bounds: at most {KINDER_LIMIT:.0f} ps kinder, at most {PESSIMISM_LIMIT['setup']:.0f} ps "
+            f"(setup) or {PESSIMISM_LIMIT['hold']:.0f} ps (hold) more pessimistic."]
+    lines = write_table(rows, columns, ["Mode", "Instance", "Ports", "Check", "Corner"], head, args.csv, args.text)
+    finish_table(rows, columns, lines, args.csv, args.text)
+
+
+def unit_records(path, scope="unit"):
+    rows = [line.split("\t") for line in need(path).read_text().splitlines() if line.strip()]
+    if not rows or rows[-1] != ["end"]:
+        raise Failed(f"{path} stops before its end")
+    groups = [row[2] for row in rows if row[0] == "ports" and row[1] == scope]
+    if not groups:
+        raise Failed(f"{path} records no unit port group")
+    found = {}
     for row in rows:
-        lines.append(f"{row['instance']:<12} {row['ports']:<12} {row['check']:<6} {row['corner']:<6} "
-                     f"{row['flat_ps']:>9} {row['abstract_ps']:>9} {row['abstract_minus_flat_ps']:>8} "
-                     f"{row['build_view_ps']:>10} {row['build_view_minus_flat_ps']:>8}")
-    kinder = [row for row in rows if float(row["abstract_minus_flat_ps"]) > 0]
-    lines += ["", f"The abstract reads kinder than flat in {len(kinder)} of {len(rows)} rows."]
-    for row in sorted(kinder, key=lambda row: -float(row["abstract_minus_flat_ps"])):
-        lines.append(f"  {row['instance']} {row['ports']} {row['check']} at {row['corner']}: "
-                     f"{row['abstract_minus_flat_ps']} ps (abstract path {row['abstract_start']} to {row['abstract_end']})")
-    Path(args.text).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines), flush=True)
-    say(f"wrote {args.csv} and {args.text}")
+        if row[0] == "slack" and row[1] == scope:
+            found[(row[2], row[3])] = (float(row[4]), row[5], row[6])
+        elif row[0] == "nopath" and row[1] == scope:
+            found[(row[2], row[3])] = None
+    return groups, found
+
+
+def check_unit_timing(args):
+    rows = []
+    for mode in MODES:
+        for corner, side in (("SS", "setup"), ("FF", "hold")):
+            flat_groups, flat = unit_records(Path(args.flat) / f"flat_unit_{mode}_{corner}.rec")
+            model_groups, model = unit_records(Path(args.model) / f"model_{mode}_{corner}.rec")
+            if sorted(flat_groups) != sorted(model_groups):
+                raise Failed(f"flat timing groups the unit ports as {sorted(flat_groups)}, the model run as "
+                             f"{sorted(model_groups)} ({mode} at {corner})")
+            for group in sorted(flat_groups, key=UNIT_GROUPS.index):
+                for name, records in (("flat", flat), ("model", model)):
+                    if (group, side) not in records:
+                        raise Failed(f"the {name} run records no {side} figure for {group} in {mode} at {corner}")
+                found = model[(group, side)]
+                rows.append({"mode": mode, "ports": group, "check": side, "corner": corner,
+                             "flat_ps": f"{flat[(group, side)][0]:.2f}" if flat[(group, side)] else "",
+                             "model_ps": f"{found[0]:.2f}" if found else "",
+                             "model_start": found[1] if found else "", "model_end": found[2] if found else ""})
+    judge(rows)
+    columns = ["mode", "ports", "check", "corner"]
+    head = ["Worst slack of each port group of the unit, flat timing of both levels against the unit's hand-off",
+            "Liberty (Model), both under the unit's hand-off SDC, setup at SS and hold at FF, in ps. Diff is model",
+            f"minus flat, positive where the model reads kinder. Bounds: at most {KINDER_LIMIT:.0f} ps kinder, at most "
+            f"{PESSIMISM_LIMIT['setup']:.0f} ps (setup) or {PESSIMISM_LIMIT['hold']:.0f} ps (hold) more pessimistic."]
+    lines = write_table(rows, columns, ["Mode", "Ports", "Check", "Corner"], head, args.csv, args.text)
+    finish_table(rows, columns, lines, args.csv, args.text)
+
+
+# Unit on its own Liberty
+
+def port_declarations(path, module):
+    text = need(path).read_text()
+    match = re.search(rf"^\s*module\s+{re.escape(module)}\b(.*?)^\s*endmodule", text, re.S | re.M)
+    if not match:
+        raise Failed(f"{path} holds no module {module}")
+    found = []
+    for kind, width, names in re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([^;]+);", match.group(1), re.M):
+        found += [(kind, width, name.strip()) for name in names.split(",")]
+    return found
+
+
+def flat_reference_arrivals(path):
+    rows = [line.split("\t") for line in need(path).read_text().splitlines() if line.strip()]
+    if not rows or rows[-1] != ["end"]:
+        raise Failed(f"{path} stops before its end")
+    return {row[1]: {"-min": float(row[2]), "-max": float(row[3])} for row in rows if row[0] == "refpin"}
+
+
+def model_inputs(args):
+    ports = netlist_module(args.netlist, "fmu_top")
+    model = {name: direction for name, direction in liberty_cell(args.lib, "fmu_top").items()
+             if name not in ("VDD", "VSS")}
+    problems = []
+    compare(f"netlist {Path(args.netlist).name}", ports, f"Liberty {Path(args.lib).name}", model, problems)
+    if problems:
+        raise Failed("the unit's model and netlist disagree: " + "; ".join(problems))
+
+    # Write the wrapper
+    declarations = port_declarations(args.netlist, "fmu_top")
+    lines = [f"module {args.wrapper} ({', '.join(name for _, _, name in declarations)});"]
+    lines += [f"  {kind} {width + ' ' if width else ''}{name};" for kind, width, name in declarations]
+    lines.append(f"  fmu_top u_model ({', '.join(f'.{name}({name})' for _, _, name in declarations)});")
+    lines.append("endmodule")
+    Path(args.out_netlist).write_text("\n".join(lines) + "\n")
+
+    # Count each port delay from its reference pin's flat clock arrival
+    # The model holds none of the unit's register pins, so the reference pin goes and its clock arrival in
+    # flat timing of the same SDC and corner moves the delay, later for an input and earlier for an output.
+    arrivals = flat_reference_arrivals(args.flat_record)
+    option = re.compile(r"\s-reference_pin \[get_pins \{([^}]+)\}\]")
+    moved = 0
+    out = []
+    for number, line in enumerate(need(args.sdc).read_text().splitlines(), 1):
+        words = line.split()
+        if words[:2] == ["current_design", "fmu_top"]:
+            line = f"current_design {args.wrapper}"
+        elif words and words[0] in ("set_input_delay", "set_output_delay") and option.search(line):
+            pin = option.search(line).group(1)
+            side = [word for word in words if word in ("-min", "-max")]
+            if pin not in arrivals:
+                raise Failed(f"{args.flat_record} holds no clock arrival at {pin}")
+            if len(side) != 1:
+                raise Failed(f"{args.sdc} line {number} sets no single -min or -max: {line}")
+            shift = arrivals[pin][side[0]] if words[0] == "set_input_delay" else -arrivals[pin][side[0]]
+            delay = float(words[1]) + shift
+            line = option.sub("", f"{words[0]} {delay:.4f} {' '.join(words[2:])}")
+            moved += 1
+        elif "get_pins" in line:
+            raise Failed(f"{args.sdc} line {number} names a pin inside the unit, which its model lacks: {line}")
+        out.append(line)
+    Path(args.out_sdc).write_text("\n".join(out) + "\n")
+    say(f"wrote {args.out_netlist} ({len(ports)} ports) and {args.out_sdc} ({moved} port delays counted from "
+        f"{len(arrivals)} reference pin arrivals)")
 
 
 def main():
@@ -586,15 +744,26 @@ def main():
     timing = commands.add_parser("timing")
     timing.add_argument("--flat-csv", required=True)
     timing.add_argument("--run", required=True)
-    timing.add_argument("--abstract-ss", required=True)
-    timing.add_argument("--abstract-ff", required=True)
-    timing.add_argument("--build-ss", required=True)
-    timing.add_argument("--build-ff", required=True)
+    timing.add_argument("--abstract", required=True, help="folder of the abstract runs' records")
     timing.add_argument("--csv", required=True)
     timing.add_argument("--text", required=True)
+    unit_timing = commands.add_parser("unit-timing")
+    unit_timing.add_argument("--flat", required=True, help="folder of the flat unit runs' records")
+    unit_timing.add_argument("--model", required=True, help="folder of the model runs' records")
+    unit_timing.add_argument("--csv", required=True)
+    unit_timing.add_argument("--text", required=True)
+    inputs = commands.add_parser("model-inputs")
+    inputs.add_argument("--netlist", required=True)
+    inputs.add_argument("--lib", required=True)
+    inputs.add_argument("--sdc", required=True)
+    inputs.add_argument("--flat-record", required=True)
+    inputs.add_argument("--wrapper", default="fmu_top_model")
+    inputs.add_argument("--out-netlist", required=True)
+    inputs.add_argument("--out-sdc", required=True)
     args = parser.parse_args()
-    handlers = {"pins": check_pins, "abstract": check_abstract, "unit-abstract": check_unit_abstract, "sdc": check_sdc, "rc": check_rc,
-                "views": check_views, "timing": check_timing}
+    handlers = {"model-inputs": model_inputs, "pins": check_pins, "abstract": check_abstract, "unit-abstract": check_unit_abstract, "sdc": check_sdc, "rc": check_rc,
+                "views": check_views, "timing": check_timing,
+                "unit-timing": check_unit_timing}
     try:
         handlers[args.command](args)
     except Failed as problem:
