@@ -591,8 +591,8 @@ def check_timing(args):
     columns = ["mode", "instance", "ports", "check", "corner"]
     head = ["Worst port slack of each instance, flat timing against the unit timed on the partition's hand-off",
             "Liberty (Model), setup at SS and hold at FF, in ps. Diff is model minus flat, positive where the model",
-            f"reads kinder. Bounds: at most {KINDER_LIMIT:.0f} ps kinder, at most {PESSIMISM_LIMIT['setup']:.0f} ps "
-            f"(setup) or {PESSIMISM_LIMIT['hold']:.0f} ps (hold) more pessimistic."]
+            f"reads kinder. Bounds: at most {KINDER_LIMIT:.0f} ps kinder, and at most {PESSIMISM_LIMIT['setup']:.0f} ps "
+            f"(setup) or {PESSIMISM_LIMIT['hold']:.0f} ps (hold)", "more pessimistic."]
     lines = write_table(rows, columns, ["Mode", "Instance", "Ports", "Check", "Corner"], head, args.csv, args.text)
     finish_table(rows, columns, lines, args.csv, args.text)
 
@@ -635,7 +635,7 @@ def check_unit_timing(args):
     columns = ["mode", "ports", "check", "corner"]
     head = ["Worst slack of each port group of the unit, flat timing of both levels against the unit's hand-off",
             "Liberty (Model), both under the unit's hand-off SDC, setup at SS and hold at FF, in ps. Diff is model",
-            f"minus flat, positive where the model reads kinder. Bounds: at most {KINDER_LIMIT:.0f} ps kinder, at most "
+            f"minus flat, positive where the model reads kinder. Bounds: at most {KINDER_LIMIT:.0f} ps kinder, and at most",
             f"{PESSIMISM_LIMIT['setup']:.0f} ps (setup) or {PESSIMISM_LIMIT['hold']:.0f} ps (hold) more pessimistic."]
     lines = write_table(rows, columns, ["Mode", "Ports", "Check", "Corner"], head, args.csv, args.text)
     finish_table(rows, columns, lines, args.csv, args.text)

@@ -76,8 +76,12 @@ Every build stage of both levels runs with the address layout fixed (`setarch -R
 | `rule_slice` | GDS; LEF abstract with every pin on the spine edge and every third M6 track open; Liberty at SS and FF, each from a session with only that corner loaded and without the clock port's driving cell; netlist; SPEF for SS and FF; plain SDC for `func` and `shift` |
 | `fmu_top` | GDS with one `rule_slice` cell placed four times (checked in the GDS's cell tree); LEF abstract with the partitions' free M6 tracks open; Liberty at SS and FF on the partition's views; hierarchical netlist; SPEF for SS and FF; plain SDC for `func` and `shift` |
 
-It also writes the flat timing reports of both levels at SS and FF in `func` and `shift`, a table of each instance's port slack with the unit timed on the partition's Liberty against flat timing, and a manifest with each file's size, SHA-256 and commit.
-The target fails on a missing or empty view, on LEF, Liberty and netlist pins that disagree, on a covered free M6 track, on an SDC that is not plain or does not read back cleanly, and on a GDS whose cell tree differs from the placements; `make handoff-bad` sees each of these fail on a broken copy.
+It also writes the flat timing reports of both levels at SS and FF in `func` and `shift`, two tables that hold each level's Liberty against flat timing, and a manifest with each file's size, SHA-256 and commit.
+The first table (`abstract_vs_flat.txt`) gives each instance's port slack with the unit timed on the partition's Liberty, the second (`unit_model_vs_flat.txt`) the slack of each port group of the unit timed on its own Liberty under its hand-off SDC.
+In every row a model may read at most 5 ps kinder than flat timing, and at most 30 ps (setup) or 15 ps (hold) more pessimistic.
+The target fails on a missing or empty view, on LEF, Liberty and netlist pins that disagree, on a covered free M6 track, on an SDC that is not plain or does not read back cleanly, on a GDS whose cell tree differs from the placements, and on a model row outside the bounds; `make handoff-bad` sees each of these fail on a broken copy.
+After a failed table the other table and the manifest are still written.
+*Roselite-FMU integration*, section "Timing models against flat timing", gives both tables.
 The kit has one RC model, so the SS and FF SPEF of a level come from the same extraction.
 *Roselite-FMU integration* (`doc/`) describes the views for chip integration.
 
@@ -119,7 +123,7 @@ To build the hand-off from a clean checkout of `v1.0`, run `make signoff` and th
 - The east branch of the unit's trunk is one buffer over a 122 um wire. Repeated once, it met the west branch at FF on global-route parasitics but left the west pins 27.6 ps late at SS and the trunk 14.5 ps longer, and global route stopped on setup (run 24's record), so it stays as the tree builder makes it. The ECO round evens the branches at SS with SLVT swaps; the FF offsets stayed within 17.8 ps in run 24 without its register-root step.
 - Global placement of the unit runs at a step coefficient of 1.02 and stops at an overflow of 0.19. The placer blocks each region box for the cells outside it, so unguided cells wired into the boxes pile against their walls and are thrown across in one step below an overflow of about 0.12, where it diverges (run 24's record). Reaching the default target needs another guide design, which has not been tried.
 - The slice's ECO stage (`make slice-eco`) reroutes only the nets that its edits touch, and its GDS passed sign-off's drc and routing checks (run 25, one hold buffer, on run 23's partition). It is not part of `make signoff`, and no other sign-off check has run on its database. A larger edit has not been routed by it yet. Its detailed route spends about 13 minutes per iteration on 4 threads and reports 200 spacing markers of its own on unchanged clock wires (run 25's record). The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
-- The partition's views on which the unit is built and signed off keep the partition's 25 fF output load under every output arc, so the unit sees the partitions' output setup 57 to 82 ps worse at SS and their output hold 34 to 37 ps kinder at FF than flat timing does (run 24, run 26's record). The hand-off views drop that load. The unit timed on the hand-off Liberty still reads input setup 19 to 83 ps kinder than flat, because the model's checks are taken at one input slew and without the derate; flat timing stays the judge of every port path.
+- Both timing models fail the hand-off's bounds on run 28's views, so `make handoff` fails there. The unit timed on the partition's Liberty reads kinder than flat timing in every row, input setup by 19 to 83 ps, and 48 of 64 rows are outside the bounds. The unit's own Liberty is outside them in 22 of 28 rows, among them the reset group (176 ps kinder for setup) and the `scan_out` paths it times in `func`, where flat timing finds none. Flat timing stays the judge of every port path. The views on which run 28's unit was built and signed off keep the partition's 25 fF output load under every output arc, which the hand-off views drop.
 - The free M6 tracks are not continuous across the unit: 133 short M6 straps of the unit's grid in the channel block 266 of their 1,862 positions, and the track at each partition's pin edge, 16 nm from the spine, stays covered in the unit's abstract.
 - The full design comes to 76,861 (4 x 15,455 + 15,041) standard cells after routing (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
 - `duplicates` still lists the two SRAM wrappers and their simulation models, which differ only in the macro and its sizes and stay as the frozen RTL has them, port lists and instance patterns that the RTL modules and benches share, the Python checks' common entry code and argument parsers, the hand-off's per-corner view recipes, and settings of the same shape in the two levels' flow files.
