@@ -532,24 +532,21 @@ def judge(rows):
     return outside
 
 
-def write_table(rows, columns, titles, head, csv_path, text_path):
+def write_tables(rows, columns, titles, head, csv_path, text_path):
     with open(csv_path, "w", newline="") as out:
         writer = csv.DictWriter(out, fieldnames=columns + ["flat_ps", "model_ps", "model_minus_flat_ps", "result",
                                                            "model_start", "model_end"], extrasaction="ignore")
         writer.writeheader()
         writer.writerows(rows)
     widths = [max(len(title), *(len(row[column]) for row in rows)) for column, title in zip(columns, titles)]
-    lines = head + [""]
-    lines.append(" ".join(f"{title:<{width}}" for title, width in zip(titles, widths))
-                 + f" {'Flat':>9} {'Model':>9} {'Diff':>8}  Result")
+    lines = head + ["", " ".join(f"{title:<{width}}" for title, width in zip(titles, widths))
+                    + f" {'Flat':>9} {'Model':>9} {'Diff':>8}  Result"]
     for row in rows:
         lines.append(" ".join(f"{row[column]:<{width}}" for column, width in zip(columns, widths))
                      + f" {row['flat_ps'] or 'none':>9} {row['model_ps'] or 'none':>9} "
                      f"{row.get('model_minus_flat_ps', ''):>8}  {row['result']}")
-    return lines
 
-
-def finish_table(rows, columns, lines, csv_path, text_path):
+    # List the rows outside the bounds and those without a path
     outside = [row for row in rows if row["result"] == "outside"]
     unjudged = [row for row in rows if row["result"] == "no path"]
     lines += ["", f"{len(rows) - len(outside) - len(unjudged)} of {len(rows)} rows within the bounds, "
@@ -593,22 +590,21 @@ def check_timing(args):
             "Liberty (Model), setup at SS and hold at FF, in ps. Diff is model minus flat, positive where the model",
             f"reads kinder. Bounds: at most {KINDER_LIMIT:.0f} ps kinder, and at most {PESSIMISM_LIMIT['setup']:.0f} ps "
             f"(setup) or {PESSIMISM_LIMIT['hold']:.0f} ps (hold)", "more pessimistic."]
-    lines = write_table(rows, columns, ["Mode", "Instance", "Ports", "Check", "Corner"], head, args.csv, args.text)
-    finish_table(rows, columns, lines, args.csv, args.text)
+    write_tables(rows, columns, ["Mode", "Instance", "Ports", "Check", "Corner"], head, args.csv, args.text)
 
 
-def unit_records(path, scope="unit"):
+def unit_records(path):
     rows = [line.split("\t") for line in need(path).read_text().splitlines() if line.strip()]
     if not rows or rows[-1] != ["end"]:
         raise Failed(f"{path} stops before its end")
-    groups = [row[2] for row in rows if row[0] == "ports" and row[1] == scope]
+    groups = [row[2] for row in rows if row[0] == "ports" and row[1] == "unit"]
     if not groups:
         raise Failed(f"{path} records no unit port group")
     found = {}
     for row in rows:
-        if row[0] == "slack" and row[1] == scope:
+        if row[0] == "slack" and row[1] == "unit":
             found[(row[2], row[3])] = (float(row[4]), row[5], row[6])
-        elif row[0] == "nopath" and row[1] == scope:
+        elif row[0] == "nopath" and row[1] == "unit":
             found[(row[2], row[3])] = None
     return groups, found
 
@@ -637,8 +633,7 @@ def check_unit_timing(args):
             "Liberty (Model), both under the unit's hand-off SDC, setup at SS and hold at FF, in ps. Diff is model",
             f"minus flat, positive where the model reads kinder. Bounds: at most {KINDER_LIMIT:.0f} ps kinder, and at most",
             f"{PESSIMISM_LIMIT['setup']:.0f} ps (setup) or {PESSIMISM_LIMIT['hold']:.0f} ps (hold) more pessimistic."]
-    lines = write_table(rows, columns, ["Mode", "Ports", "Check", "Corner"], head, args.csv, args.text)
-    finish_table(rows, columns, lines, args.csv, args.text)
+    write_tables(rows, columns, ["Mode", "Ports", "Check", "Corner"], head, args.csv, args.text)
 
 
 # Unit on its own Liberty
