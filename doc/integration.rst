@@ -60,66 +60,206 @@ Check each file against the manifest before you use it. The manifest of the rele
    * - ``fmu_top``
      - ``fmu_top.gds``, ``fmu_top.lef``, ``fmu_top.v``, ``fmu_top_SS.lib``, ``fmu_top_FF.lib``, ``fmu_top_SS.spef``, ``fmu_top_FF.spef``, ``fmu_top_func.sdc``, ``fmu_top_shift.sdc``
    * - both
-     - ``flat/flat_timing_MODE_CORNER.md`` and ``flat/paths_MODE_CORNER.txt`` for ``func`` and ``shift`` at SS and FF, ``abstract_vs_flat.txt``, ``rc_corners.txt``, ``manifest.csv``
+     - ``flat/flat_timing_MODE_CORNER.md``, ``flat/paths_MODE_CORNER.txt`` and ``flat/flat_unit_MODE_CORNER.md`` for ``func`` and ``shift`` at SS and FF, ``abstract_vs_flat.txt`` and ``.csv``, ``unit_model_vs_flat.txt`` and ``.csv``, ``rc_corners.txt``, ``manifest.csv``
 
 Each level's files sit in a folder of its own (``rule_slice/`` and ``fmu_top/``).
 
 The kit gives one set of wire RC for every corner, so the SPEF files of the corners carry the same parasitics.
 Sign-off extracts each level once and reads the same wire capacitance at SS, TT and FF.
 
-Abstract against flat timing
-----------------------------
+Timing models against flat timing
+---------------------------------
 
-``make handoff`` times the unit with the partition's hand-off Liberty in place of its netlist and SPEF, at SS for setup and FF for hold, and compares each instance's worst port slack with flat timing of the two levels (``abstract_vs_flat.txt``).
-The table below is that file as run 28 wrote it, in ps; run 24's is the same.
-*Abstract* is the unit on the hand-off Liberty; *Build view* is the unit on the partition views that its build and sign-off used, which keep the partition's 25 fF output load.
-A positive difference means the abstract reads kinder than flat.
-The rows *input* and *output* take every port path in ``func``, the rows *func_input* and *func_output* the same without the scan ports.
+``make handoff`` times each level's hand-off Liberty in place of its netlist and SPEF and compares the result with flat timing of both levels, setup at SS and hold at FF, in ``func`` and ``shift``.
+A model may read kinder than flat timing by at most 5 ps, and more pessimistic by at most 30 ps for setup and 15 ps for hold.
+``make handoff`` fails when a row leaves these bounds, or when a path is found on one side only, and it still writes both tables.
+A row without a path in either timing is listed as not judged.
+Diff is the model's slack minus flat timing's, so a positive difference means the model reads kinder.
+
+Partition model
+~~~~~~~~~~~~~~~
+
+The unit is timed with ``rule_slice_SS.lib`` or ``rule_slice_FF.lib`` in place of each partition's netlist and SPEF, under the unit's hand-off SDC of each mode, and each instance's worst port slack is compared with flat timing (``abstract_vs_flat.txt``).
+The rows *input* and *output* take every port path of an instance, the rows *func_input* and *func_output* the same without the scan ports.
+In ``shift`` both timings hold each scan flop's SE pin at 1 in place of the ``scan_en`` port, because OpenSTA passes no clock through a clock gate whose SE is held at 1.
+The unit is built on the same partition views as the hand-off, so the table has one model.
+
+The table below is the file as written from run 28's hand-off views, in ps:
 
 .. code-block:: text
 
-   Instance     Ports        Check  Corner      Flat  Abstract     Diff Build view     Diff
-   u_slice_nw   input        setup  SS        118.65    146.63   +27.98     146.63   +27.98
-   u_slice_nw   input        hold   FF         87.64    103.40   +15.76     103.40   +15.76
-   u_slice_nw   output       setup  SS        448.89    455.04    +6.15     366.61   -82.28
-   u_slice_nw   output       hold   FF         35.97     42.39    +6.42      72.84   +36.87
-   u_slice_nw   func_input   setup  SS        118.65    146.63   +27.98     146.63   +27.98
-   u_slice_nw   func_input   hold   FF         91.52    104.49   +12.97     104.49   +12.97
-   u_slice_nw   func_output  setup  SS        448.89    455.04    +6.15     366.61   -82.28
-   u_slice_nw   func_output  hold   FF         35.97     42.39    +6.42      72.84   +36.87
-   u_slice_ne   input        setup  SS         64.17    117.56   +53.39     117.56   +53.39
-   u_slice_ne   input        hold   FF         91.65    109.27   +17.62     109.27   +17.62
-   u_slice_ne   output       setup  SS        108.01    119.82   +11.81      51.12   -56.89
-   u_slice_ne   output       hold   FF         40.79     44.37    +3.58      74.76   +33.97
-   u_slice_ne   func_input   setup  SS         64.17    147.43   +83.26     147.43   +83.26
-   u_slice_ne   func_input   hold   FF         91.65    109.27   +17.62     109.27   +17.62
-   u_slice_ne   func_output  setup  SS        108.01    119.82   +11.81      51.12   -56.89
-   u_slice_ne   func_output  hold   FF         40.79     44.37    +3.58      74.76   +33.97
-   u_slice_sw   input        setup  SS        110.63    142.34   +31.71     142.34   +31.71
-   u_slice_sw   input        hold   FF         93.87    107.10   +13.23     107.10   +13.23
-   u_slice_sw   output       setup  SS        453.64    459.39    +5.75     371.91   -81.73
-   u_slice_sw   output       hold   FF         33.20     39.63    +6.43      70.03   +36.83
-   u_slice_sw   func_input   setup  SS        110.63    142.34   +31.71     142.34   +31.71
-   u_slice_sw   func_input   hold   FF         93.87    107.10   +13.23     107.10   +13.23
-   u_slice_sw   func_output  setup  SS        453.64    459.39    +5.75     371.91   -81.73
-   u_slice_sw   func_output  hold   FF         33.20     39.63    +6.43      70.03   +36.83
-   u_slice_se   input        setup  SS         63.80     83.24   +19.44      83.24   +19.44
-   u_slice_se   input        hold   FF        113.98    117.39    +3.41     117.39    +3.41
-   u_slice_se   output       setup  SS        109.08    120.82   +11.74      52.12   -56.96
-   u_slice_se   output       hold   FF         35.16     38.79    +3.63      69.18   +34.02
-   u_slice_se   func_input   setup  SS         63.80    147.28   +83.48     147.28   +83.48
-   u_slice_se   func_input   hold   FF        113.98    117.39    +3.41     117.39    +3.41
-   u_slice_se   func_output  setup  SS        109.08    120.82   +11.74      52.12   -56.96
-   u_slice_se   func_output  hold   FF         35.16     38.79    +3.63      69.18   +34.02
+   Worst port slack of each instance, flat timing against the unit timed on the partition's hand-off
+   Liberty (Model), setup at SS and hold at FF, in ps. Diff is model minus flat, positive where the model
+   reads kinder. Bounds: at most 5 ps kinder, and at most 30 ps (setup) or 15 ps (hold)
+   more pessimistic.
 
-The abstract reads kinder than flat in every row:
+   Mode  Instance   Ports       Check Corner      Flat     Model     Diff  Result
+   func  u_slice_nw input       setup SS        118.65    146.63   +27.98  outside
+   func  u_slice_nw input       hold  FF         87.64    103.40   +15.76  outside
+   func  u_slice_nw output      setup SS        448.89    455.04    +6.15  outside
+   func  u_slice_nw output      hold  FF         35.97     42.39    +6.42  outside
+   func  u_slice_nw func_input  setup SS        118.65    146.63   +27.98  outside
+   func  u_slice_nw func_input  hold  FF         91.52    104.49   +12.97  outside
+   func  u_slice_nw func_output setup SS        448.89    455.04    +6.15  outside
+   func  u_slice_nw func_output hold  FF         35.97     42.39    +6.42  outside
+   func  u_slice_ne input       setup SS         64.17    117.56   +53.39  outside
+   func  u_slice_ne input       hold  FF         91.65    109.27   +17.62  outside
+   func  u_slice_ne output      setup SS        108.01    119.82   +11.81  outside
+   func  u_slice_ne output      hold  FF         40.79     44.37    +3.58  ok
+   func  u_slice_ne func_input  setup SS         64.17    147.43   +83.26  outside
+   func  u_slice_ne func_input  hold  FF         91.65    109.27   +17.62  outside
+   func  u_slice_ne func_output setup SS        108.01    119.82   +11.81  outside
+   func  u_slice_ne func_output hold  FF         40.79     44.37    +3.58  ok
+   func  u_slice_sw input       setup SS        110.63    142.34   +31.71  outside
+   func  u_slice_sw input       hold  FF         93.87    107.10   +13.23  outside
+   func  u_slice_sw output      setup SS        453.64    459.39    +5.75  outside
+   func  u_slice_sw output      hold  FF         33.20     39.63    +6.43  outside
+   func  u_slice_sw func_input  setup SS        110.63    142.34   +31.71  outside
+   func  u_slice_sw func_input  hold  FF         93.87    107.10   +13.23  outside
+   func  u_slice_sw func_output setup SS        453.64    459.39    +5.75  outside
+   func  u_slice_sw func_output hold  FF         33.20     39.63    +6.43  outside
+   func  u_slice_se input       setup SS         63.80     83.24   +19.44  outside
+   func  u_slice_se input       hold  FF        113.98    117.39    +3.41  ok
+   func  u_slice_se output      setup SS        109.08    120.82   +11.74  outside
+   func  u_slice_se output      hold  FF         35.16     38.79    +3.63  ok
+   func  u_slice_se func_input  setup SS         63.80    147.28   +83.48  outside
+   func  u_slice_se func_input  hold  FF        113.98    117.39    +3.41  ok
+   func  u_slice_se func_output setup SS        109.08    120.82   +11.74  outside
+   func  u_slice_se func_output hold  FF         35.16     38.79    +3.63  ok
+   shift u_slice_nw input       setup SS       9285.65   9313.63   +27.98  outside
+   shift u_slice_nw input       hold  FF         87.64    103.40   +15.76  outside
+   shift u_slice_nw output      setup SS       5527.58   5530.89    +3.31  ok
+   shift u_slice_nw output      hold  FF         35.97     42.39    +6.42  outside
+   shift u_slice_nw func_input  setup SS       9285.65   9313.63   +27.98  outside
+   shift u_slice_nw func_input  hold  FF         91.52    104.49   +12.97  outside
+   shift u_slice_nw func_output setup SS       9615.89   9622.04    +6.15  outside
+   shift u_slice_nw func_output hold  FF         35.97     42.39    +6.42  outside
+   shift u_slice_ne input       setup SS       9231.17   9284.56   +53.39  outside
+   shift u_slice_ne input       hold  FF         91.65    109.27   +17.62  outside
+   shift u_slice_ne output      setup SS       5658.12   5660.53    +2.41  ok
+   shift u_slice_ne output      hold  FF         40.79     44.37    +3.58  ok
+   shift u_slice_ne func_input  setup SS       9231.17   9314.43   +83.26  outside
+   shift u_slice_ne func_input  hold  FF         91.65    109.27   +17.62  outside
+   shift u_slice_ne func_output setup SS       9275.01   9286.82   +11.81  outside
+   shift u_slice_ne func_output hold  FF         40.79     44.37    +3.58  ok
+   shift u_slice_sw input       setup SS       9277.63   9309.34   +31.71  outside
+   shift u_slice_sw input       hold  FF         93.87    107.10   +13.23  outside
+   shift u_slice_sw output      setup SS       5514.24   5518.81    +4.57  ok
+   shift u_slice_sw output      hold  FF         33.20     39.63    +6.43  outside
+   shift u_slice_sw func_input  setup SS       9277.63   9309.34   +31.71  outside
+   shift u_slice_sw func_input  hold  FF         93.87    107.10   +13.23  outside
+   shift u_slice_sw func_output setup SS       9620.65   9626.39    +5.74  outside
+   shift u_slice_sw func_output hold  FF         33.20     39.63    +6.43  outside
+   shift u_slice_se input       setup SS       9230.80   9250.24   +19.44  outside
+   shift u_slice_se input       hold  FF        113.98    117.39    +3.41  ok
+   shift u_slice_se output      setup SS       5658.53   5660.71    +2.18  ok
+   shift u_slice_se output      hold  FF         35.16     38.79    +3.63  ok
+   shift u_slice_se func_input  setup SS       9230.80   9314.28   +83.48  outside
+   shift u_slice_se func_input  hold  FF        113.98    117.39    +3.41  ok
+   shift u_slice_se func_output setup SS       9276.08   9287.82   +11.74  outside
+   shift u_slice_se func_output hold  FF         35.16     38.79    +3.63  ok
+
+   16 of 64 rows within the bounds, 48 outside, 0 without a path in either timing.
+
+The partition model reads kinder than flat timing in every row, and 48 of the 64 rows are outside the bounds:
 
 * Input setup, by 19 to 83 ps. The model takes its setup checks at one input slew, where in flat timing the write data reach the east pair over long wires with slow edges, and the unit's derate does not apply to the model's check arcs. The largest gaps, 83 ps on ``u_slice_ne`` and ``u_slice_se``, are on ``wr_data``.
-* Input hold, by 3 to 18 ps, which the same two causes would explain; this was not analysed path by path.
+* Input hold, by 3 to 18 ps, which the same two causes would explain. This was not analysed path by path.
 * Output setup, by 6 to 12 ps, and output hold, by 4 to 6 ps. The cause was not looked for.
 
-The views of the unit's build read output setup 57 to 82 ps worse and output hold 34 to 37 ps kinder than flat timing, because of the 25 fF load under every output arc.
-Take the port timing of the partitions from flat timing, or from the partition's netlist and SPEF, and not from the Liberty alone.
+The ``shift`` rows read the same differences as ``func``, but for output setup, where the scan outputs set the worst path and read 2 to 5 ps kinder.
+
+Unit model
+~~~~~~~~~~
+
+The unit's own Liberty (``fmu_top_SS.lib`` and ``fmu_top_FF.lib``) is timed in a wrapper netlist that places the ``fmu_top`` cell once, with ports of the same names, under the unit's hand-off SDC of each mode.
+Flat timing of both levels reads the same SDC with each level's netlist and SPEF.
+The worst slack of each group of the unit's ports is compared (``unit_model_vs_flat.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Clock
+   * - ``key_in``
+     - ``key_valid``, ``key_data``, ``key_desc``, ``key_sel``
+     - ``clk``
+   * - ``res_out``
+     - ``res_valid``, ``res_matched``, ``res_bitmap``, ``res_desc``
+     - ``clk``
+   * - ``reg_in``
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``mgmt_clk``
+   * - ``reg_out``
+     - ``reg_ack``, ``reg_rdata``
+     - ``mgmt_clk``
+   * - ``scan_in``
+     - ``scan_in``
+     - ``clk``, and ``mgmt_clk`` for bit 10
+   * - ``scan_out``
+     - ``scan_out``
+     - ``clk``, and ``mgmt_clk`` for bit 10
+   * - ``reset_in``
+     - ``rst_n``, ``mgmt_rst_n``
+     - none, a maximum delay of 833 ps without clock latency and no hold check
+
+The clock ports and ``scan_en``, which each mode holds, form no group.
+The unit has no ``lk_``, ``wr_`` or ``rs_`` ports; those belong to the partition.
+
+Every port delay of the hand-off SDC counts from a register clock pin inside the unit, which the model does not have.
+The model's run therefore drops each reference pin and moves the delay by that pin's clock arrival in flat timing of the same mode and corner, later for an input and earlier for an output.
+Timed on the unit's netlist with the partition's Liberty in ``func`` at SS, the SDC rewritten in this way gave every group's slack within 0.01 ps of the original SDC's. The other modes and corners were not compared in this way.
+
+The table below is the file as written from run 28's hand-off views, in ps:
+
+.. code-block:: text
+
+   Worst slack of each port group of the unit, flat timing of both levels against the unit's hand-off
+   Liberty (Model), both under the unit's hand-off SDC, setup at SS and hold at FF, in ps. Diff is model
+   minus flat, positive where the model reads kinder. Bounds: at most 5 ps kinder, and at most
+   30 ps (setup) or 15 ps (hold) more pessimistic.
+
+   Mode  Ports    Check Corner      Flat     Model     Diff  Result
+   func  key_in   setup SS         27.24     39.74   +12.50  outside
+   func  reg_in   setup SS       1768.27   1773.64    +5.37  outside
+   func  scan_in  setup SS         56.17     60.67    +4.50  ok
+   func  reset_in setup SS        660.54    836.69  +176.15  outside
+   func  res_out  setup SS        183.82    189.89    +6.07  outside
+   func  reg_out  setup SS       2027.65   2029.26    +1.61  ok
+   func  scan_out setup SS          none    -34.70           outside
+   func  key_in   hold  FF         25.89     48.98   +23.09  outside
+   func  reg_in   hold  FF         16.43     28.38   +11.95  outside
+   func  scan_in  hold  FF         20.25     40.21   +19.96  outside
+   func  reset_in hold  FF          none      none           no path
+   func  res_out  hold  FF         36.47     44.66    +8.19  outside
+   func  reg_out  hold  FF         85.93     95.04    +9.11  outside
+   func  scan_out hold  FF          none     64.26           outside
+   shift key_in   setup SS       9218.51   9231.01   +12.50  outside
+   shift reg_in   setup SS       7783.02   7788.38    +5.36  outside
+   shift scan_in  setup SS       5596.26   5606.31   +10.05  outside
+   shift reset_in setup SS        660.54    836.69  +176.15  outside
+   shift res_out  setup SS       9326.54   9332.62    +6.08  outside
+   shift reg_out  setup SS       8012.91   8014.52    +1.61  ok
+   shift scan_out setup SS       5488.49   5510.82   +22.33  outside
+   shift key_in   hold  FF         18.88     41.96   +23.08  outside
+   shift reg_in   hold  FF         10.57     22.53   +11.96  outside
+   shift scan_in  hold  FF         13.23     33.19   +19.96  outside
+   shift reset_in hold  FF          none      none           no path
+   shift res_out  hold  FF         43.48     51.68    +8.20  outside
+   shift reg_out  hold  FF         91.78    100.89    +9.11  outside
+   shift scan_out hold  FF         66.75     71.28    +4.53  ok
+
+   4 of 28 rows within the bounds, 22 outside, 2 without a path in either timing.
+
+The unit model is outside the bounds in 22 of the 28 rows:
+
+* Input setup and hold read kinder on every group, by up to 12.5 ps for setup and 23.1 ps for hold, which the same causes as in the partition model would explain. This was not analysed path by path.
+* The reset group reads 176 ps kinder for setup. The SDC times the reset ports against a maximum delay without clock latency, but the model's check arcs already hold the capture clock's latency, so the model most likely subtracts a latency that flat timing ignores. This was not checked path by path.
+* In ``func`` the model times ``scan_out`` from the clock, where flat timing finds no path, because the scan outputs are gated by ``scan_en``, which ``func`` holds at 0.
+* Output setup reads 2 to 22 ps kinder and output hold 5 to 9 ps kinder. The cause was not looked for.
+
+Take the port timing of either level from flat timing, or from the netlist and SPEF, and not from the Liberty alone.
 
 Constraints
 -----------
@@ -617,7 +757,7 @@ Open items
 * The partition's hold at FF passes by 1.6 ps and its setup at SS by 15.0 ps, alone and in flat timing (run 24).
 * 266 of the free M6 track positions are blocked in the channel by the unit's M6 straps, as described under `Free M6 tracks`_, and the track at each partition's pin edge stays covered in the unit's abstract.
 * Over each partition the unit's database covers 930 of the 931 free tracks. The track nearest the pin edge (0.016 um inside the partition) is open to the unit's router; the hand-off check finds no unit M6 wire on any open track.
-* The partition views on which the unit was built and signed off count the partition's 25 fF output load into every output arc. The hand-off views drop it. Timed on the hand-off Liberty, the unit reads the partitions' input slack 19 to 83 ps kinder than flat timing (run 24) (``abstract_vs_flat.txt``), because the model's checks are taken at one input slew and without the derate, so take port timing from flat timing or from the netlist and SPEF.
+* Neither Liberty model keeps within the bounds on run 28's views, as given under `Timing models against flat timing`_, so take port timing from flat timing or from the netlist and SPEF.
 * Global placement of the unit runs at a step coefficient of 1.02 and stops at an overflow of 0.19, short of the point where the region guides make it diverge.
 * The partition's ECO stage routes clean but is not part of the sign-off chain (run 25). The unit's ECO round only swaps thresholds.
 * The design comes to 76,861 standard cells after routing (run 24), against the plan's estimate of 96,000. No logic was added to reach a size.
