@@ -260,6 +260,7 @@ handoff-bad:
 	  awk -F'\t' -v OFS='\t' -v moved=$$mode$$corner '$$1 == "slack" && $$2 == "unit" && $$3 == "res_out" && $$4 == "hold" \
 	    && moved == "funcFF" { $$5 = sprintf("%.2f", $$5 - 16) } { print }' \
 	    $(HANDOFF_FLAT)/flat_unit_$${mode}_$$corner.rec > $(HANDOFF_BAD)/model/model_$${mode}_$$corner.rec; done; done
+	@grep -v '^refpin' $(HANDOFF_FLAT)/flat_unit_func_SS.rec > $(HANDOFF_BAD)/no_arrivals.rec
 	@cd $(HANDOFF_OUT) && for view in $(HANDOFF_VIEWS); do mkdir -p $(HANDOFF_BAD)/views/$$(dirname $$view); \
 	  ln -s $(HANDOFF_OUT)/$$view $(HANDOFF_BAD)/views/$$view; done
 	@rm $(HANDOFF_BAD)/views/rule_slice/rule_slice_FF.lib
@@ -317,6 +318,10 @@ handoff-bad:
 	expect abstract_kinder "FAIL: 1 of 64 rows outside the bounds, first func u_slice_nw input setup SS: +6.00 ps, kinder than flat by more than 5 ps" \
 	  $(handoff_check) timing --flat-csv $(HANDOFF_FLAT)/flat_timing.csv --run handoff --abstract $(HANDOFF_BAD)/abstract \
 	  --csv $(HANDOFF_BAD)/abstract_vs_flat.csv --text $(HANDOFF_BAD)/abstract_vs_flat.txt; \
+	expect no_arrivals "no_arrivals.rec holds no clock arrival at" \
+	  $(handoff_check) model-inputs --netlist $(HANDOFF_UNIT)/fmu_top.v --lib $(HANDOFF_UNIT)/fmu_top_SS.lib \
+	  --sdc $(HANDOFF_UNIT)/fmu_top_func.sdc --flat-record $(HANDOFF_BAD)/no_arrivals.rec \
+	  --out-netlist $(HANDOFF_BAD)/fmu_top_model.v --out-sdc $(HANDOFF_BAD)/no_arrivals.sdc; \
 	expect model_pessimistic "FAIL: 1 of 28 rows outside the bounds, first func res_out hold FF: -16.00 ps, more pessimistic than flat by more than 15 ps" \
 	  $(handoff_check) unit-timing --flat $(HANDOFF_FLAT) --model $(HANDOFF_BAD)/model \
 	  --csv $(HANDOFF_BAD)/unit_model_vs_flat.csv --text $(HANDOFF_BAD)/unit_model_vs_flat.txt; \
