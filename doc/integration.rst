@@ -174,6 +174,7 @@ Unit model
 
 The unit's own Liberty (``fmu_top_SS.lib`` and ``fmu_top_FF.lib``) is timed in a wrapper netlist that places the ``fmu_top`` cell once, with ports of the same names, under the unit's hand-off SDC of each mode.
 Flat timing of both levels reads the same SDC with each level's netlist and SPEF.
+In ``shift`` the model's run keeps the SDC's case analysis on ``scan_en``, because the model has no scan flops, while flat timing holds the SE pins as above.
 The worst slack of each group of the unit's ports is compared (``unit_model_vs_flat.txt``):
 
 .. list-table::
