@@ -46,6 +46,8 @@ for { set i 0 } { $i < [llength $macros] } { incr i } {
 }
 
 # Check that the partitions' free M6 tracks fall on the unit's M6 tracks
+# The channel's own M6 cover spans the channel and is no track.
+source $::env(TOP_DIR)/geometry.tcl
 set m6 [$tech findLayer M6]
 set m6_grid [$block findTrackGrid $m6]
 set origin [lindex [$m6_grid getGridY] 0]
@@ -53,7 +55,7 @@ set pitch [expr { [lindex [$m6_grid getGridY] 1] - $origin }]
 set free_centres {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if { [$box getTechLayer] ne $m6 } {
+  if { [$box getTechLayer] ne $m6 || ([$box xMin] >= $slice_width && [$box xMax] <= $east_x) } {
     continue
   }
   set centre [expr { ([$box yMin] + [$box yMax]) / 2 }]
@@ -67,7 +69,6 @@ foreach obstruction [$block getObstructions] {
 # Check that no supply shape on M6 covers a free track in the channel
 # A free position counts from the north and south edges of each pair, the pin-edge
 # track included, with the reservation's own window around the track.
-source $::env(TOP_DIR)/geometry.tcl
 set free_centres [lsort -integer -unique $free_centres]
 if { [llength $free_centres] < 2 } {
   utl::error FLW 268 "Found [llength $free_centres] reserved M6 tracks, too few to give their period."
