@@ -63,10 +63,10 @@ set clock_slews {10 40 80}
 set data_slews {10 40 100 200 320}
 set side [expr { $corner in {FF BC} ? "min" : "max" }]
 set lib_name rule_slice_$corner
-characterize_view $lib_name rule_slice $views/model_$corner clk $clock_slews $data_slews $derate_sdc
+characterize_view $lib_name rule_slice $views/model_$corner clk $clock_slews $data_slews $derate_sdc scan_en
 exec python3 [file join [file dirname [info script]] .. lib timing_view.py] --name $lib_name \
   --work $views/model_$corner --clock-slews {*}$clock_slews --data-slews {*}$data_slews \
-  --side $side --out $views/$lib_name.lib >@ stdout
+  --side $side --gate scan_en --out $views/$lib_name.lib >@ stdout
 puts "Slice views: wrote $views/$lib_name.lib"
 
 if { !$::env(VIEW_WRITE_LEF) } {

@@ -73,6 +73,7 @@ def main():
     parser.add_argument("--data-slews", required=True, nargs="+", type=float)
     parser.add_argument("--side", required=True, choices=("max", "min"),
                         help="output arrival that the delay arcs carry")
+    parser.add_argument("--gate", required=True, help="port that blocks the gated outputs when held at 0")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -92,6 +93,9 @@ def main():
         for row in csv.DictReader(source):
             key = (row["port"], row["clock"], row["transition"], float(row["clock_slew"]))
             shift[key] = float(row["min"]) - float(row["max"])
+    # Read the outputs that the gate port blocks
+    with open(f"{args.work}/{args.name}_gated.csv") as source:
+        gated = {row["port"] for row in csv.DictReader(source)}
     # Read the checks
     checks = defaultdict(dict)
     with open(f"{args.work}/{args.name}_checks.csv") as source:
@@ -103,7 +107,7 @@ def main():
     check_template = "check_slews"
     delay_templates = {}
     out = list(base_lines)
-    replaced = {"delay": 0, "check": 0}
+    replaced = {"delay": 0, "check": 0, "gated": 0}
     used_checks = set()
     for key in sorted(base_groups, key=lambda item: -base_groups[item][0]):
         pin, related, kind = key
@@ -139,9 +143,19 @@ def main():
                               f"{inner}}}")
             header = [line for line in base_lines[start:end + 1]
                       if re.match(r"\s*(related_pin|timing_type|timing_sense)\s*:", line)]
+            if pin in gated:
+                header += [f"{inner}when : \"{args.gate}\";", f"{inner}sdf_cond : \"{args.gate} == 1'b1\";"]
+                replaced["gated"] += 1
             group = [base_lines[start]] + header + tables + [indent + "}"]
             out[start:end + 1] = group
             replaced["delay"] += 1
+        elif kind == "combinational" and pin in gated:
+            # Give the gated outputs' combinational arcs the same condition
+            lines = base_lines[start:end + 1]
+            at = next(index for index, line in enumerate(lines) if "related_pin" in line) + 1
+            lines[at:at] = [f"{inner}when : \"{args.gate}\";", f"{inner}sdf_cond : \"{args.gate} == 1'b1\";"]
+            out[start:end + 1] = lines
+            replaced["gated"] += 1
         elif kind in CHECK_TYPES:
             # Give the check arcs both slew axes
             check = kind.split("_")[0]
@@ -199,7 +213,8 @@ def main():
     with open(args.out, "w") as sink:
         sink.write(text)
     print(f"timing view: wrote {args.out}, {replaced['delay']} delay arcs and {replaced['check']} check arcs "
-          f"with slew axes, delay arcs at the {'earliest' if args.side == 'min' else 'latest'} arrival")
+          f"with slew axes, delay arcs at the {'earliest' if args.side == 'min' else 'latest'} arrival, "
+          f"{replaced['gated']} arcs conditional on {args.gate}")
 
 
 if __name__ == "__main__":

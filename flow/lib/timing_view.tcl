@@ -19,6 +19,9 @@ proc view_constraints { source_sdc view_sdc derate_sdc } {
       lappend derates $line
       continue
     }
+    if { [regexp {^\s*(set_max_delay|set_min_delay)\M} $line] && ![regexp {\s-ignore_clock_latency\M} $line] } {
+      error "$source_sdc: a path delay without -ignore_clock_latency, which the characterization does not model: $line"
+    }
     if { [regexp {^\s*(set_driving_cell|set_input_transition|set_load|set_input_delay|set_output_delay)\M} $line] } {
       incr dropped
       continue
@@ -42,8 +45,10 @@ proc view_constraints { source_sdc view_sdc derate_sdc } {
 # slew, the way write_timing_model finds them (inputs unclocked at 0, margin
 # counted from the capture clock's latency). The delay arcs are the latest
 # arrival at each output; for a view that serves hold, the earliest arrival is
-# recorded beside it. timing_view.py merges the results into one Liberty file.
-proc characterize_view { name cell work clock_ports clock_slews data_slews derate_sdc } {
+# recorded beside it. A max-delay end counts no capture latency, because every
+# max delay of the constraint sets ignores clock latency (view_constraints stops
+# on one that does not). timing_view.py merges the results into one Liberty file.
+proc characterize_view { name cell work clock_ports clock_slews data_slews derate_sdc gate_port } {
   file mkdir $work
   set clocks [get_ports $clock_ports]
   set inputs {}
@@ -87,6 +92,27 @@ proc characterize_view { name cell work clock_ports clock_slews data_slews derat
   }
   close $arrivals
 
+  # Find the outputs that the gate port blocks when held at 0
+  # Their arcs get a condition on the gate, so that a level above that holds it
+  # at 0 (func) drops them, as flat timing does.
+  set gated [open $work/${name}_gated.csv w]
+  puts $gated "port"
+  set_case_analysis 0 [get_ports $gate_port]
+  foreach clock [all_clocks] {
+    set_output_delay 0 -clock $clock -add_delay $outputs
+  }
+  set count 0
+  foreach port $outputs {
+    if { [llength [find_timing_paths -to $port -path_delay max -group_path_count 1]] == 0 } {
+      puts $gated [get_full_name $port]
+      incr count
+    }
+  }
+  unset_output_delay $outputs
+  unset_case_analysis [get_ports $gate_port]
+  close $gated
+  puts "Views $name: $count outputs have no path with $gate_port at 0"
+
   # Find the checks with the derates at each clock and data slew
   source $derate_sdc
   sta::set_use_default_arrival_clock 1
@@ -109,6 +135,9 @@ proc characterize_view { name cell work clock_ports clock_slews data_slews derat
             }
             set arrival [$end data_arrival_time]
             set latency [$end target_clk_delay]
+            if { [$end is_path_delay] } {
+              set latency 0
+            }
             if { [$end min_max] eq "max" } {
               set check setup
               set margin [expr { ($arrival - $latency + [$end margin]) * 1e12 }]
