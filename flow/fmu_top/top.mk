@@ -47,7 +47,7 @@ define top_view
 endef
 
 .PHONY: top-abstract-slice top-synth top-floorplan top-place top-cts top-route top-final \
-  top-eco top-timing top-image top-clean
+  top-eco top-port-paths top-timing top-image top-clean
 
 top-abstract-slice: $(TOP_VIEWS)/rule_slice.lef
 
@@ -98,6 +98,16 @@ top-eco: $(TOP_VIEWS)/rule_slice.lef
 	$(TOP_DIR)/check_logs.sh $(TOP_LOGS) 6_
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/net_names.tcl RUN_LOG_NAME_STEM=6_net_names
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/final_figures.tcl RUN_LOG_NAME_STEM=6_final_figures
+
+# Port register clock paths of one stage's database
+PORT_STAGE       ?= 4_cts
+PORT_PARASITICS  ?= estimate
+PORT_LEAF_LIMIT  ?= 20
+PORT_TRACE       ?= u_intake.intake_key\[105\]$$_DFF_P_
+top-port-paths:
+	PORT_ODB=$(PORT_STAGE).odb PORT_SDC=$(PORT_STAGE).sdc PORT_TAG=$(PORT_STAGE) \
+	  PORT_PARASITICS=$(PORT_PARASITICS) PORT_LIST=12 PORT_BOUND=30 PORT_LEAF_LIMIT=$(PORT_LEAF_LIMIT) PORT_TRACE='$(PORT_TRACE)' \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/port_clock_paths.tcl RUN_LOG_NAME_STEM=$(PORT_STAGE)_port_paths
 
 top-timing:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
