@@ -401,6 +401,109 @@ foreach net $idle {
 }
 puts "Clock tree: [llength $idle] idle buffers removed"
 estimate_parasitics -placement
+
+# Delay early port subtrees
+# The clock wire estimate reads the long BUFx12 stages of the gated subtrees
+# slower than the router's wires, but the delay cell chains that set the mean
+# keep their delay. In run 24 the key gate's unsplit leaves lay 19.9 ps before
+# the mean at SS on the estimate and 31.8 ps before it after routing. Every
+# highest subtree without a macro whose registers all lie more than
+# TOP_PORT_EARLY_TARGET before the mean, a port register among them, gets a
+# delay cell at its top. A round is kept only if it brings the earliest port
+# register nearer the mean and leaves the latest within TOP_PORT_SKEW_TARGET.
+proc port_span { pins } {
+  set mean [mean_clock_arrival clk WC]
+  set offsets {}
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    lappend offsets [expr { [sta::time_sta_ui [dict get $times clk WC]] - $mean }]
+  }
+  return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
+proc early_port_nodes { root_nets arrivals ports target } {
+  set mean [mean [dict values $arrivals]]
+  set port_set {}
+  foreach name $ports {
+    dict set port_set $name 1
+  }
+  set chosen {}
+  set skip_below {}
+  foreach root_net $root_nets {
+    foreach node [clock_tree_nodes $root_net] {
+      lassign $node iterm registers macro
+      set output [clock_output [$iterm getInst]]
+      if { [dict exists $skip_below [[$iterm getNet] getName]] } {
+        dict set skip_below [$output getName] 1
+        continue
+      }
+      if { [llength $registers] == 0 || $macro } {
+        continue
+      }
+      set latest [tcl::mathfunc::max {*}[lmap name $registers { dict get $arrivals $name }]]
+      if { $latest > $mean - $target } {
+        continue
+      }
+      set has_port 0
+      foreach name $registers {
+        if { [dict exists $port_set $name] } {
+          set has_port 1
+          break
+        }
+      }
+      if { $has_port } {
+        lappend chosen $iterm
+        dict set skip_below [$output getName] 1
+      }
+    }
+  }
+  return $chosen
+}
+
+proc delay_early_port_subtrees { block master roots ports pins } {
+  set delayed 0
+  for { set round 0 } { $round < $::env(TOP_EARLY_ROUNDS) } { incr round } {
+    lassign [port_span $pins] earliest latest
+    if { $earliest >= -$::env(TOP_PORT_EARLY_TARGET) } {
+      break
+    }
+    set nodes [early_port_nodes $roots [register_arrivals clk WC] $ports $::env(TOP_PORT_EARLY_TARGET)]
+    if { [llength $nodes] == 0 } {
+      puts [format "Clock tree: no subtree lies wholly %.1f ps before the mean, earliest port register %.1f ps" \
+        $::env(TOP_PORT_EARLY_TARGET) $earliest]
+      break
+    }
+    set cells {}
+    foreach iterm $nodes {
+      set index "early_${round}_[llength $cells]"
+      lappend cells [insert_clock_cell $block $master $iterm clk_delay_$index clk_delayed_$index]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [port_span $pins] new_earliest new_latest
+    if { $new_earliest <= $earliest + 1.0 || $new_latest > $::env(TOP_PORT_SKEW_TARGET) } {
+      foreach cell $cells {
+        remove_clock_cell $block $cell
+      }
+      estimate_parasitics -placement
+      puts [format "Clock tree: delaying %d early port subtrees would leave port registers %.1f to %.1f ps from the mean against %.1f to %.1f, so none is delayed" \
+        [llength $cells] $new_earliest $new_latest $earliest $latest]
+      break
+    }
+    foreach iterm $nodes {
+      puts "Clock tree: early port subtree at [[$iterm getInst] getName] delayed"
+    }
+    puts [format "Clock tree: %d early port subtrees delayed, port registers %.1f to %.1f ps from the mean, %.1f to %.1f before" \
+      [llength $cells] $new_earliest $new_latest $earliest $latest]
+    incr delayed [llength $cells]
+  }
+  return $delayed
+}
+
+set early [delay_early_port_subtrees $block $delay_master $register_roots $port_names [port_register_pins]]
+puts "Clock tree: $early delay cells ahead of early port subtrees"
+detailed_placement
+estimate_parasitics -placement
 foreach corner {WC BC} {
   report_clock_spread "Clock tree at $corner" [register_arrivals clk $corner] $port_names
 }
