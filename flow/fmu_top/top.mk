@@ -105,9 +105,9 @@ PORT_PARASITICS  ?= estimate
 PORT_LEAF_LIMIT  ?= 20
 PORT_TRACE       ?= u_intake.intake_key\[105\]$$_DFF_P_
 top-port-paths:
-	PORT_ODB=$(PORT_STAGE).odb PORT_SDC=$(PORT_STAGE).sdc PORT_TAG=$(PORT_STAGE) \
+	PORT_ODB=$(PORT_STAGE).odb PORT_SDC=$(PORT_STAGE).sdc PORT_TAG=$(PORT_STAGE)_$(PORT_PARASITICS) \
 	  PORT_PARASITICS=$(PORT_PARASITICS) PORT_LIST=12 PORT_BOUND=30 PORT_LEAF_LIMIT=$(PORT_LEAF_LIMIT) PORT_TRACE='$(PORT_TRACE)' \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/port_clock_paths.tcl RUN_LOG_NAME_STEM=$(PORT_STAGE)_port_paths
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/port_clock_paths.tcl RUN_LOG_NAME_STEM=$(PORT_STAGE)_$(PORT_PARASITICS)_port_paths
 
 top-timing:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
