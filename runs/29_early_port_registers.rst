@@ -3,7 +3,7 @@ Run 29: the unit's early port registers
 =======================================
 
 Run 28's unit reads a port-register skew of 31.8 ps at SS (``u_intake.intake_key[105]``), 1.8 ps over the design plan's 30 ps, though within sign-off's 41.65 ps.
-The ECO round moves only late port registers, so this run looked for the cause of the early side in the unit's tree stage and tried one change there.
+The ECO round moves only late port registers, so this run looked for the cause of the early side in the unit's tree stage and tried one change there at two settings.
 The partition was not touched.
 
 Cause
@@ -132,19 +132,72 @@ The global-route balance met the unit's registers 10.5 ps after the partitions' 
 The trunk's cells and their placement are the trial's as run 28's, yet the trunk read 15.7 to 33.9 ps later at SS on global-route parasitics and the unit's mean 31.2 ps later, so the route of the shared clock nets changed with the 14 cells and 18 hold buffers; why was not looked for.
 The skew across partitions needs flat timing on a routed unit and was not measured; the partitions' offset at global route is the only figure for it here.
 
+A second trial set ``TOP_PORT_EARLY_TARGET`` to 18 ps on the make command line, with the same code.
+It put 8 cells in two rounds, four of them ahead of the key gate's four unsplit leaves (``clkbuf_4_8`` to ``clkbuf_4_11``) and four ahead of balance cells, and left the output gate's subtrees alone.
+
+.. list-table:: Trial at 18 ps against run 28, the stages' own figures (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Run 28, tree
+     - 18 ps, tree
+     - Run 28, global route
+     - 18 ps, global route
+   * - earliest port register at SS
+     - -25.8 (``scan_head[1]``)
+     - -18.3 (``u_combine.res_desc[2]``)
+     - -27.4 (``u_combine.res_desc[63]``)
+     - -26.1 (``u_combine.res_desc[2]``)
+   * - latest port register at FF
+     - +22.3
+     - +22.0
+     - +28.6
+     - +21.7
+   * - setup at SS, ``scan_en`` held at 0
+     - -1.3
+     - -1.6
+     - -2.9
+     - -26.9 (TNS -26.9)
+   * - hold at SS, at FF
+     - +10.6, +9.6
+     - +10.6, +9.6
+     - +48.3, +18.5
+     - +43.1, +18.0
+   * - partition registers after the unit's, SS and FF
+     - -1.3, +2.2
+     - -1.8, +1.9
+     - -3.8, +0.5
+     - -8.2, -3.0
+   * - trunk at SS, nw ne sw se
+     - 245.2 251.5 245.3 251.6
+     - the same
+     - 222.0 192.7 222.1 192.9
+     - 233.9 222.9 233.8 223.1
+   * - hold buffers, cells
+     - 1,441, 11,707
+     - 1,450, 11,723
+     - 3,030, 15,047
+     - 3,056, 15,082
+
+At global route both port figures improved, the earliest by 1.3 ps and the latest at FF by 6.9 ps, but setup fell to -26.9 ps on one endpoint, 3.1 ps above the stage's floor of -30, and the unit's registers again read 11.0 ps after the partitions' before the global-route balance (``FLW-0502``).
+The trunk read 11.9 to 30.2 ps later at SS with the same cells, as in the first trial.
+The endpoint that lost setup was not identified.
+
 The step was taken back out (commit 3d4ae6e), so the flow builds the tree as run 28 did.
 
 Why the early side stays
 ========================
 
 The cause lies in the clock wire estimate, which was fitted to one tree's global-route mean and reads the gated subtrees' long ``BUFx12`` stages about 12 ps slow against the final extraction.
-A delay ahead of the key gate's early leaves is the fix at that cause, and on the estimate it cleared them by 17 ps, but the trial's global route did not show the gain and cost setup, the late side at FF and the partitions' offset.
+A delay ahead of the key gate's early leaves is the fix at that cause, and on the estimate it cleared them by 17 ps.
+At 15 ps the trial's global route did not show the gain and cost setup, the late side at FF and the partitions' offset; at 18 ps it gained on both port figures but cost 24 ps of setup at global route.
+Without a detailed route, neither trial shows the routed figure that the design plan judges, so the step does not stay in the flow.
 Run 28's unit stays as it is, 1.8 ps over the design plan's 30 ps on the early side, and within sign-off's bound.
 
 Not run or unchecked
 ====================
 
-- Detailed route, the final stage, the ECO round, sign-off, flat timing and clock insertion were not run on the trial, so its effect on the routed port registers, on the skew across partitions (72.9 ps in run 28) and on sign-off is unknown.
-- A 20 ps target, which would delay the key gate's leaves (19.3 to 19.9 ps early) and leave the output gate's alone, was not tried, nor a smaller leaf cell in place of a delay cell.
+- Detailed route, the final stage, the ECO round, sign-off, flat timing and clock insertion were not run on either trial, so its effect on the routed port registers, on the skew across partitions (72.9 ps in run 28) and on sign-off is unknown.
+- A smaller leaf cell in place of a delay cell was not tried.
 - ``make top-port-paths`` on a global-route database was tried with the stored route guides (``read_guides``, ``estimate_parasitics -global_routing``), and its figures (unit mean 356.5 ps against the stage's 536.0) did not match the stage's own, so no global-route figure here comes from it. That mode was not kept.
 - The trunk's later global-route arrivals in the trial were not traced to a net.

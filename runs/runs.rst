@@ -329,10 +329,10 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 224.532 x 178.74, 456.084 x 420.660
    * - 29
      - ``fmu_top``, tree stage and global route from run 28's placement
-     - cause of the early port registers (key gate's unsplit leaves, long ``BUFx12`` stages that the clock wire estimate reads slow); trial of delay cells on early port subtrees: tree stage -25.8 to -16.4 ps at SS, global route -27.4 to -29.0 ps, taken back out
-     - -8.6 (global route, trial; -2.9 for run 28's tree on the same route)
-     - -17.0
-     - +21.0 (FF, global route)
+     - cause of the early port registers (key gate's unsplit leaves, long ``BUFx12`` stages that the clock wire estimate reads slow); trials of delay cells on early port subtrees at 15 and 18 ps: tree stage -25.8 to -16.4 and -18.3 ps at SS, global route -27.4 to -29.0 and -26.1 ps (setup -8.6 and -26.9), taken back out
+     - -8.6 and -26.9 (global route, trials; -2.9 for run 28's tree on the same route)
+     - -17.0 and -26.9
+     - +21.0 and +18.0 (FF, global route)
      - 0
      - -
      - 456.084 x 420.660

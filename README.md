@@ -114,7 +114,7 @@ To build the hand-off from a clean checkout of `v1.0`, run `make signoff` and th
 `signoff/pending` is empty: every check of the sign-off command passes on both levels.
 
 - The global-route databases of both levels still differ in bytes between builds with the address layout fixed (run 28, against run 24), though in both the placement, the nets, every net's routing guides and the log, but for times and memory, are run 24's; the partition's databases after it are run 24's bit for bit, and the unit's routed and final databases differ in bytes with the same DEF. Which bytes differ was not looked for. Before the layout was fixed, a rebuild could come out otherwise (run 26's partition did, and its unit then missed flat setup by 1.67 ps and the slew limit on two pins); one whole build with it fixed (run 28) has repeated run 24, which does not prove that every build will. Whether CI's machine lets `setarch -R` set the flag is seen only in CI's log, where make warns if it does not.
-- The unit's port registers span 31.8 ps before the mean at SS, which passes sign-off's bound of 41.65 ps but misses the design plan's 30 ps by 1.8 ps (runs 24 and 28). The ECO round only speeds up late port registers. The hold budgets that count on the 30 ps hold in flat timing, with at least +33.2 ps of output hold and +91.5 ps of input hold at FF on every instance. The early registers are the key clock gate's four unsplit leaves (`clkbuf_4_8` to `clkbuf_4_11` of `u_intake.key_clk`), seven `BUFx12` stages and the gate below the register root with no delay cell, since their branch also clocks the selector's SRAM. The tree stage's clock wire estimate reads those stages about 12 ps slower than the final extraction, so the tree left them 19.9 ps early, inside the balance's target, and routing took them to 31.8. A delay cell ahead of each wholly early port subtree cleared them on the estimate but left the earliest port register at -29.0 ps at global route against -27.4, the latest at FF at +31.7 and setup 5.7 ps worse, and was taken back out; detailed route was not run on it (run 29's record).
+- The unit's port registers span 31.8 ps before the mean at SS, which passes sign-off's bound of 41.65 ps but misses the design plan's 30 ps by 1.8 ps (runs 24 and 28). The ECO round only speeds up late port registers. The hold budgets that count on the 30 ps hold in flat timing, with at least +33.2 ps of output hold and +91.5 ps of input hold at FF on every instance. The early registers are the key clock gate's four unsplit leaves (`clkbuf_4_8` to `clkbuf_4_11` of `u_intake.key_clk`), seven `BUFx12` stages and the gate below the register root with no delay cell, since their branch also clocks the selector's SRAM. The tree stage's clock wire estimate reads those stages about 12 ps slower than the final extraction, so the tree left them 19.9 ps early, inside the balance's target, and routing took them to 31.8. A delay cell ahead of each wholly early port subtree cleared them on the estimate. At global route, with a 15 ps target, the earliest port register read -29.0 ps against -27.4, and the latest at FF read +31.7. With an 18 ps target both figures improved (-26.1 and +21.7), but setup fell from -2.9 to -26.9 ps. The step was taken back out, and detailed route was not run on either trial (run 29's record).
 - Thin margins (runs 24 and 28): the partition's hold at FF passes by 1.6 ps, alone and in flat timing, on `u_input.in_key[28]` to `u_group0.key_q[43]`; its setup by 15.0 ps on `u_ctrl.clr_we` to the lane 11 SRAM's address, a register that the new leaf repeaters put 23 ps after the partition's mean.
 - The east branch of the unit's trunk is one buffer over a 122 um wire. Repeated once, it met the west branch at FF on global-route parasitics but left the west pins 27.6 ps late at SS and the trunk 14.5 ps longer, and global route stopped on setup (run 24's record), so it stays as the tree builder makes it. The ECO round evens the branches at SS with SLVT swaps; the FF offsets stayed within 17.8 ps in run 24 without its register-root step.
 - Global placement of the unit runs at a step coefficient of 1.02 and stops at an overflow of 0.19. The placer blocks each region box for the cells outside it, so unguided cells wired into the boxes pile against their walls and are thrown across in one step below an overflow of about 0.12, where it diverges (run 24's record). Reaching the default target needs another guide design, which has not been tried.
