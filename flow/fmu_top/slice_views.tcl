@@ -19,7 +19,9 @@ puts "Slice views: $corner from $::env(SLICE_ODB)"
 source [file join [file dirname [info script]] .. lib timing_view.tcl]
 set view_sdc $views/rule_slice_views_$corner.sdc
 set derate_sdc $views/rule_slice_derates_$corner.sdc
-lassign [view_constraints $::env(SLICE_SDC) $view_sdc $derate_sdc] dropped derates
+set driver_sdc $views/rule_slice_drivers_$corner.sdc
+lassign [view_constraints $::env(SLICE_SDC) $view_sdc $derate_sdc clk \
+  $driver_sdc] dropped derates
 if { $derates == 0 } {
   utl::error FLW 106 "$::env(SLICE_SDC) holds no derate."
 }
@@ -63,10 +65,11 @@ set clock_slews {10 40 80}
 set data_slews {10 40 100 200 320}
 set side [expr { $corner in {FF BC} ? "min" : "max" }]
 set lib_name rule_slice_$corner
-characterize_view $lib_name rule_slice $views/model_$corner clk $clock_slews $data_slews $derate_sdc scan_en
+characterize_view $lib_name rule_slice $views/model_$corner clk $clock_slews $data_slews $derate_sdc scan_en \
+  $driver_sdc
 exec python3 [file join [file dirname [info script]] .. lib timing_view.py] --name $lib_name \
   --work $views/model_$corner --clock-slews {*}$clock_slews --data-slews {*}$data_slews \
-  --side $side --gate scan_en --out $views/$lib_name.lib >@ stdout
+  --side $side --gate scan_en --libs {*}$::env(VIEW_LIB_FILES) --out $views/$lib_name.lib >@ stdout
 puts "Slice views: wrote $views/$lib_name.lib"
 
 if { !$::env(VIEW_WRITE_LEF) } {

@@ -19,7 +19,9 @@ puts "Unit views: $corner from $::env(UNIT_ODB)"
 # Take the port conditions and the derates out of the SDC
 set view_sdc $views/fmu_top_views_$corner.sdc
 set derate_sdc $views/fmu_top_derates_$corner.sdc
-lassign [view_constraints $::env(UNIT_SDC) $view_sdc $derate_sdc] dropped derates
+set driver_sdc $views/fmu_top_drivers_$corner.sdc
+lassign [view_constraints $::env(UNIT_SDC) $view_sdc $derate_sdc {clk mgmt_clk} \
+  $driver_sdc] dropped derates
 if { $dropped == 0 || $derates == 0 } {
   utl::error FLW 121 "Found $dropped port lines and $derates derates in $::env(UNIT_SDC)."
 }
@@ -35,10 +37,11 @@ set clock_slews {10 40 80}
 set data_slews {10 40 100 200 320}
 set side [expr { $corner in {FF BC} ? "min" : "max" }]
 set lib_name fmu_top_$corner
-characterize_view $lib_name fmu_top $views/model_$corner {clk mgmt_clk} $clock_slews $data_slews $derate_sdc scan_en
+characterize_view $lib_name fmu_top $views/model_$corner {clk mgmt_clk} $clock_slews $data_slews $derate_sdc scan_en \
+  $driver_sdc
 exec python3 [file join [file dirname [info script]] .. lib timing_view.py] --name $lib_name \
   --work $views/model_$corner --clock-slews {*}$clock_slews --data-slews {*}$data_slews \
-  --side $side --gate scan_en --out $views/$lib_name.lib >@ stdout
+  --side $side --gate scan_en --libs {*}$::env(VIEW_LIB_FILES) --out $views/$lib_name.lib >@ stdout
 puts "Unit views: wrote $views/$lib_name.lib"
 
 if { !$::env(VIEW_WRITE_LEF) } {

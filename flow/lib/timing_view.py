@@ -2,7 +2,9 @@
 """Timing view merge"""
 
 import argparse
+import bisect
 import csv
+import gzip
 import re
 import sys
 from collections import defaultdict
@@ -65,6 +67,70 @@ def fmt(values):
     return ", ".join(f"{value:.5f}" for value in values)
 
 
+def driver_tables(libs, cell):
+    """Return the cell_rise and cell_fall tables (slews, loads, rows) of a driving cell."""
+    for path in libs:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as source:
+            text = source.read()
+        start = re.search(r"cell\s*\(\s*\"?" + re.escape(cell) + r"\"?\s*\)", text)
+        if not start:
+            continue
+        body = text[start.end():]
+        end = re.search(r"\n\s*cell\s*\(", body)
+        body = body[:end.start()] if end else body
+        tables = {}
+        for table in ("cell_rise", "cell_fall"):
+            match = re.search(table + r"\s*\([^)]*\)\s*\{\s*index_1\s*\(\"([^\"]*)\"\);\s*"
+                              r"index_2\s*\(\"([^\"]*)\"\);\s*values\s*\((.*?)\);", body, re.S)
+            if not match:
+                fail(f"no {table} table for {cell} in {path}")
+            slews, loads = numbers(match.group(1)), numbers(match.group(2))
+            values = numbers(match.group(3).replace("\\", " "))
+            if len(values) != len(slews) * len(loads):
+                fail(f"{cell} {table} in {path} has {len(values)} values for a {len(slews)} x {len(loads)} table")
+            rows = [values[index * len(loads):(index + 1) * len(loads)] for index in range(len(slews))]
+            tables[table] = (slews, loads, rows)
+        return tables
+    fail(f"no Liberty file holds the driving cell {cell}")
+
+
+def interpolate(axis, value):
+    """Return the two axis indices around value and its weight, extrapolating past the ends."""
+    index = min(max(bisect.bisect_left(axis, value) - 1, 0), len(axis) - 2)
+    return index, (value - axis[index]) / (axis[index + 1] - axis[index])
+
+
+def table_delay(table, slew, load):
+    slews, loads, rows = table
+    row, row_weight = interpolate(slews, slew)
+    column, column_weight = interpolate(loads, load)
+    low = rows[row][column] + column_weight * (rows[row][column + 1] - rows[row][column])
+    high = rows[row + 1][column] + column_weight * (rows[row + 1][column + 1] - rows[row + 1][column])
+    return low + row_weight * (high - low)
+
+
+def effective_load(table, delay, total):
+    """Return the load, from 0 to the total, at which the driver's delay exceeds its unloaded delay by the given delay.
+
+    OpenSTA counts a driving cell's delay beyond its delay into no load, so the
+    same share is matched here.
+    """
+    unloaded = table_delay(table, 0.0, 0.0)
+    low, high = 0.0, total
+    if table_delay(table, 0.0, high) - unloaded <= delay:
+        return total
+    if delay <= 0:
+        return 0.0
+    for _ in range(60):
+        middle = (low + high) / 2
+        if table_delay(table, 0.0, middle) - unloaded < delay:
+            low = middle
+        else:
+            high = middle
+    return (low + high) / 2
+
+
 def main():
     parser = argparse.ArgumentParser(description="Merge a block's characterization into one Liberty file.")
     parser.add_argument("--name", required=True, help="library name and file stem in the work folder")
@@ -74,6 +140,7 @@ def main():
     parser.add_argument("--side", required=True, choices=("max", "min"),
                         help="output arrival that the delay arcs carry")
     parser.add_argument("--gate", required=True, help="port that blocks the gated outputs when held at 0")
+    parser.add_argument("--libs", required=True, nargs="+", help="Liberty files of the corner, for the driving cells")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -190,8 +257,26 @@ def main():
     if missing:
         fail(f"{len(missing)} checks have no arc in the model, first {missing[0]}")
 
-    # Name the library and add the templates after the last existing template
+    # Give each clock pin the capacitance that its driving cell sees through the port wire
     text = "\n".join(out)
+    with open(f"{args.work}/{args.name}_drivers.csv") as source:
+        drivers = list(csv.DictReader(source))
+    if not drivers:
+        print("timing view: no clock port driver measured (ideal clocks), clock pins keep their whole capacitance")
+    for row in drivers:
+        match = re.search(r'(pin\("' + re.escape(row["port"]) + r'"\)\s*\{[^}]*?capacitance\s*:\s*)([0-9.]+)', text)
+        if not match:
+            fail(f"no capacitance for the clock pin {row['port']}")
+        total = float(match.group(2))
+        tables = driver_tables(args.libs, row["cell"])
+        loads = [effective_load(tables["cell_rise"], float(row["rise"]), total),
+                 effective_load(tables["cell_fall"], float(row["fall"]), total)]
+        load = sum(loads) / 2
+        text = text[:match.start(2)] + f"{load:.4f}" + text[match.end(2):]
+        print(f"timing view: clock pin {row['port']}, {row['cell']} gives {float(row['rise']):.2f} / "
+              f"{float(row['fall']):.2f} ps into the port wire, effective load {load:.2f} fF of {total:.2f} fF")
+
+    # Name the library and add the templates after the last existing template
     text = re.sub(r"^library \(\S+\)", f"library ({args.name})", text, count=1)
     templates = [f"  lu_table_template({check_template}) {{\n"
                  f"    variable_1 : related_pin_transition;\n"

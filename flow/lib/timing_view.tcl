@@ -6,15 +6,20 @@
 # characterization sets its own input slews and port delays. The derates go
 # to a file of their own, which the check characterization reads and the delay
 # arcs leave out, since the level above derates the model's delay arcs itself.
-proc view_constraints { source_sdc view_sdc derate_sdc } {
+proc view_constraints { source_sdc view_sdc derate_sdc { clock_ports {} } { driver_sdc "" } } {
   set source [open $source_sdc r]
   set text [string map [list "\\\n" " "] [read $source]]
   close $source
 
   set kept {}
   set derates {}
+  set drivers {}
   set dropped 0
   foreach line [split $text "\n"] {
+    if { [regexp {^\s*set_driving_cell\M.*\[get_ports \{?([^\s\}]+)\}?\]\s*$} $line -> port]
+         && $port in $clock_ports } {
+      lappend drivers $line
+    }
     if { [regexp {^\s*set_timing_derate\M} $line] } {
       lappend derates $line
       continue
@@ -35,6 +40,14 @@ proc view_constraints { source_sdc view_sdc derate_sdc } {
   set sink [open $derate_sdc w]
   puts $sink [join $derates "\n"]
   close $sink
+  if { $driver_sdc ne "" } {
+    if { [llength $drivers] != [llength $clock_ports] } {
+      error "$source_sdc: found [llength $drivers] driving cells for the clock ports $clock_ports"
+    }
+    set sink [open $driver_sdc w]
+    puts $sink [join $drivers "\n"]
+    close $sink
+  }
   return [list $dropped [llength $derates]]
 }
 
@@ -48,7 +61,7 @@ proc view_constraints { source_sdc view_sdc derate_sdc } {
 # recorded beside it. A max-delay end counts no capture latency, because every
 # max delay of the constraint sets ignores clock latency (view_constraints stops
 # on one that does not). timing_view.py merges the results into one Liberty file.
-proc characterize_view { name cell work clock_ports clock_slews data_slews derate_sdc gate_port } {
+proc characterize_view { name cell work clock_ports clock_slews data_slews derate_sdc gate_port driver_sdc } {
   file mkdir $work
   set clocks [get_ports $clock_ports]
   set inputs {}
@@ -164,4 +177,75 @@ proc characterize_view { name cell work clock_ports clock_slews data_slews derat
   close $checks
   unset_input_delay $inputs
   sta::set_use_default_arrival_clock 0
+
+  # Measure the delay of each clock port's driving cell into the port's wire
+  # A long port wire shields the driver from part of its capacitance, which a
+  # pin capacitance cannot show. The delay that the constraint set's driving
+  # cell gives here, with the wire's RC, sets the capacitance that the view
+  # gives the pin (timing_view.py).
+  # This comes last, since no driving cell can be taken off a port again.
+  set cells {}
+  set source [open $driver_sdc r]
+  foreach line [split [read $source] "\n"] {
+    if { [regexp {\-lib_cell\s+(\S+).*\[get_ports \{?([^\s\}]+)\}?\]} $line -> lib_cell port_name] } {
+      dict set cells $port_name $lib_cell
+    }
+  }
+  close $source
+  unset_timing_derate
+  set drivers [open $work/${name}_drivers.csv w]
+  puts $drivers "port,cell,rise,fall"
+  if { ![get_property [lindex [all_clocks] 0] is_propagated] } {
+    close $drivers
+    puts "Views $name: ideal clocks, so the clock pins keep their whole capacitance"
+    return
+  }
+  set_input_transition 0 $clocks
+  sta::worst_slack -max
+  set ideal {}
+  foreach port $clocks {
+    foreach load [port_loads $port] {
+      foreach rf {rise fall} {
+        dict set ideal [get_full_name $port] [get_full_name $load] $rf [load_arrival $load $rf]
+      }
+    }
+  }
+  source $driver_sdc
+  sta::worst_slack -max
+  foreach port $clocks {
+    set port_name [get_full_name $port]
+    set delays {}
+    foreach rf {rise fall} {
+      set delay 0
+      foreach load [port_loads $port] {
+        set delay [expr { max($delay, [load_arrival $load $rf] - [dict get $ideal $port_name [get_full_name $load] $rf]) }]
+      }
+      lappend delays [format %.4f [expr { $delay * 1e12 }]]
+    }
+    puts $drivers "$port_name,[dict get $cells $port_name],[join $delays ,]"
+  }
+  close $drivers
+}
+
+# Loads on a port's net
+proc port_loads { port } {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [get_full_name $port]]] {
+    if { [get_property $pin direction] eq "input" } {
+      lappend loads $pin
+    }
+  }
+  if { $loads eq {} } {
+    error "[get_full_name $port] drives no pin"
+  }
+  return $loads
+}
+
+# Latest arrival at a pin, clock edge included
+proc load_arrival { pin rf } {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $rf max]
+  if { $path eq "NULL" } {
+    error "no arrival at [get_full_name $pin]"
+  }
+  return [$path arrival]
 }
