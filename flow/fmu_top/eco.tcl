@@ -361,6 +361,88 @@ for { set step 0 } { $step < 8 && $late > $port_tolerance } { incr step } {
 puts [format "ECO ports: %d buffers swapped to SLVT, port registers from %.1f ps before to %.1f ps after the mean against %s ps" \
   $port_swaps [expr { -$early }] $late $port_tolerance]
 
+# Slow the branch of early port registers
+# The tree's clock wire estimate reads long BUFx12 stages as slower than routing leaves them, so a
+# branch that the balance left just inside its target can come out of routing far early (run 30).
+# While a port register lies more than the tolerance before the mean at SS or FF, the LVT cells of its
+# own branch go to their RVT twins, one at a time from the top: the repeaters above its clock gate
+# that drive nothing else, then the buffers from the gate down to the leaf. A swap that brings a port
+# register later after the mean than both the tolerance and the latest before it is undone.
+proc early_branch { pin } {
+  set below [leaf_buffers $pin]
+  set above {}
+  set top [expr { [llength $below] ? [lindex $below end] : "" }]
+  set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+  if { $top ne "" } {
+    set net [[$top findITerm A] getNet]
+  }
+  set gate [expr { $net eq "NULL" ? "NULL" : [$net getFirstOutput] }]
+  if { $gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]] } {
+    set net [[[$gate getInst] findITerm CLK] getNet]
+    while { $net ne "NULL" && [llength [$net getITerms]] == 2 } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        break
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if { [$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] } {
+        break
+      }
+      lappend above $inst
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return [concat [lreverse $above] [lreverse $below]]
+}
+
+set early_swaps 0
+set early_tried {}
+lassign [port_extremes $port_pins] late late_pin early
+for { set step 0 } { $step < 12 && $early < -$port_tolerance } { incr step } {
+  set early_pin ""
+  set earliest 1e9
+  foreach corner {WC BC} {
+    set mean [mean_clock_arrival clk $corner]
+    foreach pin $port_pins {
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      set offset [expr { [sta::time_sta_ui [dict get $times clk $corner]] - $mean }]
+      if { $offset < $earliest } {
+        set earliest $offset
+        set early_pin $pin
+      }
+    }
+  }
+  set cell ""
+  foreach inst [early_branch $early_pin] {
+    if { [$inst getName] ni $early_tried && [rvt_twin [[$inst getMaster] getName]] ne "" } {
+      set cell $inst
+      break
+    }
+  }
+  if { $cell eq "" } {
+    puts [format "ECO early ports: no LVT cell left on the branch of %s, %.1f ps before the mean" \
+      [get_full_name $early_pin] [expr { -$early }]]
+    break
+  }
+  lappend early_tried [$cell getName]
+  set old_master [$cell getMaster]
+  $cell swapMaster [rvt_twin [$old_master getName]]
+  lassign [port_extremes $port_pins] new_late new_pin new_early
+  if { $new_late > max($port_tolerance, $late) + 0.05 } {
+    $cell swapMaster $old_master
+    puts [format "ECO early ports: %s to RVT brings a port register %.1f ps after the mean, undone" [$cell getName] $new_late]
+    continue
+  }
+  incr early_swaps
+  set late $new_late
+  set early $new_early
+  puts [format "ECO early ports after %s to RVT: earliest %.1f ps before the mean, latest %.1f ps after it" \
+    [$cell getName] [expr { -$early }] $late]
+}
+puts [format "ECO early ports: %d cells swapped to RVT, port registers from %.1f ps before to %.1f ps after the mean against %s ps" \
+  $early_swaps [expr { -$early }] $late $port_tolerance]
+
 # Swap every LVT or RVT cell on a path to its SLVT twin; returns the names swapped
 proc swap_path { path_end } {
   set names {}
@@ -395,6 +477,17 @@ for { set round 0 } { $round < $::env(TOP_ECO_PATHS) } { incr round } {
     break
   }
   set names [swap_path $path_end]
+
+  # Take the clock gate itself to SLVT when its enable path has nothing left to swap
+  # A gate's setup time falls with its threshold, and its registers' clock comes a little earlier.
+  set gate [sta::sta_to_db_inst [[get_property $path_end endpoint] instance]]
+  if { [llength $names] == 0 && $gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]] } {
+    set twin [slvt_twin [[$gate getMaster] getName]]
+    if { $twin ne "" } {
+      $gate swapMaster $twin
+      lappend names [$gate getName]
+    }
+  }
   if { [llength $names] == 0 } {
     puts [format "ECO: path to %s at %.1f ps has no cell left to swap" \
       [get_full_name [get_property $path_end endpoint]] $slack]
