@@ -3,19 +3,19 @@ fmu_top,bench_cycles_per_key,4
 fmu_top,bench_latency_cycles,13
 fmu_top,bench_workload_end_ns,27948.8
 fmu_top,bench_workload_start_ns,25377.3
-fmu_top,cell_area_um2,2281.11
+fmu_top,cell_area_um2,2318.82
 fmu_top,core_area_um2,191856
 fmu_top,die_area_um2,191856
 fmu_top,excepted_endpoints,1908
 fmu_top,exceptions,7
-fmu_top,hold_slack_ns,0.013372
+fmu_top,hold_slack_ns,0.008978
 fmu_top,max_delays_ns,0.833
 fmu_top,period_ns,0.833
-fmu_top,power_mw,423.973
-fmu_top,setup_slack_ns,0.026788
+fmu_top,power_mw,424.081
+fmu_top,setup_slack_ns,0.011667
 fmu_top,synth_cells,7282
 fmu_top,timed_endpoints,14235
-fmu_top,wire_length_um,384899
+fmu_top,wire_length_um,388225
 rule_slice,bench_cycles_per_key,4
 rule_slice,bench_latency_cycles,13
 rule_slice,bench_workload_end_ns,27948.8
