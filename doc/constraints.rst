@@ -343,6 +343,7 @@ Port slack at hand-over
 The budgets above are those of the design handed over.
 Its functional port slack is taken in the same way as the run-12 figures, by the flat timing script on the release build, and goes beside them below.
 The build handed over (run 24) is given with run 23, the last build before the partition's clock tree change (``flat_timing.csv``, columns ``func_*``, SS for setup and FF for hold, in ps). The release 1.0 build, run 28, wrote a ``flat_timing.csv`` equal to run 24's, so the rows of run 24 stand for it.
+Run 32 rebuilt the unit on the partition's characterized views with the same partition and the same constraint set; its rows are taken in the same way. Its build missed the flat clock insertion, so release 1.1 is not made, and its output hold is lower, most likely because the unit's hold repair now reads the partitions' outputs as flat timing does where the views of release 1.0's build read them 34 to 37 ps kinder; this was not traced path by path.
 
 .. list-table::
    :header-rows: 1
@@ -365,6 +366,12 @@ The build handed over (run 24) is given with run 23, the last build before the p
      - +91.5
      - +448.9
      - +36.0
+   * - ``u_slice_nw``
+     - run 32 (release 1.1 build)
+     - +88.5
+     - +108.1
+     - +398.2
+     - +16.8
    * - ``u_slice_ne``
      - run 23
      - +84.2
@@ -377,6 +384,12 @@ The build handed over (run 24) is given with run 23, the last build before the p
      - +91.7
      - +108.0
      - +40.8
+   * - ``u_slice_ne``
+     - run 32 (release 1.1 build)
+     - +123.0
+     - +102.3
+     - +42.4
+     - +48.5
    * - ``u_slice_sw``
      - run 23
      - +102.4
@@ -389,6 +402,12 @@ The build handed over (run 24) is given with run 23, the last build before the p
      - +93.9
      - +453.6
      - +33.2
+   * - ``u_slice_sw``
+     - run 32 (release 1.1 build)
+     - +94.2
+     - +110.3
+     - +405.5
+     - +15.1
    * - ``u_slice_se``
      - run 23
      - +86.7
@@ -401,6 +420,12 @@ The build handed over (run 24) is given with run 23, the last build before the p
      - +114.0
      - +109.1
      - +35.2
+   * - ``u_slice_se``
+     - run 32 (release 1.1 build)
+     - +122.5
+     - +105.0
+     - +49.0
+     - +46.8
 
 Every port path of every instance meets at SS and FF in both builds. The design handed over has at least +63.8 ps of input setup and +33.2 ps of output hold. Against run 23 the east pair lost about 20 ps of input setup and 25 ps of output setup, which the flat paths show but which was not traced further; the budgets were not changed.
 Every figure of run 23 is above its run-12 value except the east pair's output setup (+133.4 and +138.4 ps against +153.6 and +145.3 ps), whose paths end at the unit's combine registers. The unit was rebuilt several times after run 12, so its side of every port path differs.

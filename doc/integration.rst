@@ -7,7 +7,8 @@ It contains four placements of one hardened partition, ``rule_slice``, around a 
 The core clock ``clk`` runs at 1.2 GHz (0.833 ns) and the management clock ``mgmt_clk`` at 250 MHz.
 The ports, registers and timing of the interface are specified in *Roselite-FMU interface*, and this guide gives what you need to place, connect, power and time the block in your chip.
 
-Every measured figure names the run that made it. The figures were first measured in run 24. Run 28 is the release 1.0 build (commit 05f332e, tag ``v1.0``): ``make signoff`` passed every step, its databases hold run 24's placement, wires and netlists, every sign-off, flat timing and clock figure equals run 24's, and ``make handoff`` wrote views whose Liberty, LEF, netlists, SDC and reports are byte for byte run 24's (run 28's record). So each figure below that names run 24 holds for the release as it stands.
+Every measured figure names the run that made it. The figures were first measured in run 24. Run 28 is the release 1.0 build (commit 05f332e): ``make signoff`` passed every step, its databases hold run 24's placement, wires and netlists, and each figure that names run 24 holds for release 1.0 as it stands.
+Run 32 rebuilt the unit on the partition's characterized views and missed the flat clock insertion, so release 1.1 is not made. Its partition is bit for bit release 1.0's, so partition figures hold for it. The unit figures of this guide that name run 23, 24 or 28 describe release 1.0's unit; those of the timing models and the free M6 tracks are run 32's or run 31's where the section says so.
 
 Hand-off views
 ==============
@@ -76,15 +77,40 @@ A model may read kinder than flat timing by at most 5 ps, and more pessimistic b
 A row without a path in either timing is listed as not judged.
 Diff is the model's slack minus flat timing's, so a positive difference means the model reads kinder.
 
+What the models hold
+~~~~~~~~~~~~~~~~~~~~
+
+Both levels' Liberty views are written in the same way, each corner from a session of its own with the routed database and its SPEF (``flow/lib/timing_view.tcl``).
+The SDC's port delays, driving cells, input slews and loads are left out, so no driver or load of the writing session is counted into an arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Content
+   * - setup and hold checks
+     - The partition's or unit's internal data and clock paths with the derates of its constraint set (5% on cells and nets, 10% on the SRAMs), in tables over the clock pin's slew (10, 40 and 80 ps) and the data pin's slew (10, 40, 100, 200 and 320 ps). Do not derate the check arcs again.
+   * - clock to output
+     - Tables over the clock pin's slew and the output load, without a derate. Derate these arcs at your level, as the unit's constraint set does (``set_timing_derate -cell_delay``).
+   * - arrival side
+     - The FF view carries the earliest arrival at each output and serves hold; the SS view carries the latest and serves setup. Setup read from the FF view and hold read from the SS view are optimistic by up to the spread between the two (about 10 ps at a partition output).
+   * - scan outputs
+     - Their arcs hold only while ``scan_en`` is 1 (``when : "scan_en"``), so a mode that holds ``scan_en`` at 0 finds no path to them, as flat timing does.
+   * - clock pins
+     - Each clock pin carries the capacitance at which the constraint set's driver (``BUFx4_ASAP7_75t_R``) gives the delay that it gives into the pin's wire with the wire's RC. The unit's ``mgmt_clk`` wire carries 20.9 fF, of which the pin shows about 16 fF at SS. With another driver, take the clock insertion from the SPEF.
+   * - maximum delays
+     - The reset inputs' checks count no capture latency, because the constraint sets time them against a maximum delay that ignores clock latency.
+
+The unit is built and signed off on the partition's own hand-off view: ``make handoff`` copies the unit's build views and renames the library only.
+
 Partition model
 ~~~~~~~~~~~~~~~
 
 The unit is timed with ``rule_slice_SS.lib`` or ``rule_slice_FF.lib`` in place of each partition's netlist and SPEF, under the unit's hand-off SDC of each mode, and each instance's worst port slack is compared with flat timing (``abstract_vs_flat.txt``).
 The rows *input* and *output* take every port path of an instance, the rows *func_input* and *func_output* the same without the scan ports.
 In ``shift`` both timings hold each scan flop's SE pin at 1 in place of the ``scan_en`` port, because OpenSTA passes no clock through a clock gate whose SE is held at 1.
-The unit is built on the same partition views as the hand-off, so the table has one model.
 
-The table below is the file as written from run 28's hand-off views, in ps:
+The table below is the file as written from run 32's hand-off views, in ps:
 
 .. code-block:: text
 
@@ -94,80 +120,77 @@ The table below is the file as written from run 28's hand-off views, in ps:
    more pessimistic.
 
    Mode  Instance   Ports       Check Corner      Flat     Model     Diff  Result
-   func  u_slice_nw input       setup SS        118.65    146.63   +27.98  outside
-   func  u_slice_nw input       hold  FF         87.64    103.40   +15.76  outside
-   func  u_slice_nw output      setup SS        448.89    455.04    +6.15  outside
-   func  u_slice_nw output      hold  FF         35.97     42.39    +6.42  outside
-   func  u_slice_nw func_input  setup SS        118.65    146.63   +27.98  outside
-   func  u_slice_nw func_input  hold  FF         91.52    104.49   +12.97  outside
-   func  u_slice_nw func_output setup SS        448.89    455.04    +6.15  outside
-   func  u_slice_nw func_output hold  FF         35.97     42.39    +6.42  outside
-   func  u_slice_ne input       setup SS         64.17    117.56   +53.39  outside
-   func  u_slice_ne input       hold  FF         91.65    109.27   +17.62  outside
-   func  u_slice_ne output      setup SS        108.01    119.82   +11.81  outside
-   func  u_slice_ne output      hold  FF         40.79     44.37    +3.58  ok
-   func  u_slice_ne func_input  setup SS         64.17    147.43   +83.26  outside
-   func  u_slice_ne func_input  hold  FF         91.65    109.27   +17.62  outside
-   func  u_slice_ne func_output setup SS        108.01    119.82   +11.81  outside
-   func  u_slice_ne func_output hold  FF         40.79     44.37    +3.58  ok
-   func  u_slice_sw input       setup SS        110.63    142.34   +31.71  outside
-   func  u_slice_sw input       hold  FF         93.87    107.10   +13.23  outside
-   func  u_slice_sw output      setup SS        453.64    459.39    +5.75  outside
-   func  u_slice_sw output      hold  FF         33.20     39.63    +6.43  outside
-   func  u_slice_sw func_input  setup SS        110.63    142.34   +31.71  outside
-   func  u_slice_sw func_input  hold  FF         93.87    107.10   +13.23  outside
-   func  u_slice_sw func_output setup SS        453.64    459.39    +5.75  outside
-   func  u_slice_sw func_output hold  FF         33.20     39.63    +6.43  outside
-   func  u_slice_se input       setup SS         63.80     83.24   +19.44  outside
-   func  u_slice_se input       hold  FF        113.98    117.39    +3.41  ok
-   func  u_slice_se output      setup SS        109.08    120.82   +11.74  outside
-   func  u_slice_se output      hold  FF         35.16     38.79    +3.63  ok
-   func  u_slice_se func_input  setup SS         63.80    147.28   +83.48  outside
-   func  u_slice_se func_input  hold  FF        113.98    117.39    +3.41  ok
-   func  u_slice_se func_output setup SS        109.08    120.82   +11.74  outside
-   func  u_slice_se func_output hold  FF         35.16     38.79    +3.63  ok
-   shift u_slice_nw input       setup SS       9285.65   9313.63   +27.98  outside
-   shift u_slice_nw input       hold  FF         87.64    103.40   +15.76  outside
-   shift u_slice_nw output      setup SS       5527.58   5530.89    +3.31  ok
-   shift u_slice_nw output      hold  FF         35.97     42.39    +6.42  outside
-   shift u_slice_nw func_input  setup SS       9285.65   9313.63   +27.98  outside
-   shift u_slice_nw func_input  hold  FF         91.52    104.49   +12.97  outside
-   shift u_slice_nw func_output setup SS       9615.89   9622.04    +6.15  outside
-   shift u_slice_nw func_output hold  FF         35.97     42.39    +6.42  outside
-   shift u_slice_ne input       setup SS       9231.17   9284.56   +53.39  outside
-   shift u_slice_ne input       hold  FF         91.65    109.27   +17.62  outside
-   shift u_slice_ne output      setup SS       5658.12   5660.53    +2.41  ok
-   shift u_slice_ne output      hold  FF         40.79     44.37    +3.58  ok
-   shift u_slice_ne func_input  setup SS       9231.17   9314.43   +83.26  outside
-   shift u_slice_ne func_input  hold  FF         91.65    109.27   +17.62  outside
-   shift u_slice_ne func_output setup SS       9275.01   9286.82   +11.81  outside
-   shift u_slice_ne func_output hold  FF         40.79     44.37    +3.58  ok
-   shift u_slice_sw input       setup SS       9277.63   9309.34   +31.71  outside
-   shift u_slice_sw input       hold  FF         93.87    107.10   +13.23  outside
-   shift u_slice_sw output      setup SS       5514.24   5518.81    +4.57  ok
-   shift u_slice_sw output      hold  FF         33.20     39.63    +6.43  outside
-   shift u_slice_sw func_input  setup SS       9277.63   9309.34   +31.71  outside
-   shift u_slice_sw func_input  hold  FF         93.87    107.10   +13.23  outside
-   shift u_slice_sw func_output setup SS       9620.65   9626.39    +5.74  outside
-   shift u_slice_sw func_output hold  FF         33.20     39.63    +6.43  outside
-   shift u_slice_se input       setup SS       9230.80   9250.24   +19.44  outside
-   shift u_slice_se input       hold  FF        113.98    117.39    +3.41  ok
-   shift u_slice_se output      setup SS       5658.53   5660.71    +2.18  ok
-   shift u_slice_se output      hold  FF         35.16     38.79    +3.63  ok
-   shift u_slice_se func_input  setup SS       9230.80   9314.28   +83.48  outside
-   shift u_slice_se func_input  hold  FF        113.98    117.39    +3.41  ok
-   shift u_slice_se func_output setup SS       9276.08   9287.82   +11.74  outside
-   shift u_slice_se func_output hold  FF         35.16     38.79    +3.63  ok
+   func  u_slice_nw input       setup SS         88.53     89.29    +0.76  ok
+   func  u_slice_nw input       hold  FF        102.76    103.08    +0.32  ok
+   func  u_slice_nw output      setup SS        398.23    398.35    +0.12  ok
+   func  u_slice_nw output      hold  FF         16.79     17.11    +0.32  ok
+   func  u_slice_nw func_input  setup SS         88.53     89.29    +0.76  ok
+   func  u_slice_nw func_input  hold  FF        108.10    108.20    +0.10  ok
+   func  u_slice_nw func_output setup SS        398.23    398.35    +0.12  ok
+   func  u_slice_nw func_output hold  FF         16.79     17.11    +0.32  ok
+   func  u_slice_ne input       setup SS        123.02    124.95    +1.93  ok
+   func  u_slice_ne input       hold  FF        102.27    103.59    +1.32  ok
+   func  u_slice_ne output      setup SS         42.35     42.60    +0.25  ok
+   func  u_slice_ne output      hold  FF         48.48     48.70    +0.22  ok
+   func  u_slice_ne func_input  setup SS        123.02    124.95    +1.93  ok
+   func  u_slice_ne func_input  hold  FF        102.27    103.59    +1.32  ok
+   func  u_slice_ne func_output setup SS         42.35     42.60    +0.25  ok
+   func  u_slice_ne func_output hold  FF         48.48     48.70    +0.22  ok
+   func  u_slice_sw input       setup SS         94.23     95.11    +0.88  ok
+   func  u_slice_sw input       hold  FF        110.34    110.59    +0.25  ok
+   func  u_slice_sw output      setup SS        405.52    405.61    +0.09  ok
+   func  u_slice_sw output      hold  FF         15.12     15.39    +0.27  ok
+   func  u_slice_sw func_input  setup SS         94.23     95.11    +0.88  ok
+   func  u_slice_sw func_input  hold  FF        110.34    110.59    +0.25  ok
+   func  u_slice_sw func_output setup SS        405.52    405.61    +0.09  ok
+   func  u_slice_sw func_output hold  FF         15.12     15.39    +0.27  ok
+   func  u_slice_se input       setup SS        122.48    124.43    +1.95  ok
+   func  u_slice_se input       hold  FF        105.00    106.34    +1.34  ok
+   func  u_slice_se output      setup SS         48.99     49.09    +0.10  ok
+   func  u_slice_se output      hold  FF         46.83     47.15    +0.32  ok
+   func  u_slice_se func_input  setup SS        122.48    124.43    +1.95  ok
+   func  u_slice_se func_input  hold  FF        105.00    106.34    +1.34  ok
+   func  u_slice_se func_output setup SS         48.99     49.09    +0.10  ok
+   func  u_slice_se func_output hold  FF         46.83     47.15    +0.32  ok
+   shift u_slice_nw input       setup SS       9255.53   9256.29    +0.76  ok
+   shift u_slice_nw input       hold  FF        102.76    103.08    +0.32  ok
+   shift u_slice_nw output      setup SS       5532.47   5536.29    +3.82  ok
+   shift u_slice_nw output      hold  FF         16.79     17.11    +0.32  ok
+   shift u_slice_nw func_input  setup SS       9255.53   9256.29    +0.76  ok
+   shift u_slice_nw func_input  hold  FF        108.10    108.20    +0.10  ok
+   shift u_slice_nw func_output setup SS       9565.23   9565.35    +0.12  ok
+   shift u_slice_nw func_output hold  FF         16.79     17.11    +0.32  ok
+   shift u_slice_ne input       setup SS       9290.02   9291.95    +1.93  ok
+   shift u_slice_ne input       hold  FF        102.27    103.59    +1.32  ok
+   shift u_slice_ne output      setup SS       5652.60   5651.76    -0.84  ok
+   shift u_slice_ne output      hold  FF         48.48     48.70    +0.22  ok
+   shift u_slice_ne func_input  setup SS       9290.02   9291.95    +1.93  ok
+   shift u_slice_ne func_input  hold  FF        102.27    103.59    +1.32  ok
+   shift u_slice_ne func_output setup SS       9209.35   9209.60    +0.25  ok
+   shift u_slice_ne func_output hold  FF         48.48     48.70    +0.22  ok
+   shift u_slice_sw input       setup SS       9261.23   9262.11    +0.88  ok
+   shift u_slice_sw input       hold  FF        110.34    110.59    +0.25  ok
+   shift u_slice_sw output      setup SS       5515.99   5524.52    +8.53  outside
+   shift u_slice_sw output      hold  FF         15.12     15.39    +0.27  ok
+   shift u_slice_sw func_input  setup SS       9261.23   9262.11    +0.88  ok
+   shift u_slice_sw func_input  hold  FF        110.34    110.59    +0.25  ok
+   shift u_slice_sw func_output setup SS       9572.52   9572.61    +0.09  ok
+   shift u_slice_sw func_output hold  FF         15.12     15.39    +0.27  ok
+   shift u_slice_se input       setup SS       9289.48   9291.44    +1.96  ok
+   shift u_slice_se input       hold  FF        105.00    106.34    +1.34  ok
+   shift u_slice_se output      setup SS       5652.88   5651.53    -1.35  ok
+   shift u_slice_se output      hold  FF         46.83     47.15    +0.32  ok
+   shift u_slice_se func_input  setup SS       9289.48   9291.44    +1.96  ok
+   shift u_slice_se func_input  hold  FF        105.00    106.34    +1.34  ok
+   shift u_slice_se func_output setup SS       9215.99   9216.09    +0.10  ok
+   shift u_slice_se func_output hold  FF         46.83     47.15    +0.32  ok
 
-   16 of 64 rows within the bounds, 48 outside, 0 without a path in either timing.
+   63 of 64 rows within the bounds, 1 outside, 0 without a path in either timing.
+     outside: shift u_slice_sw output setup SS, +8.53 ps, kinder than flat by more than 5 ps
 
-The partition model reads kinder than flat timing in every row, and 48 of the 64 rows are outside the bounds:
-
-* Input setup, by 19 to 83 ps. The model takes its setup checks at one input slew, where in flat timing the write data reach the east pair over long wires with slow edges, and the unit's derate does not apply to the model's check arcs. The largest gaps, 83 ps on ``u_slice_ne`` and ``u_slice_se``, are on ``wr_data``.
-* Input hold, by 3 to 18 ps, which the same two causes would explain. This was not analysed path by path.
-* Output setup, by 6 to 12 ps, and output hold, by 4 to 6 ps. The cause was not looked for.
-
-The ``shift`` rows read the same differences as ``func``, but for output setup, where the scan outputs set the worst path and read 2 to 5 ps kinder.
+In run 32 the partition model is within the bounds in 63 of the 64 rows. Every ``func`` row reads within 2 ps of flat timing.
+The row outside is the ``shift`` output setup of ``u_slice_sw``, 8.5 ps kinder, set by a scan output; on release 1.0's databases the same row read 1.0 ps pessimistic (run 31), and its cause was not looked for in this session.
+Release 1.0's views read kinder in every row, input setup by 19 to 83 ps; run 31's record gives each cause and what the views do now.
 
 Unit model
 ~~~~~~~~~~
@@ -212,7 +235,7 @@ Every port delay of the hand-off SDC counts from a register clock pin inside the
 The model's run therefore drops each reference pin and moves the delay by that pin's clock arrival in flat timing of the same mode and corner, later for an input and earlier for an output.
 Timed on the unit's netlist with the partition's Liberty in ``func`` at SS, the SDC rewritten in this way gave every group's slack within 0.01 ps of the original SDC's. The other modes and corners were not compared in this way.
 
-The table below is the file as written from run 28's hand-off views, in ps:
+The table below is the file as written from run 32's hand-off views, in ps:
 
 .. code-block:: text
 
@@ -222,43 +245,47 @@ The table below is the file as written from run 28's hand-off views, in ps:
    30 ps (setup) or 15 ps (hold) more pessimistic.
 
    Mode  Ports    Check Corner      Flat     Model     Diff  Result
-   func  key_in   setup SS         27.24     39.74   +12.50  outside
-   func  reg_in   setup SS       1768.27   1773.64    +5.37  outside
-   func  scan_in  setup SS         56.17     60.67    +4.50  ok
-   func  reset_in setup SS        660.54    836.69  +176.15  outside
-   func  res_out  setup SS        183.82    189.89    +6.07  outside
-   func  reg_out  setup SS       2027.65   2029.26    +1.61  ok
-   func  scan_out setup SS          none    -34.70           outside
-   func  key_in   hold  FF         25.89     48.98   +23.09  outside
-   func  reg_in   hold  FF         16.43     28.38   +11.95  outside
-   func  scan_in  hold  FF         20.25     40.21   +19.96  outside
+   func  key_in   setup SS         16.09     17.44    +1.35  ok
+   func  reg_in   setup SS       1737.69   1739.92    +2.23  ok
+   func  scan_in  setup SS         41.29     41.75    +0.46  ok
+   func  reset_in setup SS        671.74    660.32   -11.42  ok
+   func  res_out  setup SS        157.66    158.15    +0.49  ok
+   func  reg_out  setup SS       2008.72   2015.61    +6.89  outside
+   func  scan_out setup SS          none      none           no path
+   func  key_in   hold  FF          9.26      9.50    +0.24  ok
+   func  reg_in   hold  FF         10.35     12.36    +2.01  ok
+   func  scan_in  hold  FF         24.24     24.53    +0.29  ok
    func  reset_in hold  FF          none      none           no path
-   func  res_out  hold  FF         36.47     44.66    +8.19  outside
-   func  reg_out  hold  FF         85.93     95.04    +9.11  outside
-   func  scan_out hold  FF          none     64.26           outside
-   shift key_in   setup SS       9218.51   9231.01   +12.50  outside
-   shift reg_in   setup SS       7783.02   7788.38    +5.36  outside
-   shift scan_in  setup SS       5596.26   5606.31   +10.05  outside
-   shift reset_in setup SS        660.54    836.69  +176.15  outside
-   shift res_out  setup SS       9326.54   9332.62    +6.08  outside
-   shift reg_out  setup SS       8012.91   8014.52    +1.61  ok
-   shift scan_out setup SS       5488.49   5510.82   +22.33  outside
-   shift key_in   hold  FF         18.88     41.96   +23.08  outside
-   shift reg_in   hold  FF         10.57     22.53   +11.96  outside
-   shift scan_in  hold  FF         13.23     33.19   +19.96  outside
+   func  res_out  hold  FF         29.56     29.41    -0.15  ok
+   func  reg_out  hold  FF         90.31     87.91    -2.40  ok
+   func  scan_out hold  FF          none      none           no path
+   shift key_in   setup SS       9196.58   9197.93    +1.35  ok
+   shift reg_in   setup SS       7748.12   7750.35    +2.23  ok
+   shift scan_in  setup SS       5596.78   5597.24    +0.46  ok
+   shift reset_in setup SS        671.74    660.32   -11.42  ok
+   shift res_out  setup SS       9311.17   9311.66    +0.49  ok
+   shift reg_out  setup SS       7998.29   8005.18    +6.89  outside
+   shift scan_out setup SS       5491.73   5493.87    +2.14  ok
+   shift key_in   hold  FF          7.37      7.61    +0.24  ok
+   shift reg_in   hold  FF          6.20      8.21    +2.01  ok
+   shift scan_in  hold  FF         22.35     22.64    +0.29  ok
    shift reset_in hold  FF          none      none           no path
-   shift res_out  hold  FF         43.48     51.68    +8.20  outside
-   shift reg_out  hold  FF         91.78    100.89    +9.11  outside
-   shift scan_out hold  FF         66.75     71.28    +4.53  ok
+   shift res_out  hold  FF         31.45     31.30    -0.15  ok
+   shift reg_out  hold  FF         94.46     92.06    -2.40  ok
+   shift scan_out hold  FF         52.83     49.31    -3.52  ok
 
-   4 of 28 rows within the bounds, 22 outside, 2 without a path in either timing.
+   22 of 28 rows within the bounds, 2 outside, 4 without a path in either timing.
+     outside: func reg_out setup SS, +6.89 ps, kinder than flat by more than 5 ps
+     outside: shift reg_out setup SS, +6.89 ps, kinder than flat by more than 5 ps
+     not judged: func scan_out setup SS, no path in flat timing or on the model
+     not judged: func reset_in hold FF, no path in flat timing or on the model
+     not judged: func scan_out hold FF, no path in flat timing or on the model
+     not judged: shift reset_in hold FF, no path in flat timing or on the model
 
-The unit model is outside the bounds in 22 of the 28 rows:
-
-* Input setup and hold read kinder on every group, by up to 12.5 ps for setup and 23.1 ps for hold, which the same causes as in the partition model would explain. This was not analysed path by path.
-* The reset group reads 176 ps kinder for setup. The SDC times the reset ports against a maximum delay without clock latency, but the model's check arcs already hold the capture clock's latency, so the model most likely subtracts a latency that flat timing ignores. This was not checked path by path.
-* In ``func`` the model times ``scan_out`` from the clock, where flat timing finds no path, because the scan outputs are gated by ``scan_en``, which ``func`` holds at 0.
-* Output setup reads 2 to 22 ps kinder and output hold 5 to 9 ps kinder. The cause was not looked for.
+In run 32 the unit model is within the bounds in 22 of the 28 rows, and 4 rows have no path on either side.
+The two rows outside are ``reg_out`` setup at SS in both modes, 6.9 ps kinder than flat timing; on release 1.0's databases the same rows read 0.8 ps pessimistic (run 31), and the cause in run 32's unit was not looked for.
+``reset_in`` setup reads 11.4 ps pessimistic, inside the bounds.
+Release 1.0's unit model was outside the bounds in 22 of 28 rows (reset 176 ps kinder, ``scan_out`` timed in ``func``).
 
 Take the port timing of either level from flat timing, or from the netlist and SPEF, and not from the Liberty alone.
 
@@ -516,11 +543,11 @@ The tracks are kept free at both levels:
 
 In run 23 the unit routes no signal on M6 or M7 over any partition (read from its routed DEF), and its GDS has no M6 shape on any of the 4 x 931 free tracks over the partitions.
 
-Note that the free tracks are not continuous across the unit.
-In the 7.02 um channel the unit's power grid has 133 short M6 straps (0.288 um wide, from x = 227.040 to 229.904), and each of them blocks two free track positions, 266 of the 1,862 in all (run 23's routed DEF).
-A bus wire on one of those tracks must change track or layer in the channel.
-
-Later builds of the unit keep M6 out of the channel beside both pairs, so each free track runs open from x = 0 to 456.084 over a pair, and the unit's abstract leaves it open across the channel too (run 29, on run 28's floorplan database). Release 1.0's views predate this and have the straps.
+The free tracks run open across the unit, from x = 0 to 456.084 over each pair.
+The unit's grid keeps no M6 in the 7.02 um channel beside the pairs, and an M6 obstruction over the channel keeps the unit's router off it, so a bus wire crosses from one partition to the other on the same track.
+The channel's M5 and M7 straps stay and are joined through the spine's M6 straps and through M8.
+In run 32 the floorplan stage reports all 1,862 free channel positions open, and the hand-off check of the unit's abstract finds every free track open over the partitions and across the channel.
+Release 1.0's unit (run 28) had 133 short M6 straps in the channel, which covered 266 of the 1,862 positions.
 
 Power
 =====

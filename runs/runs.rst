@@ -345,6 +345,24 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 0
      - -
      - 456.084 x 420.660
+   * - 31
+     - both, views on run 28's databases; ``fmu_top`` to GDS on run 28's partition
+     - characterized views: partition table within 1.2 ps of flat in 64 of 64 rows (16 before), unit model in 23 of 28 (4 before); the unit on them stopped at global route (-36.7 ps, floor -30), then to GDS with the floor at -40; ECO round with the early-port and clock-gate steps: setup +12.5 ps, port registers 26.6 ps early
+     - +12.5 top (ECO round)
+     - 0
+     - +8.5 top (FF)
+     - 0
+     - 0
+     - 456.084 x 420.660
+   * - 32
+     - both, ``make signoff``, ``--record``, ``--release``, ``make handoff``
+     - release 1.1 build on c64eb89, ECO round of 5eba855; every step passed but ``clock-insertion`` (616.9 ps against 595, trunk 262 to 264 ps against 255); partition databases run 28's but for global route; both levels SIGNOFF PASS; 1,862 free channel positions open
+     - +15.0 slice, +11.7 top, +0.68 flat
+     - 0
+     - +1.6 slice, +9.0 top (FF), +1.63 flat
+     - 0
+     - 0
+     - 224.532 x 178.74, 456.084 x 420.660
 
 .. list-table:: Function runs
    :header-rows: 1

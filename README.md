@@ -6,32 +6,33 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/fmu_top_routed.png" width="320" alt="fmu_top routed: four partitions around the spine"> <img src="runs/rule_slice_routed.png" width="300" alt="rule_slice routed">
 
-**Status: release 1.0 is made on 05f332e (tag `v1.0`). Its build, run 28, is `make signoff` from a clean checkout and an empty build folder, and every step passed; `make handoff` wrote and checked every view, and `signoff run --release` passed on both levels (see Release 1.0).** `rule_slice` reads SIGNOFF PASS on every check: setup +15.0 ps at SS, hold +1.6 ps at FF. `fmu_top` reads SIGNOFF PASS on every check, DRC and LVS included: setup +26.8 ps at SS, hold +13.4 ps at FF, port-register skew 31.8 ps against sign-off's 41.65 (the design plan asks for 30, see Open) and register clock slew 32.1 ps. Flat timing of the pair meets every path; the least setup is +15.47 ps at SS inside the partitions, and the least hold +1.63 ps at FF inside the partitions. Clock insertion at SS is 556.8 ps against 595, the skew across partitions 72.9 ps against 100, and every partition's mean lies within 17.8 ps of the unit's (25 allowed). These figures are run 28's. The RTL is frozen (design plan, section "RTL freeze"), with two later changes (runs 15 and 21), and both outlines are fixed in the flow's settings.
+**Status: release 1.0 (commit 05f332e, run 28) is the current release. Release 1.1 is not made: its build, run 32, is `make signoff` from a clean clone and an empty build folder, and every step passed but the flat clock insertion, which reads 616.9 ps against 595 with the trunk 262 to 264 ps against 255 (see Release 1.1).** In run 32 `rule_slice` reads SIGNOFF PASS on every check with release 1.0's databases and figures (setup +15.0 ps at SS, hold +1.6 ps at FF), and `fmu_top`, rebuilt on the partition's characterized views, reads SIGNOFF PASS on every check, DRC and LVS included: setup +11.7 ps at SS, hold +9.0 ps at FF, port-register skew 33.2 ps against sign-off's 41.65 (the design plan asks for 30, see Open). Flat timing of the pair meets every path; the least setup is +0.68 ps at SS inside the top (`key_valid` to the key gate's enable) and +15.47 ps inside the partitions, and the least hold +1.63 ps at FF inside the partitions. The partition's and the unit's Liberty views now read within 1.2 ps of flat timing on release 1.0's databases in every row of the partition table and in 23 of the unit's 28 (run 31), and the free M6 tracks run open across the unit's channel (run 32). The RTL is frozen (design plan, section "RTL freeze"), with two later changes (runs 15 and 21), and both outlines are fixed in the flow's settings.
 
 ## Targets and measured results
 
 Figures from the runs recorded in `runs/` (Runs, and each run's record); the commit is the one the run was made on.
-Run 28 is the release 1.0 build; its partition and unit databases hold run 24's placement, wires and netlists, and each of its figures below equals run 24's.
+Run 32 is the latest build of main's flow and missed one target, the clock insertion; release 1.0's figures (run 28) are given in parentheses where they differ.
+Run 32 started on c64eb89 and took the ECO round of 5eba855, which changes only that stage (run 32's record).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +15.0 ps (+31.1 in run 23); top, sign-off: +26.8 ps (`key_valid`); flat: every path met, least +15.47 ps inside the partitions (`u_ctrl.clr_we` to the lane 11 SRAM's address), +16.97 ps inside the top (`key_valid`); every port path of every instance (least input +63.8 ps, `u_slice_se`, and output +108.0 ps, `u_slice_ne`) | 28, 05f332e |
-| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 28, 05f332e |
-| Hold at SS and FF | no violation | slice, sign-off: met, +1.6 ps at FF (+3.6 in run 23), 2,165 hold buffers; top, sign-off: met, +13.4 ps at FF, 3,030 hold buffers; flat: every path met, least +1.63 ps at FF inside the partitions, the same as the slice alone | 28, 05f332e |
-| Key-to-bitmap latency | at most 16 cycles | 13 cycles (sign-off goal `bench_latency_cycles`, judged from run 24 on; the earlier goal named a figure that the testbench does not print, so no run before judged it) | 28, 05f332e |
-| Throughput | one key every 4 cycles | 4 cycles per key (sign-off goal `bench_cycles_per_key`, workload) | 28, 05f332e |
-| Outline | partition at most 40,133 um2, unit at most 191,857 um2 | 224.532 x 178.740 um (40,133 um2) and 456.084 x 420.660 um (191,856 um2), fixed in the flow's settings (sign-off goal `die_area_um2`) | 28, 05f332e |
-| Clock insertion from the unit pin | at most 595 ps | flat at SS with derate and driver: 556.8 ps (593.0 in run 23); trunk 204.6 to 207.8 ps against 255 | 28, 05f332e |
-| Skew across partitions | at most 100 ps | flat at SS: 72.9 ps (93.6 in run 23); partition means 9.6 to 12.8 ps from the top's at SS and 1.6 to 17.8 ps at FF, against 25 | 28, 05f332e |
-| Unit port registers from the mean arrival | at most 30 ps (plan; sign-off's bound 41.65 ps) | sign-off: 31.8 ps, over the plan's 30 (28.6 in run 23) | 28, 05f332e |
-| SLVT share | at most 32% of cells | routed: slice 0%, top 2.93%, unit 0.57% (441 cells, `make check-vt`) | 28, 05f332e |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.563%, top 0.852% (sign-off figures) | 28, 05f332e |
-| Partition starting utilization | 52% | 51.97% (`slice-check-floorplan`) | 28, 05f332e |
-| Channel between partitions | at most 12 um | 7.02 um | 28, 05f332e |
-| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,197, top 7,282 (sign-off figures); routed: 4 x 15,455 + 15,041 = 76,861 standard cells without taps and fill (`make check-vt`) | 28, 05f332e |
-| SRAM macros | 50 | 50 (12 per slice, 2 at the top, counted in the final databases written as DEF) | 28, 05f332e |
-| Coverage | 90% lines and branches | top 100% lines, 99.1% branches (98.1% in run 04); slice 100% and 100% | 28, 05f332e |
-| Mutants | 26 of 30, 14 of 20 control | top 30 / 19, slice 30 / 20 | 28, 05f332e |
+| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +15.0 ps (as in run 28); top, sign-off: +11.7 ps (+26.8); flat: every path met, least +0.68 ps inside the top (`key_valid` to `u_intake.u_key_gate.u_icg/ENA`; +16.97), +15.47 ps inside the partitions; every port path of every instance (least input +88.5 ps, `u_slice_nw`, and output +42.4 ps, `u_slice_ne`) | 32, c64eb89 and 5eba855 |
+| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 32, c64eb89 and 5eba855 |
+| Hold at SS and FF | no violation | slice, sign-off: met, +1.6 ps at FF, 2,165 hold buffers; top, sign-off: met, +9.0 ps at FF (+13.4), 3,036 hold buffers; flat: every path met, least +1.63 ps at FF inside the partitions, least output hold +15.1 ps (`u_slice_sw`; +33.2) | 32, c64eb89 and 5eba855 |
+| Key-to-bitmap latency | at most 16 cycles | 13 cycles (sign-off goal `bench_latency_cycles`) | 32, c64eb89 and 5eba855 |
+| Throughput | one key every 4 cycles | 4 cycles per key (sign-off goal `bench_cycles_per_key`, workload) | 32, c64eb89 and 5eba855 |
+| Outline | partition at most 40,133 um2, unit at most 191,857 um2 | 224.532 x 178.740 um (40,133 um2) and 456.084 x 420.660 um (191,856 um2), fixed in the flow's settings (sign-off goal `die_area_um2`) | 32, c64eb89 and 5eba855 |
+| Clock insertion from the unit pin | at most 595 ps | **missed**: flat at SS with derate and driver 616.9 ps (556.8); trunk 262.2 to 264.5 ps against 255 (204.6 to 207.8) | 32, c64eb89 and 5eba855 |
+| Skew across partitions | at most 100 ps | flat at SS: 78.8 ps (72.9); partition means 7.8 to 16.8 ps from the top's at SS and 9.2 to 20.5 ps at FF, against 25 | 32, c64eb89 and 5eba855 |
+| Unit port registers from the mean arrival | at most 30 ps (plan; sign-off's bound 41.65 ps) | sign-off: 33.2 ps before the mean (`u_intake.intake_key[68]`), over the plan's 30 (31.8) | 32, c64eb89 and 5eba855 |
+| SLVT share | at most 32% of cells | routed: slice 0%, top 3.04%, unit 0.60% (463 cells, `make check-vt`) | 32, c64eb89 and 5eba855 |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.563%, top 0.852% (sign-off figures) | 32, c64eb89 and 5eba855 |
+| Partition starting utilization | 52% | 51.97% (`slice-check-floorplan`) | 32, c64eb89 |
+| Channel between partitions | at most 12 um | 7.02 um, with all 1,862 free M6 positions open | 32, c64eb89 |
+| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,197, top 7,282 (sign-off figures); routed: 4 x 15,455 + 15,228 = 77,048 standard cells without taps and fill (`make check-vt`) | 32, c64eb89 and 5eba855 |
+| SRAM macros | 50 | 50 (12 per slice, 2 at the top) | 32, c64eb89 |
+| Coverage | 90% lines and branches | top 100% lines, 99.1% branches; slice 100% and 100% (RTL unchanged since run 28) | 28, 05f332e |
+| Mutants | 26 of 30, 14 of 20 control | top 30 / 19, slice 30 / 20 (RTL unchanged since run 28) | 28, 05f332e |
 
 Figures that rest on the SRAMs' typical-only timing view, derated by 10%, are estimates.
 
@@ -64,7 +65,7 @@ You can start the slice's ECO round alone with `make -o slice-final slice-eco`, 
 
 A step that fails is reported and the rest still run, so one pass shows every miss.
 The top's stage log check also fails on a global placement that diverged and went back to a snapshot (GPL-0323, GPL-0324, GPL-0998, GPL-0999), and `check-own-bad` sees it fail on a placement log with such a line.
-`make signoff` ran from an empty build folder on the release commit 05f332e in run 28 (2 hours 35 minutes) and every step passed: both sign-offs, four-state, scan shift, `check-vt`, flat timing, clock insertion and the bad-input checks (run 28's record). It passed in the same way on dc55821 in run 24; run 26, on 88db426 before the address layout was fixed, failed one step, the partition's `record` check (run 26's record).
+`make signoff` ran from an empty build folder in run 32 (2 hours 48 minutes, started on c64eb89 and moved to 5eba855 ahead of the unit's ECO round) and every step passed but `clock-insertion` (run 32's record). On the release commit 05f332e in run 28 (2 hours 35 minutes) every step passed, as on dc55821 in run 24; run 26, on 88db426 before the address layout was fixed, failed the partition's `record` check.
 Every build stage of both levels runs with the address layout fixed (`setarch -R`), since the partition's global-route repair orders work by memory address (run 27's record); the stage hashes include the setting, and make warns and runs with the layout randomized where the kernel refuses it.
 
 ## Hand-off views
@@ -73,8 +74,12 @@ Every build stage of both levels runs with the address layout fixed (`setarch -R
 
 | Level | Views |
 |---|---|
-| `rule_slice` | GDS; LEF abstract with every pin on the spine edge and every third M6 track open; Liberty at SS and FF, each from a session with only that corner loaded and without the clock port's driving cell; netlist; SPEF for SS and FF; plain SDC for `func` and `shift` |
-| `fmu_top` | GDS with one `rule_slice` cell placed four times (checked in the GDS's cell tree); LEF abstract with the partitions' free M6 tracks open; Liberty at SS and FF on the partition's views; hierarchical netlist; SPEF for SS and FF; plain SDC for `func` and `shift` |
+| `rule_slice` | GDS; LEF abstract with every pin on the spine edge and every third M6 track open; Liberty at SS and FF, the views that the unit was built and signed off on (see below); netlist; SPEF for SS and FF; plain SDC for `func` and `shift` |
+| `fmu_top` | GDS with one `rule_slice` cell placed four times (checked in the GDS's cell tree); LEF abstract with the partitions' free M6 tracks open over the partitions and across the channel; Liberty at SS and FF, written in the same way on the partition's views; hierarchical netlist; SPEF for SS and FF; plain SDC for `func` and `shift` |
+
+Each Liberty view is written in a session of its own corner from the routed database and its SPEF (`flow/lib/timing_view.tcl`).
+Its check arcs hold the derates and are tabulated over the clock pin's and the data pin's slew, its clock-to-output arcs are tabulated over clock slew and load without a derate (the level above derates them), the FF view carries the earliest output arrival and the SS view the latest, the scan outputs' arcs hold only while `scan_en` is 1, and each clock pin has the capacitance that the constraint set's driver sees through the pin's wire.
+The unit's build, its sign-off and the hand-off read the same partition view; the hand-off copies it from the build and renames the library only.
 
 It also writes the flat timing reports of both levels at SS and FF in `func` and `shift`, two tables that hold each level's Liberty against flat timing, and a manifest with each file's size, SHA-256 and commit.
 The first table (`abstract_vs_flat.txt`) gives each instance's port slack with the unit timed on the partition's Liberty, the second (`unit_model_vs_flat.txt`) the slack of each port group of the unit timed on its own Liberty under its hand-off SDC.
@@ -85,9 +90,35 @@ After a failed table the other table and the manifest are still written.
 The kit has one RC model, so the SS and FF SPEF of a level come from the same extraction.
 *Roselite-FMU integration* (`doc/`) describes the views for chip integration.
 
+## Release 1.1
+
+Release 1.1 is not made. Its build, run 32, passed every step of `make signoff` but the flat clock insertion, so its views are not released and release 1.0 stays the current release.
+
+| Step | Run | Result |
+|---|---|---|
+| `make signoff`, clean clone of c64eb89 (moved to 5eba855 ahead of the unit's ECO round), empty build folder | 32 | every step passed but `clock-insertion`: insertion 616.9 ps against 595, trunk 262.2 to 264.5 ps against 255 at SS |
+| partition databases against release 1.0 | 32 | bit for bit run 28's but for the global-route database (bytes again differ, as in run 28) |
+| `signoff run signoff/rule_slice.toml --release` (own `--out`) | 32 | SIGNOFF PASS, 29 passed |
+| `signoff run signoff/fmu_top.toml --record` (own `--out`) | 32 | SIGNOFF PASS, 29 passed, `runs/signoff.csv` renewed (fa2607b) |
+| `signoff run signoff/fmu_top.toml --release` (own `--out`) | 32 | @@RELEASE_TOP@@ |
+| `make handoff` on run 32's databases | 32 | failed on the model bounds after building and checking every view (1,093 s): partition table 63 of 64 rows within them, unit model 22 of 28 with 4 without a path on either side |
+| `make handoff-bad` | 32 | every bad case failed for its own reason |
+
+What changed against release 1.0:
+
+- Both levels' Liberty views are characterized by the flow (runs 31 and 32): check arcs with the derates and tables over clock and data slew, delay arcs over clock slew without a derate, the earliest output arrival in the fast view, conditional scan outputs, and clock pins with the capacitance that the constraint set's driver sees.
+- The unit is built, signed off and handed over on one partition view; the 25 fF load is gone from the build's views.
+- `make handoff` bounds both models against flat timing (at most 5 ps kinder, at most 30 ps setup or 15 ps hold more pessimistic) and compares the unit's own Liberty with flat timing of its port groups.
+- The unit's grid keeps M6 out of the channel, an obstruction keeps the unit's router off it, and the hand-off check of the unit abstract covers the channel (run 29).
+- The unit's ECO round slows the branch of early port registers and takes a clock gate to SLVT when its enable path has nothing left to swap (run 31).
+- The unit's global route stops below -40 ps of setup (was -30).
+
+What stays open for release 1.1: the clock insertion and trunk of the unit rebuilt on the characterized views (cause not found), the port registers' 33.2 ps against the plan's 30, the flat setup of +0.68 ps on `key_valid`, and the items under Open below.
+
 ## Release 1.0
 
-Release 1.0 is commit 05f332e, tagged `v1.0`. Later commits on main change only records and documents.
+Release 1.0 is commit 05f332e; the commits after it up to 8ab43eb changed only records and documents.
+To rebuild it, check out 05f332e in a clean clone, run `make signoff` and then `make handoff`; the views land in `build/handoff/`.
 
 | Step | Run | Result |
 |---|---|---|
@@ -104,7 +135,6 @@ Open in this release: the items under Open below, among them the port registers'
 
 The hand-off holds, per level, GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF at SS and FF and plain SDC for `func` and `shift` (Hand-off views, above), the flat timing reports of both levels, the table of each instance's port slack with the unit timed on the partition's Liberty against flat timing, and a manifest.
 Run 28's manifest is `runs/28_handoff_manifest.csv`; none of the views is committed.
-To build the hand-off from a clean checkout of `v1.0`, run `make signoff` and then `make handoff`; the views land in `build/handoff/`.
 
 ## Tools
 
@@ -117,13 +147,14 @@ To build the hand-off from a clean checkout of `v1.0`, run `make signoff` and th
 
 `signoff/pending` is empty: every check of the sign-off command passes on both levels.
 
-- The global-route databases of both levels still differ in bytes between builds with the address layout fixed (run 28, against run 24), though in both the placement, the nets, every net's routing guides and the log, but for times and memory, are run 24's; the partition's databases after it are run 24's bit for bit, and the unit's routed and final databases differ in bytes with the same DEF. Which bytes differ was not looked for. Before the layout was fixed, a rebuild could come out otherwise (run 26's partition did, and its unit then missed flat setup by 1.67 ps and the slew limit on two pins); one whole build with it fixed (run 28) has repeated run 24, which does not prove that every build will. Whether CI's machine lets `setarch -R` set the flag is seen only in CI's log, where make warns if it does not.
-- The unit's port registers span 31.8 ps before the mean at SS, which passes sign-off's bound of 41.65 ps but misses the design plan's 30 ps by 1.8 ps (runs 24 and 28). The ECO round only speeds up late port registers. The hold budgets that count on the 30 ps hold in flat timing, with at least +33.2 ps of output hold and +91.5 ps of input hold at FF on every instance. The early registers are the key clock gate's four unsplit leaves (`clkbuf_4_8` to `clkbuf_4_11` of `u_intake.key_clk`), seven `BUFx12` stages and the gate below the register root with no delay cell, since their branch also clocks the selector's SRAM. The tree stage's clock wire estimate reads those stages about 12 ps slower than the final extraction, so the tree left them 19.9 ps early, inside the balance's target, and routing took them to 31.8. A delay cell ahead of each wholly early port subtree cleared them on the estimate. At global route, with a 15 ps target, the earliest port register read -29.0 ps against -27.4, and the latest at FF read +31.7. With an 18 ps target both figures improved (-26.1 and +21.7), but setup fell from -2.9 to -26.9 ps. The step was taken back out, and detailed route was not run on either trial (run 30's record).
-- Thin margins (runs 24 and 28): the partition's hold at FF passes by 1.6 ps, alone and in flat timing, on `u_input.in_key[28]` to `u_group0.key_q[43]`; its setup by 15.0 ps on `u_ctrl.clr_we` to the lane 11 SRAM's address, a register that the new leaf repeaters put 23 ps after the partition's mean.
+- The unit rebuilt on the characterized views misses the flat clock targets (run 32): insertion 616.9 ps at SS against 595 and the trunk to the partition pins 262.2 to 264.5 ps against 255, where release 1.0 had 556.8 and 204.6 to 207.8 ps. Its tree stage already gave 264 to 266 ps to the partition pins (245 to 252 in run 28). Why the tree builder and the balance made the trunk longer was not found; release 1.1 waits on it.
+- The global-route databases of both levels still differ in bytes between builds with the address layout fixed (runs 24, 28 and 32), though the partition's databases after it are bit for bit the same in all three. Which bytes differ was not looked for. Whether CI's machine lets `setarch -R` set the flag is seen only in CI's log, where make warns if it does not.
+- The unit's port registers span 33.2 ps before the mean at SS in run 32 (`u_intake.intake_key[68]`), inside sign-off's 41.65 ps but over the design plan's 30 (31.8 in release 1.0). After routing, the output gate's branch came out 56.7 ps early, and the ECO round's new step took it to 27.5 ps with three RVT swaps; the key gate's swap to SLVT, which cleared its enable path, then moved the key registers earlier. For release 1.0's tree the cause of the early side is in run 30's record: the key gate's unsplit leaves, whose long `BUFx12` stages the tree stage's wire estimate reads about 12 ps slow.
+- Thin margins: flat setup on `key_valid` to the key gate's enable is +0.68 ps at SS in run 32 (the unit's ECO round read it +11.9 ps and the unit's sign-off's least setup is +11.7 ps, both counted from the unit's own mean, which lies before the flat mean). The partition's hold at FF passes by 1.6 ps, alone and in flat timing, on `u_input.in_key[28]` to `u_group0.key_q[43]`, and its setup by 15.0 ps on `u_ctrl.clr_we` to the lane 11 SRAM's address.
 - The east branch of the unit's trunk is one buffer over a 122 um wire. Repeated once, it met the west branch at FF on global-route parasitics but left the west pins 27.6 ps late at SS and the trunk 14.5 ps longer, and global route stopped on setup (run 24's record), so it stays as the tree builder makes it. The ECO round evens the branches at SS with SLVT swaps; the FF offsets stayed within 17.8 ps in run 24 without its register-root step.
 - Global placement of the unit runs at a step coefficient of 1.02 and stops at an overflow of 0.19. The placer blocks each region box for the cells outside it, so unguided cells wired into the boxes pile against their walls and are thrown across in one step below an overflow of about 0.12, where it diverges (run 24's record). Reaching the default target needs another guide design, which has not been tried.
 - The slice's ECO stage (`make slice-eco`) reroutes only the nets that its edits touch, and its GDS passed sign-off's drc and routing checks (run 25, one hold buffer, on run 23's partition). It is not part of `make signoff`, and no other sign-off check has run on its database. A larger edit has not been routed by it yet. Its detailed route spends about 13 minutes per iteration on 4 threads and reports 200 spacing markers of its own on unchanged clock wires (run 25's record). The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
-- Both timing models fail the hand-off's bounds on run 28's views, so `make handoff` fails there. The unit timed on the partition's Liberty reads kinder than flat timing in every row, input setup by 19 to 83 ps, and 48 of 64 rows are outside the bounds. The unit's own Liberty is outside them in 22 of 28 rows, among them the reset group (176 ps kinder for setup) and the `scan_out` paths it times in `func`, where flat timing finds none. Flat timing stays the judge of every port path. The views on which run 28's unit was built and signed off keep the partition's 25 fF output load under every output arc, which the hand-off views drop.
-- The free M6 tracks are not continuous across release 1.0's unit: 133 short M6 straps of its grid in the channel block 266 of their 1,862 positions. The floorplan stage now takes every M6 strap out of the channel beside the pairs right after the grid is made, and the unit abstract and its hand-off check open the tracks across the channel. On run 28's floorplan database the new grid leaves all 1,862 positions open, with every supply shape connected, and the flow's drop analysis of run 28's routed unit changes by at most 6 uV with the channel cleared (run 29). No unit has been routed or signed off with it yet, so sign-off's DRC and IR drop on the new grid and a full `make handoff` are still to run. Note that `make handoff` from this commit on fails on release 1.0's databases, because their grid still covers the channel. The track at each partition's pin edge, 16 nm from the spine, stays covered in the unit's abstract, and the unit's router is kept off the free channel tracks only by the hand-off check, not by an obstruction.
-- The full design comes to 76,861 (4 x 15,455 + 15,041) standard cells after routing (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
-- `duplicates` still lists the two SRAM wrappers and their simulation models, which differ only in the macro and its sizes and stay as the frozen RTL has them, port lists and instance patterns that the RTL modules and benches share, the Python checks' common entry code and argument parsers, the hand-off's per-corner view recipes, and settings of the same shape in the two levels' flow files.
+- The timing models against flat timing: on release 1.0's databases (run 31) the partition table is within the bounds in all 64 rows, and the unit's own model in 23 of 28 rows, 4 rows having no path on either side. Its `shift` `scan_out` setup row reads 20.0 ps kinder than flat timing; the model agrees with the unit timed on the partition's view there, and the two flat scripts read the output delay's reference pin 25.8 ps apart in `shift`, which was not settled. Run 32's tables are in *Roselite-FMU integration*. The clock pins' capacitance is fitted to the constraint set's `BUFx4` driver, the FF views carry the earliest output arrival (so setup read from them and hold read from the SS views are optimistic by up to about 10 ps), and the unit's hand-off SDC counts its port delays from register pins inside the unit, which the unit's Liberty alone does not have. Flat timing stays the judge of every port path.
+- The track at each partition's pin edge, 16 nm from the spine, stays covered in the unit's abstract. Every other free M6 track runs open across the unit.
+- The full design comes to 77,048 (4 x 15,455 + 15,228) standard cells after routing in run 32 (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
+- `duplicates` still lists the two SRAM wrappers and their simulation models, which differ only in the macro and its sizes and stay as the frozen RTL has them, port lists and instance patterns that the RTL modules and benches share, the Python checks' common entry code and argument parsers, the hand-off's per-corner view recipes, and settings of the same shape in the two levels' flow files. Since release 1.0 it also lists the unit model's and the abstract's timing sessions (same opening steps), the ECO round's walk up a clock branch (early and late port registers), the Liberty table writer's two table forms, and the port-path trace's clock walk against the tree stage's.
