@@ -54,6 +54,66 @@ The unit's output registers sit at the east edge in both runs (``u_combine.res_d
 The partition views differ from run 28's in every arc but give the tree builder nearly the same clock pin (5.28 against 5.30 fF) and clock-tree arcs 3 ps longer, and the unit's placement, which the views steer, differs.
 Why the tree builder and the balance made the trunk longer was not found in this session.
 
+Against release 1.0
+===================
+
+.. list-table:: Run 32 against run 28 (release 1.0)
+   :header-rows: 1
+
+   * - Figure
+     - Run 28
+     - Run 32
+   * - partition model rows within the bounds (hand-off table)
+     - 16 of 64
+     - 63 of 64
+   * - unit model rows within the bounds
+     - 4 of 28
+     - 22 of 28 (4 without a path)
+   * - free M6 positions open in the channel
+     - 1,596 of 1,862
+     - 1,862 of 1,862
+   * - unit sign-off setup at SS, hold at FF
+     - +26.8, +13.4 ps
+     - +11.7, +9.0 ps
+   * - unit static drop (sign-off)
+     - 0.852%
+     - 0.852%
+   * - flat least setup, top and partitions
+     - +16.97, +15.47 ps
+     - +0.68, +15.47 ps
+   * - flat least hold
+     - +1.63 ps
+     - +1.63 ps
+   * - least functional port slack, input setup / output setup / input hold / output hold
+     - +63.8 / +108.0 / +91.5 / +33.2 ps
+     - +88.5 / +42.4 / +102.3 / +15.1 ps
+   * - insertion from the unit pin at SS
+     - 556.8 ps
+     - 616.9 ps (limit 595)
+   * - trunk to the partition pins at SS
+     - 204.6 to 207.8 ps
+     - 262.2 to 264.5 ps (limit 255)
+   * - skew across partitions at SS
+     - 72.9 ps
+     - 78.8 ps
+   * - partition offsets from the top's mean, SS and FF
+     - 9.6 to 12.8, 1.6 to 17.8 ps
+     - 7.8 to 16.8, 9.2 to 20.5 ps
+   * - port registers from the mean at SS (sign-off)
+     - 31.8 ps
+     - 33.2 ps
+   * - unit hold buffers
+     - 3,030
+     - 3,036
+   * - cells after routing (without taps and fill)
+     - 76,861
+     - 77,048
+   * - SLVT share of the unit
+     - 0.57% (441)
+     - 0.60% (463)
+
+Each instance's port slack is in *Partition constraint set*, section "Port slack at hand-over".
+
 Hand-off and bars
 =================
 
@@ -70,7 +130,7 @@ Hand-off and bars
 On release 1.0's databases the same three rows read 1.0 and 0.8 ps pessimistic (run 31), so they moved with the new unit; why was not looked for.
 The unit abstract opened 3,720 free tracks over the partitions, 1,860 of them across the channel, and its check passed.
 ``make handoff-bad`` saw every bad case fail for its own reason, the new ones on the model bounds and the channel among them.
-@@RELEASE_TOP_RECORD@@
+``signoff run signoff/fmu_top.toml --release`` (own ``--out``, on fa2607b with the renewed record): SIGNOFF PASS, 30 passed.
 The hand-off views come from a build that did not pass every step, so they are not released.
 
 The unit's routed layout is ``32_fmu_top_routed.png`` (``make top-image``); the channel between the partitions shows no M6.

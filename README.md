@@ -100,7 +100,7 @@ Release 1.1 is not made. Its build, run 32, passed every step of `make signoff` 
 | partition databases against release 1.0 | 32 | bit for bit run 28's but for the global-route database (bytes again differ, as in run 28) |
 | `signoff run signoff/rule_slice.toml --release` (own `--out`) | 32 | SIGNOFF PASS, 29 passed |
 | `signoff run signoff/fmu_top.toml --record` (own `--out`) | 32 | SIGNOFF PASS, 29 passed, `runs/signoff.csv` renewed (fa2607b) |
-| `signoff run signoff/fmu_top.toml --release` (own `--out`) | 32 | @@RELEASE_TOP@@ |
+| `signoff run signoff/fmu_top.toml --release` (own `--out`) | 32 | SIGNOFF PASS, 30 passed |
 | `make handoff` on run 32's databases | 32 | failed on the model bounds after building and checking every view (1,093 s): partition table 63 of 64 rows within them, unit model 22 of 28 with 4 without a path on either side |
 | `make handoff-bad` | 32 | every bad case failed for its own reason |
 
