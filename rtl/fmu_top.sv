@@ -293,9 +293,25 @@ module fmu_top (
 
     assign reset_seen = reset_edges[3];
 
+    // Slices out of reset, for the assertions only
+    // The slices take the reset two registers after run (slice_rst_n, then each slice's own), so a
+    // slice presents the results of lookups in flight for up to three edges after run falls, while
+    // the top's stage register clears at once. Assertions that relate a slice's outputs to the
+    // top's pipeline judge only once run has been high for three edges.
+    logic [2:0] run_edges = 3'd0;
+    logic       slices_run;
+
+    always_ff @(posedge clk) begin
+        run_edges <= {run_edges[1:0], run};
+    end
+
+    assign slices_run = run && (&run_edges);
+
     // Check that slice results arrive where the pipeline expects them
-    west_result_timing: assert property (@(posedge clk) disable iff (!reset_seen || !run) (nw_valid || sw_valid) |-> stage[10]);
-    east_result_timing: assert property (@(posedge clk) disable iff (!reset_seen || !run) (ne_valid || se_valid) |-> stage[11]);
+    west_result_timing: assert property (@(posedge clk) disable iff (!reset_seen || !slices_run)
+        (nw_valid || sw_valid) |-> stage[10]);
+    east_result_timing: assert property (@(posedge clk) disable iff (!reset_seen || !slices_run)
+        (ne_valid || se_valid) |-> stage[11]);
 
     // Check the slice write rules: no write from two edges before a lookup to one edge after it
     west_write_clear: assert property (@(posedge clk) disable iff (!reset_seen || !run)

@@ -110,11 +110,12 @@ module slice_ctrl #(
     assign ram_ce   = ram_we | {LANES{rd_en}};
     assign ram_addr = we_any ? wr_row_q : {in_map, rd_row};
 
-    // Write data: the group register loads with the write; during reset it
-    // loads zero, though never at an edge where a lane writes
+    // Write data: the group register loads with the write; during reset and until the clear
+    // starts it loads zero, though never at an edge where a lane writes, so that the clear writes
+    // zero however short the reset and whatever write came just before it
     assign wd_load[0] = rst_n && in_wr_en && (in_wr_lane < 4'(G0));
     assign wd_load[1] = rst_n && in_wr_en && (in_wr_lane >= 4'(G0)) && ({1'b0, in_wr_lane} < 5'(LANES));
-    assign wd_clear   = !rst_n && !we_any;
+    assign wd_clear   = (!rst_n || !clr_done) && !we_any;
 
     // Reset seen, for the assertions only
     //

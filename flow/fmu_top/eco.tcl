@@ -462,11 +462,21 @@ proc swap_path { path_end } {
     }
     set twin [slvt_twin [$master getName]]
     if { $twin ne "" } {
+      lappend ::path_swaps [list $db_inst [$master getName]]
       $db_inst swapMaster $twin
       lappend names [$db_inst getName]
     }
   }
   return $names
+}
+
+# Masters before the last swap_path, so that its swaps can be taken back
+set path_swaps {}
+proc undo_path_swaps {} {
+  foreach swap $::path_swaps {
+    lassign $swap db_inst master_name
+    $db_inst swapMaster [[ord::get_db] findMaster $master_name]
+  }
 }
 
 set swapped 0
@@ -526,9 +536,20 @@ for { set round 0 } { $round < $::env(TOP_ECO_PATHS) } { incr round } {
   }
   lappend input_tried $endpoint
   set slack [get_property $target slack]
+  set hold_before [sta::worst_slack -min -scene BC]
+  set path_swaps {}
   set names [swap_path $target]
   if { [llength $names] == 0 } {
     puts [format "ECO inputs: path to %s at %.1f ps has no cell left to swap" $endpoint $slack]
+    continue
+  }
+  # An input path's cells include hold buffers, and their SLVT twins can take hold at FF below
+  # zero (run 33: the key_sel paths, -4.4 ps): such a path keeps its cells
+  set hold_after [sta::worst_slack -min -scene BC]
+  if { $hold_after < 0 && $hold_after < $hold_before } {
+    undo_path_swaps
+    puts [format "ECO inputs: path to %s at %.1f ps kept its cells, whose swap took hold at FF to %.1f ps" \
+      $endpoint $slack $hold_after]
     continue
   }
   incr input_swaps [llength $names]
