@@ -222,7 +222,7 @@ The budgets below are those after the one rebudget (see `Rebudget`_), with the f
 
 The first figures came from the trip estimate and the clock offset, as the needs 213 + 103 = 316, 25 - 103 = -78, 114 + 103 = 217 and -3 - 103 = -106 ps.
 The first output share of 30% of the period covered the output trip but not the input trip, whose 130 um trip alone takes 26% before any clock offset, so the first input share was 40%.
-The constraint set stops with an error if a budget falls short of its need.
+The constraint set stops with an error if the input minimum delay or either output budget falls short of its need. The input setup share is left out of that check, since it is set below its need on purpose (Rebudget).
 
 The first negative minimum delays kept the whole hold margin inside the partition.
 A trial synthesis of the slice, timed in OpenSTA at FF with ideal clocks, showed -96 ps of hold slack at each input register and -29 ps at each output before repair.

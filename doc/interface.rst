@@ -182,7 +182,6 @@ A transfer is a four-phase handshake.
 You raise ``reg_req`` with the fields and hold them until ``reg_ack`` is seen high.
 ``reg_ack`` is high for exactly one cycle.
 You then drop ``reg_req`` and keep it low for at least one cycle before the next transfer. The front end takes the next request once the core has dropped its acknowledge, a few cycles later.
-A transfer typically completes within ten ``mgmt_clk`` cycles when the core is idle.
 Every address, mapped or not, completes; a read of an unmapped address returns 0 and a write to one has no effect.
 
 Register map
@@ -198,11 +197,11 @@ Register map
    * - 0x0000
      - ``STATUS``
      - read
-     - Bit 0 ``RULE_PENDING``: a committed rule word waits in the rule-write buffer. Other bits read 0.
+     - Bit 0 ``RULE_PENDING``: a committed rule word waits in the rule-write buffer. Other bits read 0. Writes have no effect.
    * - 0x0001
      - ``DISCARD``
      - read
-     - Count of discarded keys, 32 bits, wrapping. Cleared by a core reset.
+     - Count of discarded keys, 32 bits, wrapping. Cleared by a core reset. A read counts every key discarded before ``reg_req`` rose and none after ``reg_ack``. Writes have no effect.
    * - 0x0010 to 0x0017
      - ``STAGE0`` to ``STAGE7``
      - read, write
@@ -222,7 +221,7 @@ Register map
    * - 0x4000 + 1024 *s* + 64 *l* + *r*
      - ``RULE``
      - write
-     - Rule word of slice *s*, lane *l*, row *r*. A write commits staging bits [226:0], whatever ``reg_wdata`` holds. Reads return 0. Lanes 12 to 15 do not exist: a write to them is acknowledged at once, has no effect and does not set ``RULE_PENDING``.
+     - Rule word of slice *s*, lane *l*, row *r*. A write commits staging bits [226:0], whatever ``reg_wdata`` holds. Reads return 0. Lanes 12 to 15 do not exist: a write to them is acknowledged at once, even while a word waits in the rule-write buffer, has no effect and does not set ``RULE_PENDING``.
 
 Counters count keys, wrap at 2\ :sup:`64` and are cleared by a core reset.
 
@@ -288,9 +287,9 @@ Writing tables
 Every table word is written whole: load the staging registers, then write the word's commit address.
 A rule commit is acknowledged as soon as the word is in the one-entry rule-write buffer, and ``RULE_PENDING`` is set until the word has been written to its lane.
 The buffer writes a lane only in a cycle with no lookup: it sends the word when no key was accepted in the four cycles before, so two accepted keys at least five cycles apart let it through.
-A second rule commit waits for the buffer to empty; other transfers never wait for it.
+A second rule commit waits for the buffer to empty and then completes within 12 ``mgmt_clk`` cycles of the edge at which the buffer sends the first word. Other transfers never wait for it.
 Counter reads, counter writes and selector accesses each wait at most four ``clk`` cycles for a free cycle of their table, under any key traffic, a sustained stream at exactly four cycles included.
-Each such transfer therefore completes within 12 ``mgmt_clk`` cycles from raising ``reg_req`` to ``reg_ack`` when ``reg_req`` rises at least 6 ``mgmt_clk`` cycles after the previous ``reg_ack``.
+Every transfer except a rule commit that waits for the buffer completes within 12 ``mgmt_clk`` cycles from raising ``reg_req`` to ``reg_ack`` when ``reg_req`` rises after initialization and at least 6 ``mgmt_clk`` cycles after the previous ``reg_ack``, the first transfer after a management reset included.
 A counter write can fall between the read and the write of an increment of the same counter; the increment is then added to the written word (see When requests meet).
 
 When requests meet
@@ -302,15 +301,15 @@ When requests meet
    * - Case
      - Outcome
    * - A key and a rule write on one lane
-     - Each key sees either the old or the new rule word, never a mix. Every key accepted after ``RULE_PENDING`` has been read as 0 following the commit sees the new word. Keys accepted earlier may see either.
+     - Each key sees either the old or the new rule word, never a mix. Every key accepted after ``RULE_PENDING`` has been read as 0 following the commit sees the new word, and so does a key accepted at or after the edge at which the buffer sends the word. Keys accepted earlier may see either.
    * - A rule commit, then a selector commit that points to its map
      - The order is not kept. The selector commit can take effect while the rule word still waits in the buffer, so keys can search the map without that rule. Software must read ``RULE_PENDING`` as 0 before committing a selector that depends on the rule.
    * - A selector commit and keys on that selector
      - Each key uses either the old or the new entry, never a mix. Every key accepted after ``reg_ack`` of the commit uses the new entry.
    * - A counter write and increments of that counter
-     - An increment is never lost inside the read-modify-write. Each increment falls wholly before the write (and is overwritten) or after it (and is added). Every key accepted after ``reg_ack`` of the write is added.
+     - An increment is never lost inside the read-modify-write. Each increment falls wholly before the write (and is overwritten) or after it (and is added). Every key whose result left at least 8 ``clk`` cycles before the request was made is overwritten, and every key accepted after ``reg_ack`` of the write is added.
    * - A counter read during traffic
-     - The 64-bit value is read in one access, so the two halves always belong together. It counts every key whose result left at least 8 ``clk`` cycles before the request was made and none accepted after ``reg_ack``.
+     - The 64-bit value is read in one access, so the two halves always belong together. It counts every key whose result left at least 8 ``clk`` cycles before the request was made, counted from the edge that drives its ``res_valid``, and none accepted after ``reg_ack``.
    * - Keys closer than four cycles
      - A key closer than four cycles to the last accepted key is discarded and counted in ``DISCARD``.
    * - A key during initialization
@@ -318,9 +317,9 @@ When requests meet
    * - A transfer and a core reset
      - The front end holds the request through the reset. A transfer whose access the core had already made before the reset finishes with its data. One that the core had not made waits, and is made after initialization. ``reg_ack`` never rises while the core is in reset or initializing for a transfer that the core had not made. Because the two clocks are asynchronous, you cannot tell which of the two applies to a write that was pending when the reset came. Such a write may therefore be cleared by initialization even though ``reg_ack`` follows the reset, and software must repeat every table write that overlapped a core reset.
    * - A transfer and a management reset
-     - You must drop ``reg_req`` while the management reset is asserted. The handshake ends without ``reg_ack``: a transfer whose ``reg_req`` falls before its ``reg_ack`` is abandoned, whatever the reset's length. The core drops an access that it has not yet made, except that a rule word already in the rule-write buffer is still written. After the reset, or after a transfer that the front end had taken is abandoned, the front end accepts no request for 4 ``mgmt_clk`` cycles and then until the core has dropped its acknowledge, so an acknowledge from before the reset can never complete a new transfer. Tables, counters and ``DISCARD`` are kept.
+     - You must drop ``reg_req`` while the management reset is asserted. The handshake ends without ``reg_ack``: a transfer whose ``reg_req`` falls before its ``reg_ack`` is abandoned, whatever the reset's length. A ``reg_ack`` that rises at the edge after which you drop ``reg_req`` completes the transfer. The core drops an access that it has not yet made, except that a rule word already in the rule-write buffer is still written. After the reset, or after a transfer that the front end had taken is abandoned, the front end accepts no request for 4 ``mgmt_clk`` cycles and then until the core has dropped its acknowledge, so an acknowledge from before the reset can never complete a new transfer. Tables, counters and ``DISCARD`` are kept.
    * - A core reset alone
-     - Keys and results in flight are lost, and ``res_valid`` is 0 from the third ``clk`` edge after ``rst_n`` falls until the first result of a key accepted after initialization. Every table and counter is cleared, and a rule word waiting in the rule-write buffer is lost. The staging registers and the front end are not affected.
+     - Keys and results in flight are lost, and ``res_valid`` is 0 from the third ``clk`` edge after ``rst_n`` falls until the first result of a key accepted after initialization. A result presented before that edge is complete and correct. Every table and counter is cleared, and a rule word waiting in the rule-write buffer is lost. The staging registers and the front end are not affected.
 
 Scan and test ports
 ===================
@@ -428,3 +427,4 @@ Each lane reads rows 4 ``lk_map`` to 4 ``lk_map`` + 3 at edges *n* + 1 to *n* + 
 A write sampled at edge *w* loads the write-data register at edge *w* + 1 and writes the lane at edge *w* + 2, so the write-data register never changes at an edge where its lane writes.
 The top must keep ``wr_en`` low at every edge from *n* - 1 to *n* + 2 around each lookup, and at the edge after a write.
 Number the slice's edges from the first one that samples ``rst_n`` high as edge 0. The slice then clears all 64 rows of every lane in parallel at edges 2 to 65, and must see no lookup or write before edge 66.
+A lookup in flight when ``rst_n`` is sampled low gives its own result, in its own cycle, or none.

@@ -336,8 +336,8 @@ The edges below are numbered from the first ``clk`` edge that samples ``rst_n`` 
      - top clears one row of each table a cycle, 64 selector rows and 128 counter rows (128 + 2 cycles in all)
    * - 3
      - slices sample their reset high through the per-slice registers (slice edge 0)
-   * - 4 to 67
-     - every slice clears all 64 rows of all its lanes in parallel
+   * - 5 to 68
+     - every slice clears all 64 rows of all its lanes in parallel (slice edges 2 to 65)
    * - 69
      - slices can take a lookup (slice edge 66)
    * - 130
