@@ -6,3 +6,9 @@
 set ::env(SETUP_SLACK_MARGIN) $::env(SLICE_ROUTE_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(SLICE_ROUTE_HOLD_MARGIN)
 puts "Global route: repair margins $::env(SETUP_SLACK_MARGIN) ps setup, $::env(HOLD_SLACK_MARGIN) ps hold"
+
+# Keep the clock nets off M6
+# The tree's root nets route at double spacing, which no M6 track beside the reserved ones leaves
+# room for: in run 34 detailed routing kept 23 M6 spacing markers against the reservation on
+# clknet_0_u_group0.or_clk and u_group1.u_cg_wd.gated_clk, from its 6th to its 16th iteration.
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M5
