@@ -426,6 +426,7 @@ module fmu_tb;
   int cycle = 0;
   real clk_edge_time = 0.0;
   int low_edges = 0;
+  int edges_from_fall = 0;
   int edge_number = -1;
   bit res_check_on = 1'b0;
   int last_accept_cycle = -1000;
@@ -481,15 +482,20 @@ module fmu_tb;
     if (rst_n !== 1'b1) begin
       low_edges++;
       edge_number = -1;
-      if (low_edges == 3) begin
-        res_check_on = 1'b1;
-        while (in_flight.size() > 0 && in_flight[in_flight.size() - 1].cycle + LATENCY >= cycle)
-          void'(in_flight.pop_back());
-      end
     end else begin
       low_edges = 0;
       edge_number++;
       if (edge_number == FIRST_KEY_EDGE) t_core_ready = $realtime;
+    end
+
+    // Drop the keys in flight at the third edge after rst_n falls, however short the reset
+    if (low_edges == 1) edges_from_fall = 1;
+    else if (edges_from_fall > 0 && edges_from_fall < 3) edges_from_fall++;
+    else edges_from_fall = 0;
+    if (edges_from_fall == 3) begin
+      res_check_on = 1'b1;
+      while (in_flight.size() > 0 && in_flight[in_flight.size() - 1].cycle + LATENCY >= cycle)
+        void'(in_flight.pop_back());
     end
 
     // Apply the intake rules
@@ -2413,6 +2419,453 @@ module fmu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Lone partition, driven at its own ports
+
+  localparam int SLICE_LANES = 12;
+  localparam int SLICE_LATENCY = 7;
+  localparam int SLICE_CLEAR_EDGES = 66;
+
+  typedef struct {
+    int due;
+    int map;
+    bit [63:0] bitmap;
+    bit matched;
+  } slice_lookup_t;
+
+  logic         slice_clock_on = 1'b0;
+  logic         slice_clk;
+  logic         slice_rst_n = 1'b0;
+  logic         slice_lk_valid = 1'b0;
+  logic [3:0]   slice_lk_map = '0;
+  logic [115:0] slice_lk_key = '0;
+  logic         slice_wr_en = 1'b0;
+  logic [3:0]   slice_wr_lane = '0;
+  logic [5:0]   slice_wr_row = '0;
+  logic [226:0] slice_wr_data = '0;
+  logic         slice_rs_valid;
+  logic         slice_rs_matched;
+  logic [63:0]  slice_rs_bitmap;
+  logic [1:0]   slice_scan_out;
+
+  // Clock the lone slice only while its test runs, so that other runs pay nothing for it
+  assign slice_clk = clk && slice_clock_on;
+
+  rule_slice lone_slice (
+    .clk        (slice_clk),
+    .rst_n      (slice_rst_n),
+    .lk_valid   (slice_lk_valid),
+    .lk_map     (slice_lk_map),
+    .lk_key     (slice_lk_key),
+    .wr_en      (slice_wr_en),
+    .wr_lane    (slice_wr_lane),
+    .wr_row     (slice_wr_row),
+    .wr_data    (slice_wr_data),
+    .rs_valid   (slice_rs_valid),
+    .rs_matched (slice_rs_matched),
+    .rs_bitmap  (slice_rs_bitmap),
+    .scan_en    (scan_en),
+    .scan_in    (2'b00),
+    .scan_out   (slice_scan_out)
+  );
+
+  rule_word_t slice_rows [SLICE_LANES][64];
+  slice_lookup_t slice_expected [$];
+  bit slice_check_on = 1'b0;
+  int slice_edge = -1;
+  int slice_results = 0;
+  int slice_wrong = 0;
+  string slice_first_wrong = "";
+
+  // Number the lone slice's edges from the first that samples rst_n high
+  always @(posedge clk) begin
+    if (slice_clock_on) slice_edge = (slice_rst_n === 1'b1) ? slice_edge + 1 : -1;
+  end
+
+  function automatic void slice_mismatch(string text);
+    slice_wrong++;
+    if (slice_wrong == 1) slice_first_wrong = text;
+  endfunction
+
+  // Check the lone slice's result port in every cycle
+  always @(negedge clk) begin
+    if (slice_check_on) begin
+      if (slice_expected.size() > 0 && slice_expected[0].due == cycle) begin
+        slice_lookup_t expected;
+        expected = slice_expected.pop_front();
+        if (slice_rs_valid !== 1'b1 || slice_rs_matched !== expected.matched || slice_rs_bitmap !== expected.bitmap)
+          slice_mismatch($sformatf("map %0d gave rs_valid %b rs_matched %b rs_bitmap %016h, expected rs_valid 1 rs_matched %0d rs_bitmap %016h",
+                                   expected.map, slice_rs_valid, slice_rs_matched, slice_rs_bitmap,
+                                   expected.matched, expected.bitmap));
+        slice_results++;
+        results_checked++;
+      end else if (slice_rs_valid !== 1'b0 || slice_rs_matched !== 1'b0 || slice_rs_bitmap !== '0) begin
+        slice_mismatch($sformatf("rs_valid %b rs_matched %b rs_bitmap %016h with no lookup due", slice_rs_valid,
+                                 slice_rs_matched, slice_rs_bitmap));
+      end
+    end
+  end
+
+  function automatic slice_lookup_t slice_outcome(int map, key_t key);
+    slice_lookup_t outcome;
+    outcome.map = map;
+    outcome.bitmap = '0;
+    outcome.matched = 1'b0;
+    for (int lane = 0; lane < SLICE_LANES; lane++)
+      for (int row = 4 * map; row < 4 * map + 4; row++)
+        if (rule_match(slice_rows[lane][row], key)) begin
+          outcome.matched = 1'b1;
+          outcome.bitmap |= slice_rows[lane][row][63:0];
+        end
+    return outcome;
+  endfunction
+
+  // Drive idle edges with junk on every field that an enable guards
+  task automatic slice_idle(int edges);
+    repeat (edges) begin
+      slice_lk_map = 4'($urandom);
+      slice_lk_key = random_key();
+      slice_wr_lane = 4'($urandom);
+      slice_wr_row = 6'($urandom);
+      slice_wr_data = {random_64(), random_64(), random_64(), random_64()};
+      @(negedge clk);
+    end
+  endtask
+
+  // Drive a write at the next edge and return at the negedge after it
+  task automatic slice_write(int lane, int row, rule_word_t word);
+    slice_wr_en = 1'b1;
+    slice_wr_lane = 4'(lane);
+    slice_wr_row = 6'(row);
+    slice_wr_data = word;
+    if (lane < SLICE_LANES) slice_rows[lane][row] = word;
+    @(negedge clk);
+    slice_wr_en = 1'b0;
+  endtask
+
+  task automatic slice_lookup(int map, key_t key);
+    slice_lookup_t outcome;
+    outcome = slice_outcome(map, key);
+    outcome.due = cycle + 1 + SLICE_LATENCY;
+    slice_expected.push_back(outcome);
+    slice_lk_valid = 1'b1;
+    slice_lk_map = 4'(map);
+    slice_lk_key = key;
+    @(negedge clk);
+    slice_lk_valid = 1'b0;
+  endtask
+
+  // Hold rst_n low for the given number of edges from the next one
+  task automatic slice_reset(int edges);
+    slice_rst_n = 1'b0;
+    foreach (slice_rows[lane, row]) slice_rows[lane][row] = '0;
+    slice_idle(edges);
+    slice_rst_n = 1'b1;
+  endtask
+
+  // Return at the negedge just before slice edge 66
+  task automatic slice_wait_clear();
+    while (slice_edge < SLICE_CLEAR_EDGES - 1) slice_idle(1);
+  endtask
+
+  // Run: a short slice reset right after a write, at the partition's ports
+  task automatic test_slice_short_reset();
+    int failed_cases;
+    int results_before;
+    tag = "short-reset-slice";
+    failed_cases = 0;
+    results_before = slice_results;
+    @(negedge clk);
+    slice_clock_on = 1'b1;
+    slice_reset(8);
+    slice_check_on = 1'b1;
+    slice_wait_clear();
+    $display("[short-reset-slice] lone slice cleared, sweeping resets of 1 to 6 edges, 1 to 6 edges after a write");
+
+    for (int length = 1; length <= 6; length++) begin
+      for (int distance = 1; distance <= 6; distance++) begin
+        int row;
+        int group0_row;
+        int group1_row;
+        rule_word_t earlier;
+        rule_word_t word;
+        row = int'($urandom % 64);
+        group0_row = int'($urandom % 64);
+        group1_row = int'($urandom % 64);
+        earlier = random_rule(one_bit(5));
+        word = match_all_rule(one_bit(63));
+        slice_wrong = 0;
+        slice_first_wrong = "";
+
+        // Load a word in each lane group and look both up
+        slice_write(1, group0_row, earlier);
+        slice_idle(1);
+        slice_write(7, group1_row, match_all_rule(one_bit(15)));
+        slice_idle(1);
+        slice_lookup(group0_row / 4, key_for_rule(earlier));
+        slice_idle(3);
+        slice_lookup(group1_row / 4, random_key());
+        slice_idle(SLICE_LATENCY + 2);
+        if (slice_wrong > 0)
+          fail($sformatf("%0d wrong slice results ahead of the %0d-edge reset %0d edges after a write, from words that the previous clear left; first: %s",
+                         slice_wrong, length, distance, slice_first_wrong));
+        slice_wrong = 0;
+        slice_first_wrong = "";
+
+        // Write lane 3, then reset the slice
+        slice_write(3, row, word);
+        slice_idle(distance - 1);
+        slice_reset(length);
+        slice_wait_clear();
+
+        // Look up every map once the clear is over
+        for (int map = 0; map < 16; map++) begin
+          slice_lookup(map, random_key());
+          slice_idle(3);
+        end
+
+        // Write the word again and find it
+        slice_write(3, row, word);
+        slice_idle(1);
+        slice_lookup(row / 4, random_key());
+        slice_idle(SLICE_LATENCY + 2);
+
+        if (slice_wrong > 0) begin
+          failed_cases++;
+          fail($sformatf("%0d-edge slice reset %0d edges after a write to lane 3 row %0d: %0d wrong results, first: %s",
+                         length, distance, row, slice_wrong, slice_first_wrong));
+        end
+      end
+      $display("[short-reset-slice] %0d-edge resets 1 to 6 edges after a write checked, %0d slice results so far",
+               length, slice_results - results_before);
+    end
+
+    @(negedge clk);
+    slice_check_on = 1'b0;
+    slice_clock_on = 1'b0;
+    $display("[short-reset-slice] 36 cases, %0d failed, %0d slice results checked", failed_cases,
+             slice_results - results_before);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: one-edge core resets around a rule commit
+
+  localparam int COMMIT_FIRST_EDGE = 3;
+  localparam int COMMIT_LAST_EDGE = 16;
+
+  // Forget what the bench wrote, after a core reset has cleared it
+  function automatic void forget_tables();
+    for (int map = 0; map < 16; map++) begin
+      for (int n = 0; n < 192; n++) intended_rule[map][n] = '0;
+      rule_list[map].delete();
+    end
+    for (int sel = 0; sel < 64; sel++) intended_entry[sel] = '0;
+    recent_map = -1;
+  endfunction
+
+  // Return at a negedge of mgmt_clk whose next clk edge lies lead_min to lead_max ns ahead
+  task automatic mgmt_align_lead(real lead_min, real lead_max, output real lead);
+    forever begin
+      mgmt_align();
+      lead = clk_edge_time + period_ns - $realtime;
+      if (lead <= 0.0) lead += period_ns;
+      if (lead >= lead_min && lead <= lead_max) break;
+    end
+  endtask
+
+  task automatic commit_across_reset(int pair, int offset, int phase);
+    int slice_number;
+    int lane;
+    int other_lane;
+    int map;
+    int other_map;
+    int rule;
+    int other_rule;
+    int slot;
+    rule_word_t word;
+    bit [31:0] data;
+    bit [63:0] value;
+    real t_req;
+    real t_ack;
+    real lead;
+    int status;
+    bit kept;
+    string when;
+    int results_before;
+    slice_number = pair + 2 * phase;
+    lane = (phase == pair) ? 3 : 8;
+    other_lane = (lane + 6) % 12;
+    map = (3 * offset + 7 * phase + 5 * pair) % 16;
+    other_map = (map + 9) % 16;
+    rule = 48 * slice_number + 4 * lane + offset % 4;
+    other_rule = 48 * slice_number + 4 * other_lane + (offset + 1) % 4;
+    slot = rule_slot(map, rule);
+    word = match_all_rule(one_bit(63) | one_bit(32 + offset));
+    results_before = results_checked;
+
+    // Load a word in the other lane group of the same slice
+    write_rule(other_map, other_rule, match_all_rule(one_bit(15)));
+    wait_rules_written();
+
+    // Raise the commit at a chosen phase: mgmt_clk samples reg_req 2 ns after it rises, which is two or
+    // three clk edges later depending on the lead of the next clk edge
+    stage_load({29'h0, word}, 227);
+    mgmt_wait(6);
+    if (phase == 0) mgmt_align_lead(0.05, 0.28, lead);
+    else mgmt_align_lead(0.56, 0.78, lead);
+    fork
+      reg_xfer(1'b1, 16'h4000 + 16'(slot), $urandom, 1'b0, data, t_req, t_ack, status);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (offset - 1) @(posedge clk);
+        core_reset(1);
+      end
+    join
+    forget_tables();
+    wait_core_ready();
+    mgmt_align();
+    if (status != 0) fail($sformatf("rule commit across a one-edge core reset ended with status %0d", status));
+
+    // Keep the word of a commit acknowledged after initialization, which the core made after the clear
+    kept = t_ack > t_core_ready;
+    if (kept) begin
+      push_rule_version(slot, '{word, NEVER, NEVER, t_req, t_ack, NEVER});
+      pending.push_back('{slot, t_req});
+      intended_rule[map][rule] = word;
+      rule_list[map].push_back(rule);
+    end
+    wait_rules_written();
+
+    // Enable a selector on every map and look each up twice
+    for (int sel = 0; sel < 16; sel++) write_selector(sel, make_entry(1'b1, sel, 64'h0, 64'h0));
+    @(negedge clk);
+    for (int round = 0; round < 2; round++)
+      for (int sel = 0; sel < 16; sel++) begin
+        send_key(sel);
+        idle_slots(3 + int'($urandom % 3));
+      end
+    drain_results();
+    mgmt_align();
+    read_counter(2 * map, value);
+    read_counter(2 * map + 1, value);
+    read_counter(2 * other_map + 1, value);
+    if (kept) when = "after";
+    else when = "during";
+    $display("[short-reset-write] slice %0d lane %0d map %0d: reset sampled at clk edge %0d after reg_req rose (lead %0.3f ns), acknowledged %s initialization, %0d results checked",
+             slice_number, lane, map, offset, lead, when, results_checked - results_before);
+  endtask
+
+  task automatic test_short_reset_write();
+    test_slice_short_reset();
+
+    tag = "short-reset-write";
+    wait_core_ready();
+    mgmt_align();
+    for (int pair = 0; pair < 2; pair++)
+      for (int offset = COMMIT_FIRST_EDGE; offset <= COMMIT_LAST_EDGE; offset++)
+        for (int phase = 0; phase < 2; phase++) commit_across_reset(pair, offset, phase);
+
+    // Write rules and selectors after the sweep
+    tag = "short-reset-rules";
+    for (int map = 0; map < 16; map++) begin
+      write_rule(map, 48 * (map % 4) + 4 * ((5 * map) % 12) + map % 4, random_rule(one_bit(map) | one_bit(40)));
+      write_rule(map, 48 * ((map + 2) % 4) + 4 * ((7 * map + 3) % 12) + (map + 1) % 4, random_rule(one_bit(16 + map)));
+    end
+    wait_rules_written();
+    for (int sel = 0; sel < 16; sel++)
+      write_selector(sel, make_entry(sel % 5 != 4, sel, one_bit(48 + sel % 8), (sel % 3 == 0) ? one_bit(56 + sel % 8) : 64'h0));
+    stream_sels.delete();
+    for (int sel = 0; sel < 16; sel++) stream_sels.push_back(sel);
+    run_stream(160, 4, 6);
+    drain_results();
+    mgmt_align();
+    check_all_counters(0, 3);
+    $display("[short-reset-rules] 32 rules written after the sweep, %0d results checked in all", results_checked);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: one- and two-edge core resets with keys in flight
+
+  // Load a rule in a west and an east slice of maps 0 to 3, and point selectors 0 to 3 at them
+  task automatic load_reset_tables();
+    for (int map = 0; map < 4; map++) begin
+      write_rule(map, 48 * (2 * (map % 2)) + 4 * (map + 1) + map % 4, random_rule(one_bit(8 * map)));
+      write_rule(map, 48 * (2 * (map % 2) + 1) + 4 * (11 - map) + (map + 1) % 4, random_rule(one_bit(8 * map + 4)));
+    end
+    wait_rules_written();
+    for (int sel = 0; sel < 4; sel++)
+      write_selector(sel, make_entry(1'b1, sel, one_bit(48 + sel), (sel % 2) ? one_bit(56 + sel) : 64'h0));
+  endtask
+
+  task automatic keys_across_reset(int distance, int length);
+    int reset_step;
+    int last_step;
+    int old_maps [$];
+    rule_word_t old_rules [$];
+    int results_before;
+    results_before = results_checked;
+
+    // Send keys every four edges, the last accepted one distance edges before the first low edge, and
+    // go on through the reset and initialization
+    reset_step = 32 + distance;
+    last_step = reset_step + length + FIRST_KEY_EDGE + 24;
+    @(negedge clk);
+    for (int step = 1; step <= last_step; step++) begin
+      if (step == reset_step) begin
+        rst_n = 1'b0;
+        model_core_reset();
+      end
+      if (step == reset_step + length) rst_n = 1'b1;
+      if (step % 4 == 0) send_key((step / 4) % 4);
+      else idle_slots(1);
+    end
+    for (int map = 0; map < 4; map++)
+      foreach (rule_list[map][i]) begin
+        old_maps.push_back(map);
+        old_rules.push_back(intended_rule[map][rule_list[map][i]]);
+      end
+    forget_tables();
+    drain_results();
+    mgmt_align();
+    check_discard_now();
+
+    // Aim keys at the rules held before the reset, through enabled selectors with empty bitmaps
+    for (int sel = 0; sel < 4; sel++) write_selector(sel, make_entry(1'b1, sel, 64'h0, 64'h0));
+    @(negedge clk);
+    foreach (old_rules[i]) begin
+      key_slot(1'b1, 6'(old_maps[i]), key_for_rule(old_rules[i]), random_64());
+      idle_slots(3);
+    end
+    drain_results();
+    mgmt_align();
+    check_all_counters(0, 3);
+
+    // Load the tables again and check keys on them
+    load_reset_tables();
+    stream_sels = '{0, 1, 2, 3};
+    run_stream(24, 4, 4);
+    drain_results();
+    mgmt_align();
+    check_all_counters(0, 3);
+    $display("[short-reset-keys] %0d-edge reset %0d edges after the last accepted key: %0d results checked, tables cleared and reloaded",
+             length, distance, results_checked - results_before);
+  endtask
+
+  task automatic test_short_reset_keys();
+    tag = "short-reset-keys";
+    wait_core_ready();
+    mgmt_align();
+    load_reset_tables();
+    $display("[short-reset-keys] maps 0 to 3 loaded, selectors 0 to 3 enabled");
+    for (int distance = 1; distance <= 4; distance++) begin
+      if (distance > 1) keys_across_reset(distance, 8);
+      keys_across_reset(distance, 2);
+      keys_across_reset(distance, 1);
+      keys_across_reset(distance, 2);
+    end
+    check_discard_now();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run sequencing
 
   initial begin
@@ -2435,7 +2888,11 @@ module fmu_tb;
       "row3": test_row3();
       "selector": test_selector();
       "core_reset": ;
-      "core_reset_window": test_core_reset_window();
+      "core_reset_window": begin
+        test_core_reset_window();
+        test_short_reset_keys();
+        test_short_reset_write();
+      end
       "mgmt_reset": test_mgmt_reset();
       "mgmt_reset_ack": test_mgmt_reset_ack();
       "rule_buffer": test_rule_buffer();
@@ -2447,6 +2904,8 @@ module fmu_tb;
       end
       "boundaries": test_boundaries();
       "counters": test_counters();
+      "short_reset_write": test_short_reset_write();
+      "short_reset_keys": test_short_reset_keys();
       default: fail({"unknown test ", test_name});
     endcase
 
