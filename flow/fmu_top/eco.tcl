@@ -522,6 +522,8 @@ set inputs [all_inputs -no_clocks]
 set input_swaps 0
 set input_tried {}
 for { set round 0 } { $round < $::env(TOP_ECO_PATHS) } { incr round } {
+  # Time hold before finding the path: a hold update leaves earlier path objects stale
+  set hold_before [sta::worst_slack -min -scene BC]
   set target ""
   foreach path_end [find_timing_paths -from $inputs -path_delay max -sort_by_slack \
       -group_path_count 200 -endpoint_path_count 1 -slack_max $::env(TOP_ECO_INPUT_MARGIN) -scene WC] {
@@ -535,8 +537,8 @@ for { set round 0 } { $round < $::env(TOP_ECO_PATHS) } { incr round } {
     break
   }
   lappend input_tried $endpoint
+  set endpoint_pin [get_property $target endpoint]
   set slack [get_property $target slack]
-  set hold_before [sta::worst_slack -min -scene BC]
   set path_swaps {}
   set names [swap_path $target]
   if { [llength $names] == 0 } {
@@ -553,7 +555,7 @@ for { set round 0 } { $round < $::env(TOP_ECO_PATHS) } { incr round } {
     continue
   }
   incr input_swaps [llength $names]
-  set after [get_property [lindex [find_timing_paths -to [get_property $target endpoint] -path_delay max \
+  set after [get_property [lindex [find_timing_paths -to $endpoint_pin -path_delay max \
     -group_path_count 1 -scene WC] 0] slack]
   puts [format "ECO inputs: path to %s at %.1f ps, %d cells swapped to SLVT, now %.1f ps: %s" \
     $endpoint $slack [llength $names] $after [join $names " "]]
