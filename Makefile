@@ -56,7 +56,7 @@ PLACE_INPUTS     = $(STAMPS)/gpl $(SLICE_FLOW)/clock.tcl $(SLICE_FLOW)/place_fin
 CTS_INPUTS       = $(STAMPS)/place $(addprefix $(SLICE_FLOW)/, backend.mk cts.mk cts_start.tcl cts_finish.tcl) \
   $(addprefix $(PROJECT_DIR)/flow/lib/, sram_clocks.tcl clock_leaves.tcl clock_balance.tcl clock_cells.tcl)
 ROUTE_INPUTS     = $(STAMPS)/cts $(SLICE_FLOW)/route.mk $(SLICE_FLOW)/grt_start.tcl
-FINAL_INPUTS     = $(STAMPS)/route $(SLICE_FLOW)/finish.mk $(PROJECT_DIR)/flow/lib/fill_check.tcl
+FINAL_INPUTS     = $(STAMPS)/route $(SLICE_FLOW)/finish.mk $(SLICE_FLOW)/vt_eco.tcl $(PROJECT_DIR)/flow/lib/fill_check.tcl
 
 # Run a stage when its inputs' content differs from the last run
 define stage
@@ -103,10 +103,13 @@ slice-route: slice-cts
 	$(call stage,route,$(ROUTE_INPUTS),$(SLICE_RESULTS)/5_2_route.odb,clean_route do-5_1_grt do-5_2_route,$(ORFS_LATE))
 	$(call ORFS_RUN,stage_report.tcl,5_route_report) REPORT_STAGE=5_2_route
 
-# Fill, final database and GDS
+# Fill, final database, threshold ECO and GDS
+# The ECO round rewrites the fill stage from the final database, and the final report runs again on it.
 slice-final: slice-route
 	$(call stage,final,$(FINAL_INPUTS),$(SLICE_RESULTS)/6_final.gds,do-5_3_fillcell do-5_route do-5_route.sdc \
-	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(ORFS_LATE))
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
+	  && $(ORFS_LATE) run RUN_SCRIPT=$(SLICE_FLOW)/vt_eco.tcl RUN_LOG_NAME_STEM=6_vt_eco \
+	  && $(ORFS_LATE) do-6_report do-gds,$(ORFS_LATE))
 	$(call ORFS_RUN,stage_report.tcl,6_final_report) REPORT_STAGE=6_final
 
 # ECO round on the routed database, written as the flow variant eco
