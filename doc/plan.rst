@@ -542,6 +542,7 @@ Changes after the freeze:
 
 - ``fmu_top`` gains the eight partition chain heads, ``scan_head`` (run 15). Reason: sign-off of run 14 failed equivalence and the RTL check on the eight partition ``scan_in`` pins, which the flow had rewired to the nearest top flop; the RTL now carries that register. The partition's RTL is unchanged, so the partition was not rebuilt.
 - The counter table takes a counter write between an increment's read and its write (run 21). Reason: *Roselite-FMU design review*, section "Weaknesses found later", where a counter write under keys exactly four cycles apart waited for the first longer gap and held the whole register port with it. The increment's write moves from stage 14 to stage 15 and its read word gets a register of its own (64 flops). The partition's RTL is unchanged.
+- Each lane group's write-data register loads zero at every edge without a lane write from the slice's reset until the clear starts, not during the reset alone (run 34). Reason: a failing test, a one-cycle core reset at the edge after a rule write, which left that write's word in the register through the clear, so the clear wrote it into every row of every lane (*Roselite-FMU interface*, section "Initialization"). The top's result-timing assertions also wait until the slices' reset has acted, three edges after ``run`` was low, since they stopped a one- or two-cycle reset in the bench. Both levels were built again.
 
 Pin plan and routing layers
 ===========================

@@ -372,6 +372,15 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 0
      - 2 (top, M4 spacing)
      - 224.532 x 178.74, 456.084 x 420.660
+   * - 34
+     - both, ``make signoff`` on 490d120 and 9e37bb2, unit ECO round again on 31a4e62
+     - short-reset RTL; partition clock nets kept off M6 after 23 M6 markers; partition sign-off failed slack (setup -6.1 ps on ``clr_we`` to ``wd_q[185]``, hold -4.7 ps FF); unit ECO round stopped on a stale path, mended and run again; unit sign-off passed but for ``levels``; trunk 222.6 to 224.1 ps, insertion 638.0 ps and skew 144.0 ps (a late unit register); flat hold -5.53 ps on ``scan_in[1]``; threshold ECO tried on the partition (+16.3 ps setup, +1.2 ps hold)
+     - -6.1 slice, +15.5 top, -5.53 flat
+     - -6.1 slice
+     - -4.7 slice (FF), +3.4 top, -5.53 flat
+     - 0
+     - 0
+     - 224.532 x 178.74, 456.084 x 420.660
 
 .. list-table:: Function runs
    :header-rows: 1
@@ -388,3 +397,6 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
    * - 05
      - mutants, ``fmu_top`` / ``rule_slice``
      - 23 of 30 and 22 of 30 at first; 30 of 30 (control 19 of 20) and 30 of 30 (control 20 of 20) after the boundary sweep
+   * - 34
+     - bench, short core resets in the ``core_reset_window`` run, both levels
+     - fails on the RTL before the mend (stale bitmap 8000000000008000 after a one-edge slice reset; ``east_result_timing``), passes after it; coverage and mutants as before (top 100% / 99.13%, 30 of 30 and 19 of 20; slice 100% / 100%, 30 of 30 and 20 of 20)

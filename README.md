@@ -4,35 +4,35 @@ Roselite-FMU is the filter-map unit of a packet broker's ingress pipe.
 It takes one packet key every four cycles of a 1.2 GHz core clock, looks it up against every rule of the filter map that the key's selector names, and returns the OR of the tool-port bitmaps of all matching rules, with the map's pass-all bitmap and, when nothing matched, its collector bitmap.
 It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 rule lanes, each a 64 x 256 SRAM and a compare engine), around a top level, `fmu_top`, that holds the key intake, selector table, result combine, per-selector counters and a register port on a 250 MHz management clock.
 
-<img src="runs/fmu_top_routed.png" width="320" alt="fmu_top routed: four partitions around the spine"> <img src="runs/rule_slice_routed.png" width="300" alt="rule_slice routed">
+<img src="runs/34_fmu_top_routed.png" width="320" alt="fmu_top routed in run 34: four partitions around the spine"> <img src="runs/34_rule_slice_routed.png" width="300" alt="rule_slice routed in run 34">
 
-**Status: release 1.0 (commit 05f332e, run 28) is the current release. Release 1.1 is not made: its build, run 32, is `make signoff` from a clean clone and an empty build folder, and every step passed but the flat clock insertion, which reads 616.9 ps against 595 with the trunk 262 to 264 ps against 255 (see Release 1.1). Run 33 found the two causes of the long trunk and fixed the one in the unit's tree, and the timing views now hold the wire beyond each output pin; its unit build still missed the insertion (619.8 ps) and failed its sign-off's slack and routing checks, so main's flow has not yet passed `make signoff` as a whole since run 32.** In run 32 `rule_slice` reads SIGNOFF PASS on every check with release 1.0's databases and figures (setup +15.0 ps at SS, hold +1.6 ps at FF), and `fmu_top`, rebuilt on the partition's characterized views, reads SIGNOFF PASS on every check, DRC and LVS included: setup +11.7 ps at SS, hold +9.0 ps at FF, port-register skew 33.2 ps against sign-off's 41.65 (the design plan asks for 30, see Open). Flat timing of the pair meets every path; the least setup is +0.68 ps at SS inside the top (`key_valid` to the key gate's enable) and +15.47 ps inside the partitions, and the least hold +1.63 ps at FF inside the partitions. The partition's and the unit's Liberty views now read within 1.2 ps of flat timing on release 1.0's databases in every row of the partition table and in 23 of the unit's 28 (run 31), and the free M6 tracks run open across the unit's channel (run 32). The RTL is frozen (design plan, section "RTL freeze"), with two later changes (runs 15 and 21), and both outlines are fixed in the flow's settings.
+**Status: release 1.0 (commit 05f332e, run 28) is the current release. The RTL has changed since, for short core resets (design plan, section "RTL freeze"), and main's build of it, run 34, does not sign off: the partition misses setup by 6.1 ps and hold by 4.7 ps, flat timing misses those paths in every instance and one top hold path by 5.53 ps, and the flat clock insertion (638.0 ps) and skew across partitions (144.0 ps) miss.** The unit itself reads SIGNOFF PASS on every check but `levels`, which fails on the partition's report: setup +15.5 ps at SS and hold +3.4 ps. A threshold ECO round in the partition's final stage (no cell moves, no wire changes) took run 34's partition to +16.3 ps setup and +1.2 ps hold with both corners loaded; main's flow with it has not been through a whole `make signoff`. The RTL is frozen (design plan, section "RTL freeze"), with three later changes (runs 15, 21 and 34), and both outlines are fixed in the flow's settings.
 
 ## Targets and measured results
 
 Figures from the runs recorded in `runs/` (Runs, and each run's record); the commit is the one the run was made on.
-Run 32 is the latest build of main's flow and missed one target, the clock insertion; release 1.0's figures (run 28) are given in parentheses where they differ.
-Run 32 started on c64eb89 and took the ECO round of 5eba855, which changes only that stage (run 32's record).
+Run 34 is the latest build of main's flow: `make signoff` on 490d120, with the partition routed again on 9e37bb2 and the unit's ECO round and the later steps run again on 31a4e62 (run 34's record).
+Release 1.0's figures (run 28) are in the section Release 1.0 and in run 28's record.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +15.0 ps (as in run 28); top, sign-off: +11.7 ps (+26.8); flat: every path met, least +0.68 ps inside the top (`key_valid` to `u_intake.u_key_gate.u_icg/ENA`; +16.97), +15.47 ps inside the partitions; every port path of every instance (least input +88.5 ps, `u_slice_nw`, and output +42.4 ps, `u_slice_ne`) | 32, c64eb89 and 5eba855 |
-| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 32, c64eb89 and 5eba855 |
-| Hold at SS and FF | no violation | slice, sign-off: met, +1.6 ps at FF, 2,165 hold buffers; top, sign-off: met, +9.0 ps at FF (+13.4), 3,036 hold buffers; flat: every path met, least +1.63 ps at FF inside the partitions, least output hold +15.1 ps (`u_slice_sw`; +33.2) | 32, c64eb89 and 5eba855 |
-| Key-to-bitmap latency | at most 16 cycles | 13 cycles (sign-off goal `bench_latency_cycles`) | 32, c64eb89 and 5eba855 |
-| Throughput | one key every 4 cycles | 4 cycles per key (sign-off goal `bench_cycles_per_key`, workload) | 32, c64eb89 and 5eba855 |
-| Outline | partition at most 40,133 um2, unit at most 191,857 um2 | 224.532 x 178.740 um (40,133 um2) and 456.084 x 420.660 um (191,856 um2), fixed in the flow's settings (sign-off goal `die_area_um2`) | 32, c64eb89 and 5eba855 |
-| Clock insertion from the unit pin | at most 595 ps | **missed**: flat at SS with derate and driver 616.9 ps (556.8); trunk 262.2 to 264.5 ps against 255 (204.6 to 207.8). Run 33 (ae662cd, not a release build): 619.8 ps, trunk 254.9 to 267.9 ps, east partitions' offsets 40.8 and 37.8 ps against 25 | 32, c64eb89 and 5eba855; 33, ae662cd |
-| Skew across partitions | at most 100 ps | flat at SS: 78.8 ps (72.9); partition means 7.8 to 16.8 ps from the top's at SS and 9.2 to 20.5 ps at FF, against 25 | 32, c64eb89 and 5eba855 |
-| Unit port registers from the mean arrival | at most 30 ps (plan; sign-off's bound 41.65 ps) | sign-off: 33.2 ps before the mean (`u_intake.intake_key[68]`), over the plan's 30 (31.8) | 32, c64eb89 and 5eba855 |
-| SLVT share | at most 32% of cells | routed: slice 0%, top 3.04%, unit 0.60% (463 cells, `make check-vt`) | 32, c64eb89 and 5eba855 |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.563%, top 0.852% (sign-off figures) | 32, c64eb89 and 5eba855 |
-| Partition starting utilization | 52% | 51.97% (`slice-check-floorplan`) | 32, c64eb89 |
-| Channel between partitions | at most 12 um | 7.02 um, with all 1,862 free M6 positions open | 32, c64eb89 |
-| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,197, top 7,282 (sign-off figures); routed: 4 x 15,455 + 15,228 = 77,048 standard cells without taps and fill (`make check-vt`) | 32, c64eb89 and 5eba855 |
-| SRAM macros | 50 | 50 (12 per slice, 2 at the top) | 32, c64eb89 |
-| Coverage | 90% lines and branches | top 100% lines, 99.1% branches; slice 100% and 100% (RTL unchanged since run 28) | 28, 05f332e |
-| Mutants | 26 of 30, 14 of 20 control | top 30 / 19, slice 30 / 20 (RTL unchanged since run 28) | 28, 05f332e |
+| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | **missed in the partition**: slice, sign-off: -6.1 ps (`u_ctrl.clr_we` to `u_group1.wd_q[185]`); top, sign-off: +15.5 ps; flat: -3.48 to -5.53 ps inside the four partitions on the same path, least +15.55 ps inside the top; every port path of every instance met (least input +43.62 ps, `u_slice_sw`, and output +86.22 ps, `u_slice_se`) | 34, 9e37bb2 and 31a4e62 |
+| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 34, 31a4e62 |
+| Hold at SS and FF | no violation | **missed**: slice, sign-off: -4.7 ps at FF (`u_accum.rs_matched` to `u_group1.key_q[38]/SI`, 3 endpoints), 2,666 hold buffers; top, sign-off: met, +3.4 ps at SS and +12.1 ps at FF, 3,014 hold buffers; flat: -4.75 to -4.80 ps at FF inside the partitions, -5.53 ps at FF on `scan_in[1]` to `scan_head[1]/SI` in the top, least output hold +14.02 ps (`u_slice_sw`) | 34, 9e37bb2 and 31a4e62 |
+| Key-to-bitmap latency | at most 16 cycles | 13 cycles (sign-off goal `bench_latency_cycles`) | 34, 490d120 |
+| Throughput | one key every 4 cycles | 4 cycles per key (sign-off goal `bench_cycles_per_key`, workload) | 34, 490d120 |
+| Outline | partition at most 40,133 um2, unit at most 191,857 um2 | 224.532 x 178.740 um (40,133 um2) and 456.084 x 420.660 um (191,856 um2), fixed in the flow's settings (sign-off goal `die_area_um2`) | 34, 9e37bb2 and 31a4e62 |
+| Clock insertion from the unit pin | at most 595 ps | **missed**: flat at SS with derate and driver 638.0 ps, to a unit register (`u_rule_buffer.sw_wr_en`); trunk 222.6 to 224.1 ps against 255 | 34, 31a4e62 |
+| Skew across partitions | at most 100 ps | **missed**: flat at SS 144.0 ps; partition means 27.5 to 33.7 ps from the top's at SS (against 25) and 8.4 to 9.6 ps at FF | 34, 31a4e62 |
+| Unit port registers from the mean arrival | at most 30 ps (plan; sign-off's bound 41.65 ps) | sign-off: 39.4 ps before the mean at SS (`u_intake.intake_key[83]`), over the plan's 30 | 34, 31a4e62 |
+| SLVT share | at most 32% of cells | routed: slice 0%, top 3.50%, unit 0.67% (525 cells, `make check-vt`) | 34, 9e37bb2 and 31a4e62 |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.571%, top 0.852% (sign-off figures) | 34, 9e37bb2 and 31a4e62 |
+| Partition starting utilization | 52% | 51.98% (`slice-check-floorplan`) | 34, 490d120 |
+| Channel between partitions | at most 12 um | 7.02 um, with all 1,862 free M6 positions open (`make handoff`, not run on run 34) | 32, c64eb89 |
+| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,148, top 7,303 (sign-off figures); routed: 4 x 15,926 + 15,006 = 78,710 standard cells without taps and fill (`make check-vt`) | 34, 9e37bb2 and 31a4e62 |
+| SRAM macros | 50 | 50 (12 per slice, 2 at the top) | 34, 490d120 |
+| Coverage | 90% lines and branches | top 100% lines, 99.13% branches; slice 100% and 100% | 34, fdd151a |
+| Mutants | 26 of 30, 14 of 20 control | top 30 / 19, slice 30 / 20 | 34, fdd151a |
 
 Figures that rest on the SRAMs' typical-only timing view, derated by 10%, are estimates.
 
@@ -47,7 +47,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's tests, the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the partition's flow through global placement with the floorplan and scan check, and the sign-off command's early constraint check on the placed partition and on the top, synthesized on views of the placed partition.
 
-Other targets: `make slice-place` and `make top-place` build each level through detailed placement, saving a database after every stage; `make slice-cts slice-route slice-final slice-eco` take the slice on to its clock tree, routing, GDS and the ECO round on the routed database, and `make top-abstract-slice top-synth top-floorplan top-place top-cts top-route top-final top-eco` do the same for the top on the partition's views (the top's ECO round swaps cells on short setup paths, and on input paths short of a margin for flat timing, for their SLVT twins).
+Other targets: `make slice-place` and `make top-place` build each level through detailed placement, saving a database after every stage; `make slice-cts slice-route slice-final slice-eco` take the slice on to its clock tree, routing, GDS (after a threshold ECO round on the final database) and a resizing ECO round on the routed database, and `make top-abstract-slice top-synth top-floorplan top-place top-cts top-route top-final top-eco` do the same for the top on the partition's views (the top's ECO round swaps cells on short setup paths, and on input paths short of a margin for flat timing, for their SLVT twins).
 The slice's stages rerun only when their inputs' content changes; the top's targets rerun their own stages each time.
 You can start the slice's ECO round alone with `make -o slice-final slice-eco`, which keeps the earlier targets' reports from running again on their 7 threads.
 
@@ -65,7 +65,7 @@ You can start the slice's ECO round alone with `make -o slice-final slice-eco`, 
 
 A step that fails is reported and the rest still run, so one pass shows every miss.
 The top's stage log check also fails on a global placement that diverged and went back to a snapshot (GPL-0323, GPL-0324, GPL-0998, GPL-0999), and `check-own-bad` sees it fail on a placement log with such a line.
-`make signoff` ran from an empty build folder in run 32 (2 hours 48 minutes, started on c64eb89 and moved to 5eba855 ahead of the unit's ECO round) and every step passed but `clock-insertion` (run 32's record). On the release commit 05f332e in run 28 (2 hours 35 minutes) every step passed, as on dc55821 in run 24; run 26, on 88db426 before the address layout was fixed, failed the partition's `record` check.
+In run 34 `make signoff` started from an empty build folder on 490d120 and was continued twice in the same folder (run 34's record): the partition's sign-off failed on slack and record, the unit's on `levels`, and `flat-timing` and `clock-insertion` failed, while four-state, scan shift, `check-vt`, `check-vt-bad`, `check-flat-bad` and `check-own-bad` passed. In run 32, from an empty build folder (2 hours 48 minutes), every step passed but `clock-insertion`. On the release commit 05f332e in run 28 (2 hours 35 minutes) every step passed, as on dc55821 in run 24; run 26, on 88db426 before the address layout was fixed, failed the partition's `record` check.
 Every build stage of both levels runs with the address layout fixed (`setarch -R`), since the partition's global-route repair orders work by memory address (run 27's record); the stage hashes include the setting, and make warns and runs with the layout randomized where the kernel refuses it.
 
 ## Hand-off views
@@ -90,35 +90,25 @@ After a failed table the other table and the manifest are still written.
 The kit has one RC model, so the SS and FF SPEF of a level come from the same extraction.
 *Roselite-FMU integration* (`doc/`) describes the views for chip integration.
 
-## Release 1.1
+## Since release 1.0
 
-Release 1.1 is not made. Its build, run 32, passed every step of `make signoff` but the flat clock insertion, so its views are not released and release 1.0 stays the current release.
+No release has been made since 1.0. Run 32 (`make signoff` from a clean clone of c64eb89 and an empty build folder) passed every step but the flat clock insertion (616.9 ps), and its views were not released.
+Main's flow and RTL differ from release 1.0's as follows:
 
-| Step | Run | Result |
-|---|---|---|
-| `make signoff`, clean clone of c64eb89 (moved to 5eba855 ahead of the unit's ECO round), empty build folder | 32 | every step passed but `clock-insertion`: insertion 616.9 ps against 595, trunk 262.2 to 264.5 ps against 255 at SS |
-| partition databases against release 1.0 | 32 | bit for bit run 28's but for the global-route database (bytes again differ, as in run 28) |
-| `signoff run signoff/rule_slice.toml --release` (own `--out`) | 32 | SIGNOFF PASS, 29 passed |
-| `signoff run signoff/fmu_top.toml --record` (own `--out`) | 32 | SIGNOFF PASS, 29 passed, `runs/signoff.csv` renewed (fa2607b) |
-| `signoff run signoff/fmu_top.toml --release` (own `--out`) | 32 | SIGNOFF PASS, 30 passed |
-| `make handoff` on run 32's databases | 32 | failed on the model bounds after building and checking every view (1,093 s): partition table 63 of 64 rows within them, unit model 22 of 28 with 4 without a path on either side |
-| `make handoff-bad` | 32 | every bad case failed for its own reason |
-
-What changed against release 1.0:
-
-- Both levels' Liberty views are characterized by the flow (runs 31 and 32): check arcs with the derates and tables over clock and data slew, delay arcs over clock slew without a derate, the earliest output arrival in the fast view, conditional scan outputs, and clock pins with the capacitance that the constraint set's driver sees.
+- Both levels' Liberty views are characterized by the flow (runs 31 to 33): check arcs with the derates and tables over clock and data slew, delay arcs over clock slew without a derate and timed under external loads of 0 to 40 fF, the earliest output arrival in the fast view, conditional scan outputs, and clock pins with the capacitance that the constraint set's driver sees.
 - The unit is built, signed off and handed over on one partition view; the 25 fF load is gone from the build's views.
 - `make handoff` bounds both models against flat timing (at most 5 ps kinder, at most 30 ps setup or 15 ps hold more pessimistic) and compares the unit's own Liberty with flat timing of its port groups.
 - The unit's grid keeps M6 out of the channel, an obstruction keeps the unit's router off it, and the hand-off check of the unit abstract covers the channel (run 29).
-- The unit's ECO round slows the branch of early port registers and takes a clock gate to SLVT when its enable path has nothing left to swap (run 31).
-- The unit's global route stops below -40 ps of setup (was -30).
+- The unit's tree stage feeds a clock gate from the register root when the tree builder left its driver more than 90 um away, shortens a gate whose enable comes from an input port, and moves delay cells that every branch below a gate holds above the gate (run 33).
+- The unit's ECO round slows the branch of early port registers, takes a clock gate to SLVT when its enable path has nothing left to swap (run 31), and takes back an input path's swaps when they take hold at FF below zero (run 34).
+- Each lane group's write-data register loads zero from the slice's reset until the clear starts, and the top's result-timing assertions wait until the slices' reset has acted (run 34, design plan, section "RTL freeze").
+- The partition's global route keeps the clock nets on M4 and M5, and its final stage ends with a threshold ECO round (run 34).
 
-- Both levels' views time each output again under external loads of 0 to 40 fF, so their delay and slew tables hold the wire from the driving cell to the pin; on run 32's databases every row of both tables is then within the bounds (run 33).
-- The unit's tree stage feeds a clock gate from the register root when the tree builder left its driver more than 90 um away, shortens a gate whose enable comes from an input port (ICGx4 in place of the buffer beside it, SLVT below it), and moves delay cells that every branch below a gate holds above the gate (run 33).
-
-Run 33 (ae662cd for the unit, on bb2c413's partition) is not a release build, and its unit failed sign-off's slack (-5.2 ps) and routing checks and the flat insertion; the wide trunk that it tried was taken out again (370e4af), so main's flow as it stands has been built through global route on run 32's placement only.
-
-What stays open for release 1.1: the unit's trunk, whose nets from the pin to the roots global route puts on M4 since M6 is kept free over the channel (run 33's record), and with it the insertion and the partitions' offsets; the port registers' 33.2 ps against the plan's 30; the flat setup on `key_valid` (+0.68 ps in run 32); a `make signoff` of main from an empty build folder; and the items under Open below.
+| Step | Run | Result |
+|---|---|---|
+| `make signoff` on 490d120, new machine, empty build folder; partition routed again on 9e37bb2, the unit's ECO round and the later steps again on 31a4e62 | 34 | `rule_slice` SIGNOFF FAIL on slack and record (setup -6.1 ps, hold -4.7 ps); `fmu_top` every check but `levels`; four-state, scan shift, `check-vt`, `check-vt-bad` passed; flat timing and clock insertion failed (see the targets above) |
+| the partition's ECO stage (`slice-eco`) on run 34's partition | 34 | +16.3 ps setup and +5.1 ps hold, but sign-off on it failed electrical (slew and capacitance) and routing (one M3 marker); not taken |
+| the threshold ECO round on run 34's partition | 34 | +16.3 ps setup and +1.2 ps hold with both corners loaded (6 cells to LVT, 3 registers to RVT), now in the partition's final stage |
 
 ## Release 1.0
 
@@ -150,18 +140,19 @@ Run 28's manifest is `runs/28_handoff_manifest.csv`; none of the views is commit
 
 ## Open
 
-`signoff/pending` is empty: every check of the sign-off command passes on both levels.
+`signoff/pending` is empty. In run 34 the partition's sign-off fails on slack and record, and the unit's only on `levels`, which reads the partition's report.
 
-- The unit rebuilt on the characterized views misses the flat clock targets: insertion 616.9 ps at SS against 595 in run 32 and 619.8 ps in run 33, where release 1.0 had 556.8. Run 33 found two causes. The tree builder's clusters of clock gates left the key gate on a driver 141 um away, so its port registers came last and the balance raised the register mean to them (fixed in the tree stage). And the two nets from the unit pin at the west edge to the roots in the middle, 90 and 114 um, run on M4 since M6 is kept free over the channel beside the pairs (M6 in run 28), which costs the trunk 35 to 55 ps from global route on. A trunk at the kit's wider widths read 27 ps faster at global route but the same once routed and extracted, and was taken out. With the unit's registers now earlier and the trunk as long as before, the east partitions sit 40.8 and 37.8 ps after the unit's mean in run 33, against 25. The trunk's nets need M6 in the spine, or the roots or the clock pin must move; release 1.1 waits on it.
-- The unit's ECO round swapped hold buffers on the `key_sel` input paths to SLVT in run 33, read hold at -4.4 ps at FF afterwards and stopped on its own hold check (FLW-0601) without writing its database, so run 33's sign-off and flat timing read the unit without the round. Its input-path step does not leave hold buffers alone; this was not changed in this session.
-- In run 33 flat timing missed `key_valid` to the key gate's enable by 18.06 ps at SS (on the unit without its ECO round, which read it +4.9 ps before its swaps from the unit's own mean; flat timing's mean takes in the late partitions). In run 33 the unit's sign-off read one setup path at -5.2 ps (`u_spine.west_matched` to `u_combine.combined_bitmap[28]`), on the unit without its ECO round.
+- The partition's sign-off in run 34: setup -6.1 ps at SS from the clear register through the write-data clear (fanout 454) to `u_group1.wd_q[185]`, and hold -4.7, -2.6 and -2.5 ps at FF on a scan hop (`u_accum.rs_matched` to `u_group1.key_q[38]/SI`) and on `u_input.in_key[53]` and `[52]` to `u_group1.key_q`. Global route read the worst setup at +16.7 ps after its repair, and the partition holds 2,666 hold buffers against 2,165 in run 32; why both moved this far with the short-reset RTL and the clock nets off M6 was not examined. The threshold ECO round now in the final stage took run 34's partition to +16.3 ps setup and +1.2 ps hold with both corners loaded; no sign-off has read its database yet.
+- Flat hold on `scan_in[1]` to `scan_head[1]/SI` missed by 5.53 ps at FF in `func` and `shift` and at SS in `shift` in run 34, where the unit's sign-off read the same path at +14.8 ps at FF. The flat session counts the input budgets from a reference pin inside a partition; the difference was not examined further.
+- The flat clock targets in run 34: insertion 638.0 ps at SS against 595, to a register of the rule-write buffer, skew across partitions 144.0 ps against 100, and partition means 27.5 to 33.7 ps from the top's against 25. The trunk now meets its limit (222.6 to 224.1 ps against 255; 262.2 to 264.5 in run 32): the key gate is fed from the register root and the trunk's delay cells moved above the gates (run 33). The late register is the unit's own, and whether the ECO round's early-port step, which slowed nine tree cells to RVT, lies above it was not examined. Run 33's record holds the trunk's other cause, its nets from the pin to the roots on M4 beside the free M6 channel.
+- The unit's port registers span 39.4 ps before the mean at SS in run 34 (`u_intake.intake_key[83]`), inside sign-off's 41.65 ps but over the design plan's 30 (31.8 in release 1.0, 33.2 in run 32); the ECO round's own count after its early-port step was 28.8 ps before and 24.6 ps after the mean.
+- The bench's short-reset tests (run 34's record) have limits. The assertion fault is caught by the assertion alone: with the assertion off, every result matched the bench's model. The lone partition in the bench takes no lookup in flight at its resets, so the interface guide's sentence on lookups in flight at a partition reset is not exercised. The unit sweep assumes a fixed delay from `reg_req` to the core's access, with the front end idle for six cycles first, and an RTL change that moved the send edge outside edges 3 to 16 would need the range widened. The bench requires every result due before the third edge after `rst_n` falls, which the guide allows but does not require. The lone partition sits in reset without a clock in the other runs, so the partition's sign-off reads `rst_n` low for 0.123% to 100% of a run, and it is one of five `rule_slice` instances in the bench that sign-off names.
+- The unit's control mutant 113 (`u_slice_se`'s lookup sequence not cleared by reset) survives; the stray results it makes fall about 140 edges before any key can reach the combine, and mutants run without assertions. That no port can show it is reasoning, not a proof.
 - The global-route databases still differ in bytes between builds with the address layout fixed (runs 24, 27, 28 and 32 gave three versions of the partition's). Every differing byte lies in the block's table of pin access points, in each point's list of the pins that have used it: 4 of its 12,481 points differ, by a repeated or stale entry in that history, while instances, nets, every pin's current access point, all 166,312 route guides, `write_def` and `write_guides` agree (run 33's record). Detailed routing builds pin access again, and the routed databases are bit for bit the same. Why the incremental pin-access rounds of global route's repair touch a few cells more or less from one build to the next was not found. Whether CI's machine lets `setarch -R` set the flag is seen only in CI's log, where make warns if it does not.
-- The unit's port registers span 33.2 ps before the mean at SS in run 32 (`u_intake.intake_key[68]`), inside sign-off's 41.65 ps but over the design plan's 30 (31.8 in release 1.0). After routing, the output gate's branch came out 56.7 ps early, and the ECO round's new step took it to 27.5 ps with three RVT swaps; the key gate's swap to SLVT, which cleared its enable path, then moved the key registers earlier. For release 1.0's tree the cause of the early side is in run 30's record: the key gate's unsplit leaves, whose long `BUFx12` stages the tree stage's wire estimate reads about 12 ps slow.
-- Thin margins: flat setup on `key_valid` to the key gate's enable is +0.68 ps at SS in run 32 (the unit's ECO round read it +11.9 ps and the unit's sign-off's least setup is +11.7 ps, both counted from the unit's own mean, which lies before the flat mean). The partition's hold at FF passes by 1.6 ps, alone and in flat timing, on `u_input.in_key[28]` to `u_group0.key_q[43]`, and its setup by 15.0 ps on `u_ctrl.clr_we` to the lane 11 SRAM's address.
 - The east branch of the unit's trunk is one buffer over a 122 um wire. Repeated once, it met the west branch at FF on global-route parasitics but left the west pins 27.6 ps late at SS and the trunk 14.5 ps longer, and global route stopped on setup (run 24's record), so it stays as the tree builder makes it. The ECO round evens the branches at SS with SLVT swaps; the FF offsets stayed within 17.8 ps in run 24 without its register-root step.
 - Global placement of the unit runs at a step coefficient of 1.02 and stops at an overflow of 0.19. The placer blocks each region box for the cells outside it, so unguided cells wired into the boxes pile against their walls and are thrown across in one step below an overflow of about 0.12, where it diverges (run 24's record). Reaching the default target needs another guide design, which has not been tried.
-- The slice's ECO stage (`make slice-eco`) reroutes only the nets that its edits touch, and its GDS passed sign-off's drc and routing checks (run 25, one hold buffer, on run 23's partition). It is not part of `make signoff`, and no other sign-off check has run on its database. A larger edit has not been routed by it yet. Its detailed route spends about 13 minutes per iteration on 4 threads and reports 200 spacing markers of its own on unchanged clock wires (run 25's record). The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
+- The slice's ECO stage (`make slice-eco`) resizes, buffers and reroutes the nets that its edits touch, and is not part of `make signoff`. On run 34's partition (3 cells resized, 21 hold cells) its detailed route left 194 markers by its own count, and sign-off on its database failed electrical (slew 0.4505 ns against 0.32, capacitance 23.46 fF against 23.04) and routing (one M3 spacing marker), so the threshold round replaced it in the flow. The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
 - The timing models against flat timing: run 32's three rows outside the bounds came from output load tables that left out the wire to the pin, and with the views timed under load (run 33) both tables are within the bounds on run 32's databases, the partition's in 64 of 64 rows and the unit's in 24 of 28, 4 rows having no path on either side. The views of run 33's own build have not been through `make handoff`. The partition table's `shift` output rows still read 17 to 22 ps pessimistic, because flat timing reads the unit's constraint set in one flat session, whose mean arrival covers the partitions' registers (reference pin 572.5 ps), while the abstract run reads the hand-off SDC (554.4 ps); which of the two a chip team should use was not settled. Arcs from `scan_en` to the scan outputs keep the driving cell's load tables, and loads above 40 fF are extrapolated, which no path in the tables reaches. The clock pins' capacitance is fitted to the constraint set's `BUFx4` driver, the FF views carry the earliest output arrival (so setup read from them and hold read from the SS views are optimistic by up to about 10 ps), and the unit's hand-off SDC counts its port delays from register pins inside the unit, which the unit's Liberty alone does not have. Flat timing stays the judge of every port path.
 - The track at each partition's pin edge, 16 nm from the spine, stays covered in the unit's abstract. Every other free M6 track runs open across the unit.
-- The full design comes to 77,048 (4 x 15,455 + 15,228) standard cells after routing in run 32 (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
-- `duplicates` still lists the two SRAM wrappers and their simulation models, which differ only in the macro and its sizes and stay as the frozen RTL has them, port lists and instance patterns that the RTL modules and benches share, the Python checks' common entry code and argument parsers, the hand-off's per-corner view recipes, and settings of the same shape in the two levels' flow files. Since release 1.0 it also lists the unit model's and the abstract's timing sessions (same opening steps), the ECO round's walk up a clock branch (early and late port registers), the Liberty table writer's two table forms, and the port-path trace's clock walk against the tree stage's. Run 33 added three more: the timing views' two output-timing loops (at each clock slew and under each load), the tree stage's walk to a gate's topmost delay cells against the balance's tree walk, and the two collections of the register tree's clock gates in `clock_drive.tcl`.
+- The full design comes to 78,710 (4 x 15,926 + 15,006) standard cells after routing in run 34 (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
+- `duplicates` still lists the two SRAM wrappers and their simulation models, which differ only in the macro and its sizes and stay as the frozen RTL has them, port lists and instance patterns that the RTL modules and benches share, the Python checks' common entry code and argument parsers, the hand-off's per-corner view recipes, and settings of the same shape in the two levels' flow files. Since release 1.0 it also lists the unit model's and the abstract's timing sessions (same opening steps), the ECO round's walk up a clock branch (early and late port registers), the Liberty table writer's two table forms, and the port-path trace's clock walk against the tree stage's. Run 33 added three more: the timing views' two output-timing loops (at each clock slew and under each load), the tree stage's walk to a gate's topmost delay cells against the balance's tree walk, and the two collections of the register tree's clock gates in `clock_drive.tcl`. Run 34 added the short-reset tasks' declaration lists in the bench, which have the shape of other declaration lists in the bench and the RTL.
