@@ -381,6 +381,15 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 0
      - 0
      - 224.532 x 178.74, 456.084 x 420.660
+   * - 35
+     - both, ``make signoff`` on d167fc2, the partition's stages skipped on unchanged inputs
+     - threshold ECO round in the partition's final stage (6 cells to LVT, 3 registers to RVT); ``rule_slice`` SIGNOFF PASS, 28 checks; the unit built again on its views, not signed off in this run's records
+     - +16.3 slice
+     - 0
+     - +1.3 slice (FF)
+     - 0
+     - 0
+     - 224.532 x 178.74, 456.084 x 420.660
 
 .. list-table:: Function runs
    :header-rows: 1

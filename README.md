@@ -6,19 +6,19 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/34_fmu_top_routed.png" width="320" alt="fmu_top routed in run 34: four partitions around the spine"> <img src="runs/34_rule_slice_routed.png" width="300" alt="rule_slice routed in run 34">
 
-**Status: release 1.0 (commit 05f332e, run 28) is the current release. The RTL has changed since, for short core resets (design plan, section "RTL freeze"), and main's build of it, run 34, does not sign off: the partition misses setup by 6.1 ps and hold by 4.7 ps, flat timing misses those paths in every instance and one top hold path by 5.53 ps, and the flat clock insertion (638.0 ps) and skew across partitions (144.0 ps) miss.** The unit itself reads SIGNOFF PASS on every check but `levels`, which fails on the partition's report: setup +15.5 ps at SS and hold +3.4 ps. A threshold ECO round in the partition's final stage (no cell moves, no wire changes) took run 34's partition to +16.3 ps setup and +1.2 ps hold with both corners loaded; main's flow with it has not been through a whole `make signoff`. The RTL is frozen (design plan, section "RTL freeze"), with three later changes (runs 15, 21 and 34), and both outlines are fixed in the flow's settings.
+**Status: release 1.0 (commit 05f332e, run 28) is the current release. The RTL has changed since, for short core resets (design plan, section "RTL freeze"), and main's build of it, run 34, does not sign off: the partition misses setup by 6.1 ps and hold by 4.7 ps, flat timing misses those paths in every instance and one top hold path by 5.53 ps, and the flat clock insertion (638.0 ps) and skew across partitions (144.0 ps) miss.** The unit itself reads SIGNOFF PASS on every check but `levels`, which fails on the partition's report: setup +15.5 ps at SS and hold +3.4 ps. A threshold ECO round in the partition's final stage (no cell moves, no wire changes) took run 34's partition to +16.3 ps setup and +1.2 ps hold with both corners loaded, and in run 35 (d167fc2) the partition with it reads SIGNOFF PASS on every check: setup +16.3 ps at SS, hold +1.3 ps at FF. The unit has not yet been built to the end on that partition, so main's flow has not been through a whole `make signoff` since run 32. The RTL is frozen (design plan, section "RTL freeze"), with three later changes (runs 15, 21 and 34), and both outlines are fixed in the flow's settings.
 
 ## Targets and measured results
 
 Figures from the runs recorded in `runs/` (Runs, and each run's record); the commit is the one the run was made on.
-Run 34 is the latest build of main's flow: `make signoff` on 490d120, with the partition routed again on 9e37bb2 and the unit's ECO round and the later steps run again on 31a4e62 (run 34's record).
+Run 34 is the latest whole build: `make signoff` on 490d120, with the partition routed again on 9e37bb2 and the unit's ECO round and the later steps run again on 31a4e62 (run 34's record). Run 35 (d167fc2) is the partition with the threshold ECO round in its final stage, signed off; its unit was not built to the end.
 Release 1.0's figures (run 28) are in the section Release 1.0 and in run 28's record.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | **missed in the partition**: slice, sign-off: -6.1 ps (`u_ctrl.clr_we` to `u_group1.wd_q[185]`); top, sign-off: +15.5 ps; flat: -3.48 to -5.53 ps inside the four partitions on the same path, least +15.55 ps inside the top; every port path of every instance met (least input +43.62 ps, `u_slice_sw`, and output +86.22 ps, `u_slice_se`) | 34, 9e37bb2 and 31a4e62 |
+| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +16.3 ps in run 35 with the threshold round (`u_ctrl.age[3]` to the lane 2 SRAM's address), -6.1 ps in run 34 without it (`u_ctrl.clr_we` to `u_group1.wd_q[185]`); top, sign-off, on run 34's partition: +15.5 ps; flat, on run 34's partition, **missed**: -3.48 to -5.53 ps inside the four partitions on the same path, least +15.55 ps inside the top; every port path of every instance met (least input +43.62 ps, `u_slice_sw`, and output +86.22 ps, `u_slice_se`) | 35, d167fc2; 34, 9e37bb2 and 31a4e62 |
 | Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 34, 31a4e62 |
-| Hold at SS and FF | no violation | **missed**: slice, sign-off: -4.7 ps at FF (`u_accum.rs_matched` to `u_group1.key_q[38]/SI`, 3 endpoints), 2,666 hold buffers; top, sign-off: met, +3.4 ps at SS and +12.1 ps at FF, 3,014 hold buffers; flat: -4.75 to -4.80 ps at FF inside the partitions, -5.53 ps at FF on `scan_in[1]` to `scan_head[1]/SI` in the top, least output hold +14.02 ps (`u_slice_sw`) | 34, 9e37bb2 and 31a4e62 |
+| Hold at SS and FF | no violation | slice, sign-off: +1.3 ps at FF in run 35 (`rs_bitmap[3]` output; +1.7 ps inside), -4.7 ps in run 34 (`u_accum.rs_matched` to `u_group1.key_q[38]/SI`, 3 endpoints), 2,666 hold buffers; top, sign-off, on run 34's partition: met, +3.4 ps at SS and +12.1 ps at FF, 3,014 hold buffers; flat, on run 34's partition, **missed**: -4.75 to -4.80 ps at FF inside the partitions, -5.53 ps at FF on `scan_in[1]` to `scan_head[1]/SI` in the top, least output hold +14.02 ps (`u_slice_sw`) | 35, d167fc2; 34, 9e37bb2 and 31a4e62 |
 | Key-to-bitmap latency | at most 16 cycles | 13 cycles (sign-off goal `bench_latency_cycles`) | 34, 490d120 |
 | Throughput | one key every 4 cycles | 4 cycles per key (sign-off goal `bench_cycles_per_key`, workload) | 34, 490d120 |
 | Outline | partition at most 40,133 um2, unit at most 191,857 um2 | 224.532 x 178.740 um (40,133 um2) and 456.084 x 420.660 um (191,856 um2), fixed in the flow's settings (sign-off goal `die_area_um2`) | 34, 9e37bb2 and 31a4e62 |
@@ -109,6 +109,7 @@ Main's flow and RTL differ from release 1.0's as follows:
 | `make signoff` on 490d120, new machine, empty build folder; partition routed again on 9e37bb2, the unit's ECO round and the later steps again on 31a4e62 | 34 | `rule_slice` SIGNOFF FAIL on slack and record (setup -6.1 ps, hold -4.7 ps); `fmu_top` every check but `levels`; four-state, scan shift, `check-vt`, `check-vt-bad` passed; flat timing and clock insertion failed (see the targets above) |
 | the partition's ECO stage (`slice-eco`) on run 34's partition | 34 | +16.3 ps setup and +5.1 ps hold, but sign-off on it failed electrical (slew and capacitance) and routing (one M3 marker); not taken |
 | the threshold ECO round on run 34's partition | 34 | +16.3 ps setup and +1.2 ps hold with both corners loaded (6 cells to LVT, 3 registers to RVT), now in the partition's final stage |
+| `make signoff` on d167fc2, the partition's earlier stages skipped on unchanged inputs | 35 | `rule_slice` SIGNOFF PASS, 28 checks (setup +16.3 ps, hold +1.3 ps); the unit's build on its views did not reach sign-off |
 
 ## Release 1.0
 
@@ -140,9 +141,9 @@ Run 28's manifest is `runs/28_handoff_manifest.csv`; none of the views is commit
 
 ## Open
 
-`signoff/pending` is empty. In run 34 the partition's sign-off fails on slack and record, and the unit's only on `levels`, which reads the partition's report.
+`signoff/pending` is empty. In run 34 the partition's sign-off fails on slack and record, and the unit's only on `levels`, which reads the partition's report; in run 35 the partition reads SIGNOFF PASS.
 
-- The partition's sign-off in run 34: setup -6.1 ps at SS from the clear register through the write-data clear (fanout 454) to `u_group1.wd_q[185]`, and hold -4.7, -2.6 and -2.5 ps at FF on a scan hop (`u_accum.rs_matched` to `u_group1.key_q[38]/SI`) and on `u_input.in_key[53]` and `[52]` to `u_group1.key_q`. Global route read the worst setup at +16.7 ps after its repair, and the partition holds 2,666 hold buffers against 2,165 in run 32; why both moved this far with the short-reset RTL and the clock nets off M6 was not examined. The threshold ECO round now in the final stage took run 34's partition to +16.3 ps setup and +1.2 ps hold with both corners loaded; no sign-off has read its database yet.
+- The partition's sign-off in run 34: setup -6.1 ps at SS from the clear register through the write-data clear (fanout 454) to `u_group1.wd_q[185]`, and hold -4.7, -2.6 and -2.5 ps at FF on a scan hop (`u_accum.rs_matched` to `u_group1.key_q[38]/SI`) and on `u_input.in_key[53]` and `[52]` to `u_group1.key_q`. Global route read the worst setup at +16.7 ps after its repair, and the partition holds 2,666 hold buffers against 2,165 in run 32; why both moved this far with the short-reset RTL and the clock nets off M6 was not examined. The threshold ECO round now in the partition's final stage mends them: in run 35 the partition reads SIGNOFF PASS with setup +16.3 ps and hold +1.3 ps (`rs_bitmap[3]` output) and +1.7 ps inside (`u_input.in_key[55]` to `u_group1.key_q[55]`). The unit and flat timing have not been run on that partition.
 - Flat hold on `scan_in[1]` to `scan_head[1]/SI` missed by 5.53 ps at FF in `func` and `shift` and at SS in `shift` in run 34, where the unit's sign-off read the same path at +14.8 ps at FF. The flat session counts the input budgets from a reference pin inside a partition; the difference was not examined further.
 - The flat clock targets in run 34: insertion 638.0 ps at SS against 595, to a register of the rule-write buffer, skew across partitions 144.0 ps against 100, and partition means 27.5 to 33.7 ps from the top's against 25. The trunk now meets its limit (222.6 to 224.1 ps against 255; 262.2 to 264.5 in run 32): the key gate is fed from the register root and the trunk's delay cells moved above the gates (run 33). The late register is the unit's own, and whether the ECO round's early-port step, which slowed nine tree cells to RVT, lies above it was not examined. Run 33's record holds the trunk's other cause, its nets from the pin to the roots on M4 beside the free M6 channel.
 - The unit's port registers span 39.4 ps before the mean at SS in run 34 (`u_intake.intake_key[83]`), inside sign-off's 41.65 ps but over the design plan's 30 (31.8 in release 1.0, 33.2 in run 32); the ECO round's own count after its early-port step was 28.8 ps before and 24.6 ps after the mean.
