@@ -520,6 +520,7 @@ for { set round 0 } { $round < $::env(TOP_ECO_PATHS) } { incr round } {
 # above sign-off in run 17.
 set inputs [all_inputs -no_clocks]
 set input_swaps 0
+set input_groups {}
 set input_tried {}
 for { set round 0 } { $round < $::env(TOP_ECO_PATHS) } { incr round } {
   # Time hold before finding the path: a hold update leaves earlier path objects stale
@@ -555,6 +556,7 @@ for { set round 0 } { $round < $::env(TOP_ECO_PATHS) } { incr round } {
     continue
   }
   incr input_swaps [llength $names]
+  lappend input_groups $path_swaps
   set after [get_property [lindex [find_timing_paths -to $endpoint_pin -path_delay max \
     -group_path_count 1 -scene WC] 0] slack]
   puts [format "ECO inputs: path to %s at %.1f ps, %d cells swapped to SLVT, now %.1f ps: %s" \
@@ -569,6 +571,20 @@ incr swapped $input_swaps
 set setup [sta::worst_slack -max -scene WC]
 unset_case_analysis [get_ports scan_en]
 set hold [sta::worst_slack -min -scene BC]
+
+# Take back input paths' swaps, latest first, while hold with scan_en free is below zero
+# The guard above times hold with scan_en held at 0, and in run 35 the scan paths then read -0.1 ps.
+# A path taken back returns to the slack it had before its swaps.
+set taken_back 0
+while { $hold < 0 && [llength $input_groups] > 0 } {
+  set path_swaps [lindex $input_groups end]
+  set input_groups [lrange $input_groups 0 end-1]
+  undo_path_swaps
+  incr swapped [expr { -[llength $path_swaps] }]
+  incr taken_back
+  set hold [sta::worst_slack -min -scene BC]
+}
+puts [format "ECO inputs: swaps of %d paths taken back for hold with scan_en free" $taken_back]
 puts [format "ECO after: WC setup worst slack %.1f ps (scan_en held at 0), BC hold worst slack %.1f ps, %d cells swapped" \
   $setup $hold $swapped]
 if { $hold < 0 } {
