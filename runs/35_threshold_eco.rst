@@ -28,4 +28,16 @@ Unit
 ====
 
 The unit was built again from synthesis on the new partition views.
-Its build had not reached sign-off when these records were written, so no unit or flat figure comes from run 35; the unit's figures in the README are run 34's, on the partition before the round.
+Global route ended without overflow at -4.1 ps of setup at SS (+37.8 ps hold), detailed route with 0 violations, and the routed unit read +19.4 ps of setup at SS before its ECO round.
+The round then stopped on its own hold check:
+
+.. code-block:: text
+
+   ECO inputs: 93 cells swapped, worst input path at SS 15.2 ps against a margin of 30 ps
+   ECO after: WC setup worst slack 15.2 ps (scan_en held at 0), BC hold worst slack -0.1 ps, 93 cells swapped
+   [ERROR FLW-0601] The swaps leave hold at FF at -0.1 ps.
+
+The guard on each input path times hold with ``scan_en`` held at 0 and took back three paths; the final check times it with ``scan_en`` free.
+With the input paths' swaps taken back, latest first, while that hold is below zero (bc9feb3), the round ran again in the same folder, took back all 16 paths and still read -0.1 ps, so the miss does not come from the input step.
+Which path it is, and whether it was there before the round, was not examined.
+The unit has no sign-off, flat timing or clock figure from run 35; the unit's figures in the README are run 34's, on the partition before the round.

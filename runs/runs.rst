@@ -383,7 +383,7 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 224.532 x 178.74, 456.084 x 420.660
    * - 35
      - both, ``make signoff`` on d167fc2, the partition's stages skipped on unchanged inputs
-     - threshold ECO round in the partition's final stage (6 cells to LVT, 3 registers to RVT); ``rule_slice`` SIGNOFF PASS, 28 checks; the unit built again on its views, not signed off in this run's records
+     - threshold ECO round in the partition's final stage (6 cells to LVT, 3 registers to RVT); ``rule_slice`` SIGNOFF PASS, 28 checks; the unit routed clean on its views (+19.4 ps before its ECO round), whose hold check stopped it at -0.1 ps with ``scan_en`` free; no unit sign-off
      - +16.3 slice
      - 0
      - +1.3 slice (FF)

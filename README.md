@@ -6,12 +6,12 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/34_fmu_top_routed.png" width="320" alt="fmu_top routed in run 34: four partitions around the spine"> <img src="runs/34_rule_slice_routed.png" width="300" alt="rule_slice routed in run 34">
 
-**Status: release 1.0 (commit 05f332e, run 28) is the current release. The RTL has changed since, for short core resets (design plan, section "RTL freeze"), and main's build of it, run 34, does not sign off: the partition misses setup by 6.1 ps and hold by 4.7 ps, flat timing misses those paths in every instance and one top hold path by 5.53 ps, and the flat clock insertion (638.0 ps) and skew across partitions (144.0 ps) miss.** The unit itself reads SIGNOFF PASS on every check but `levels`, which fails on the partition's report: setup +15.5 ps at SS and hold +3.4 ps. A threshold ECO round in the partition's final stage (no cell moves, no wire changes) took run 34's partition to +16.3 ps setup and +1.2 ps hold with both corners loaded, and in run 35 (d167fc2) the partition with it reads SIGNOFF PASS on every check: setup +16.3 ps at SS, hold +1.3 ps at FF. The unit has not yet been built to the end on that partition, so main's flow has not been through a whole `make signoff` since run 32. The RTL is frozen (design plan, section "RTL freeze"), with three later changes (runs 15, 21 and 34), and both outlines are fixed in the flow's settings.
+**Status: release 1.0 (commit 05f332e, run 28) is the current release. The RTL has changed since, for short core resets (design plan, section "RTL freeze"), and main's build of it, run 34, does not sign off: the partition misses setup by 6.1 ps and hold by 4.7 ps, flat timing misses those paths in every instance and one top hold path by 5.53 ps, and the flat clock insertion (638.0 ps) and skew across partitions (144.0 ps) miss.** The unit itself reads SIGNOFF PASS on every check but `levels`, which fails on the partition's report: setup +15.5 ps at SS and hold +3.4 ps. A threshold ECO round in the partition's final stage (no cell moves, no wire changes) took run 34's partition to +16.3 ps setup and +1.2 ps hold with both corners loaded, and in run 35 (d167fc2) the partition with it reads SIGNOFF PASS on every check: setup +16.3 ps at SS, hold +1.3 ps at FF. The unit built on that partition routed clean, but its ECO round stopped on its own hold check (-0.1 ps at FF with `scan_en` free, not from its input step), so run 35 has no unit sign-off and main's flow has not been through a whole `make signoff` since run 32. The RTL is frozen (design plan, section "RTL freeze"), with three later changes (runs 15, 21 and 34), and both outlines are fixed in the flow's settings.
 
 ## Targets and measured results
 
 Figures from the runs recorded in `runs/` (Runs, and each run's record); the commit is the one the run was made on.
-Run 34 is the latest whole build: `make signoff` on 490d120, with the partition routed again on 9e37bb2 and the unit's ECO round and the later steps run again on 31a4e62 (run 34's record). Run 35 (d167fc2) is the partition with the threshold ECO round in its final stage, signed off; its unit was not built to the end.
+Run 34 is the latest whole build: `make signoff` on 490d120, with the partition routed again on 9e37bb2 and the unit's ECO round and the later steps run again on 31a4e62 (run 34's record). Run 35 (d167fc2) is the partition with the threshold ECO round in its final stage, signed off; its unit stopped in the ECO round (run 35's record).
 Release 1.0's figures (run 28) are in the section Release 1.0 and in run 28's record.
 
 | Target | Specification | Measured | Run, commit |
@@ -100,7 +100,7 @@ Main's flow and RTL differ from release 1.0's as follows:
 - `make handoff` bounds both models against flat timing (at most 5 ps kinder, at most 30 ps setup or 15 ps hold more pessimistic) and compares the unit's own Liberty with flat timing of its port groups.
 - The unit's grid keeps M6 out of the channel, an obstruction keeps the unit's router off it, and the hand-off check of the unit abstract covers the channel (run 29).
 - The unit's tree stage feeds a clock gate from the register root when the tree builder left its driver more than 90 um away, shortens a gate whose enable comes from an input port, and moves delay cells that every branch below a gate holds above the gate (run 33).
-- The unit's ECO round slows the branch of early port registers, takes a clock gate to SLVT when its enable path has nothing left to swap (run 31), and takes back an input path's swaps when they take hold at FF below zero (run 34).
+- The unit's ECO round slows the branch of early port registers, takes a clock gate to SLVT when its enable path has nothing left to swap (run 31), and takes back an input path's swaps when they take hold at FF below zero, each path at once with `scan_en` held at 0 and, at the end, latest first with it free (runs 34 and 35).
 - Each lane group's write-data register loads zero from the slice's reset until the clear starts, and the top's result-timing assertions wait until the slices' reset has acted (run 34, design plan, section "RTL freeze").
 - The partition's global route keeps the clock nets on M4 and M5, and its final stage ends with a threshold ECO round (run 34).
 
@@ -109,7 +109,7 @@ Main's flow and RTL differ from release 1.0's as follows:
 | `make signoff` on 490d120, new machine, empty build folder; partition routed again on 9e37bb2, the unit's ECO round and the later steps again on 31a4e62 | 34 | `rule_slice` SIGNOFF FAIL on slack and record (setup -6.1 ps, hold -4.7 ps); `fmu_top` every check but `levels`; four-state, scan shift, `check-vt`, `check-vt-bad` passed; flat timing and clock insertion failed (see the targets above) |
 | the partition's ECO stage (`slice-eco`) on run 34's partition | 34 | +16.3 ps setup and +5.1 ps hold, but sign-off on it failed electrical (slew and capacitance) and routing (one M3 marker); not taken |
 | the threshold ECO round on run 34's partition | 34 | +16.3 ps setup and +1.2 ps hold with both corners loaded (6 cells to LVT, 3 registers to RVT), now in the partition's final stage |
-| `make signoff` on d167fc2, the partition's earlier stages skipped on unchanged inputs | 35 | `rule_slice` SIGNOFF PASS, 28 checks (setup +16.3 ps, hold +1.3 ps); the unit's build on its views did not reach sign-off |
+| `make signoff` on d167fc2, the partition's earlier stages skipped on unchanged inputs; the unit's ECO round again on bc9feb3 | 35 | `rule_slice` SIGNOFF PASS, 28 checks (setup +16.3 ps, hold +1.3 ps); the unit routed clean, and its ECO round stopped on its hold check at -0.1 ps with `scan_en` free, so the unit has no sign-off |
 
 ## Release 1.0
 
@@ -144,6 +144,7 @@ Run 28's manifest is `runs/28_handoff_manifest.csv`; none of the views is commit
 `signoff/pending` is empty. In run 34 the partition's sign-off fails on slack and record, and the unit's only on `levels`, which reads the partition's report; in run 35 the partition reads SIGNOFF PASS.
 
 - The partition's sign-off in run 34: setup -6.1 ps at SS from the clear register through the write-data clear (fanout 454) to `u_group1.wd_q[185]`, and hold -4.7, -2.6 and -2.5 ps at FF on a scan hop (`u_accum.rs_matched` to `u_group1.key_q[38]/SI`) and on `u_input.in_key[53]` and `[52]` to `u_group1.key_q`. Global route read the worst setup at +16.7 ps after its repair, and the partition holds 2,666 hold buffers against 2,165 in run 32; why both moved this far with the short-reset RTL and the clock nets off M6 was not examined. The threshold ECO round now in the partition's final stage mends them: in run 35 the partition reads SIGNOFF PASS with setup +16.3 ps and hold +1.3 ps (`rs_bitmap[3]` output) and +1.7 ps inside (`u_input.in_key[55]` to `u_group1.key_q[55]`). The unit and flat timing have not been run on that partition.
+- The unit's ECO round in run 35 stopped on its own hold check, -0.1 ps at FF with `scan_en` free, after its input step's guard (which times hold with `scan_en` held at 0) had let 93 swaps through; taking back every input path's swaps left the -0.1 ps, so it comes from elsewhere, and which path it is was not examined.
 - Flat hold on `scan_in[1]` to `scan_head[1]/SI` missed by 5.53 ps at FF in `func` and `shift` and at SS in `shift` in run 34, where the unit's sign-off read the same path at +14.8 ps at FF. The flat session counts the input budgets from a reference pin inside a partition; the difference was not examined further.
 - The flat clock targets in run 34: insertion 638.0 ps at SS against 595, to a register of the rule-write buffer, skew across partitions 144.0 ps against 100, and partition means 27.5 to 33.7 ps from the top's against 25. The trunk now meets its limit (222.6 to 224.1 ps against 255; 262.2 to 264.5 in run 32): the key gate is fed from the register root and the trunk's delay cells moved above the gates (run 33). The late register is the unit's own, and whether the ECO round's early-port step, which slowed nine tree cells to RVT, lies above it was not examined. Run 33's record holds the trunk's other cause, its nets from the pin to the roots on M4 beside the free M6 channel.
 - The unit's port registers span 39.4 ps before the mean at SS in run 34 (`u_intake.intake_key[83]`), inside sign-off's 41.65 ps but over the design plan's 30 (31.8 in release 1.0, 33.2 in run 32); the ECO round's own count after its early-port step was 28.8 ps before and 24.6 ps after the mean.
