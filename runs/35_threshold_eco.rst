@@ -39,5 +39,5 @@ The round then stopped on its own hold check:
 
 The guard on each input path times hold with ``scan_en`` held at 0 and took back three paths; the final check times it with ``scan_en`` free.
 With the input paths' swaps taken back, latest first, while that hold is below zero (bc9feb3), the round ran again in the same folder, took back all 16 paths and still read -0.1 ps, so the miss does not come from the input step.
-Which path it is, and whether it was there before the round, was not examined.
+Before the round the routed unit read +8.2 ps of hold at FF with ``scan_en`` free (``scan_in[0]`` to ``scan_head[0]$_DFF_P_/SI``, timed in a session of its own on the database the round left unchanged), so the round's clock-tree or setup-path swaps take it below zero; which path then misses was not examined.
 The unit has no sign-off, flat timing or clock figure from run 35; the unit's figures in the README are run 34's, on the partition before the round.

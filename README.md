@@ -144,7 +144,7 @@ Run 28's manifest is `runs/28_handoff_manifest.csv`; none of the views is commit
 `signoff/pending` is empty. In run 34 the partition's sign-off fails on slack and record, and the unit's only on `levels`, which reads the partition's report; in run 35 the partition reads SIGNOFF PASS.
 
 - The partition's sign-off in run 34: setup -6.1 ps at SS from the clear register through the write-data clear (fanout 454) to `u_group1.wd_q[185]`, and hold -4.7, -2.6 and -2.5 ps at FF on a scan hop (`u_accum.rs_matched` to `u_group1.key_q[38]/SI`) and on `u_input.in_key[53]` and `[52]` to `u_group1.key_q`. Global route read the worst setup at +16.7 ps after its repair, and the partition holds 2,666 hold buffers against 2,165 in run 32; why both moved this far with the short-reset RTL and the clock nets off M6 was not examined. The threshold ECO round now in the partition's final stage mends them: in run 35 the partition reads SIGNOFF PASS with setup +16.3 ps and hold +1.3 ps (`rs_bitmap[3]` output) and +1.7 ps inside (`u_input.in_key[55]` to `u_group1.key_q[55]`). The unit and flat timing have not been run on that partition.
-- The unit's ECO round in run 35 stopped on its own hold check, -0.1 ps at FF with `scan_en` free, after its input step's guard (which times hold with `scan_en` held at 0) had let 93 swaps through; taking back every input path's swaps left the -0.1 ps, so it comes from elsewhere, and which path it is was not examined.
+- The unit's ECO round in run 35 stopped on its own hold check, -0.1 ps at FF with `scan_en` free, after its input step's guard (which times hold with `scan_en` held at 0) had let 93 swaps through; taking back every input path's swaps left the -0.1 ps. Before the round the routed unit read +8.2 ps with `scan_en` free, so the round's clock-tree or setup-path swaps take hold below zero; which path then misses was not examined.
 - Flat hold on `scan_in[1]` to `scan_head[1]/SI` missed by 5.53 ps at FF in `func` and `shift` and at SS in `shift` in run 34, where the unit's sign-off read the same path at +14.8 ps at FF. The flat session counts the input budgets from a reference pin inside a partition; the difference was not examined further.
 - The flat clock targets in run 34: insertion 638.0 ps at SS against 595, to a register of the rule-write buffer, skew across partitions 144.0 ps against 100, and partition means 27.5 to 33.7 ps from the top's against 25. The trunk now meets its limit (222.6 to 224.1 ps against 255; 262.2 to 264.5 in run 32): the key gate is fed from the register root and the trunk's delay cells moved above the gates (run 33). The late register is the unit's own, and whether the ECO round's early-port step, which slowed nine tree cells to RVT, lies above it was not examined. Run 33's record holds the trunk's other cause, its nets from the pin to the roots on M4 beside the free M6 channel.
 - The unit's port registers span 39.4 ps before the mean at SS in run 34 (`u_intake.intake_key[83]`), inside sign-off's 41.65 ps but over the design plan's 30 (31.8 in release 1.0, 33.2 in run 32); the ECO round's own count after its early-port step was 28.8 ps before and 24.6 ps after the mean.
