@@ -6,7 +6,7 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/34_fmu_top_routed.png" width="320" alt="fmu_top routed in run 34: four partitions around the spine"> <img src="runs/34_rule_slice_routed.png" width="300" alt="rule_slice routed in run 34">
 
-**Status: release 1.0 (commit 05f332e, run 28) is the current release. The RTL has changed since, for short core resets (design plan, section "RTL freeze"), and main's build of it, run 34, does not sign off: the partition misses setup by 6.1 ps and hold by 4.7 ps, flat timing misses those paths in every instance and one top hold path by 5.53 ps, and the flat clock insertion (638.0 ps) and skew across partitions (144.0 ps) miss.** The unit itself reads SIGNOFF PASS on every check but `levels`, which fails on the partition's report: setup +15.5 ps at SS and hold +3.4 ps. A threshold ECO round in the partition's final stage (no cell moves, no wire changes) took run 34's partition to +16.3 ps setup and +1.2 ps hold with both corners loaded, and in run 35 (d167fc2) the partition with it reads SIGNOFF PASS on every check: setup +16.3 ps at SS, hold +1.3 ps at FF. The unit built on that partition routed clean, but its ECO round stopped on its own hold check (-0.1 ps at FF with `scan_en` free, not from its input step), so run 35 has no unit sign-off and main's flow has not been through a whole `make signoff` since run 32. The RTL is frozen (design plan, section "RTL freeze"), with three later changes (runs 15, 21 and 34), and both outlines are fixed in the flow's settings.
+**Status: release 1.0 (commit 05f332e, run 28) is the current release. The RTL has changed since, for short core resets (design plan, section "RTL freeze"), and main's build of it, run 34, does not sign off: the partition misses setup by 6.1 ps and hold by 4.7 ps, flat timing misses those paths in every instance and one top hold path by 5.53 ps, and the flat clock insertion (638.0 ps) and skew across partitions (144.0 ps) miss.** In run 34 the unit's sign-off passes every check but `levels`, which fails on the partition's report: setup +15.5 ps at SS and hold +3.4 ps. A threshold ECO round in the partition's final stage (no cell moves, no wire changes) took run 34's partition to +16.3 ps setup and +1.2 ps hold with both corners loaded, and in run 35 (d167fc2) the partition with it reads SIGNOFF PASS on every check: setup +16.3 ps at SS, hold +1.3 ps at FF. The unit built on that partition routed clean, but its ECO round stopped on its own hold check (-0.1 ps at FF with `scan_en` free, not from its input step), so run 35 has no unit sign-off and main's flow has not been through a whole `make signoff` since run 32. The RTL is frozen (design plan, section "RTL freeze"), with three later changes (runs 15, 21 and 34), and both outlines are fixed in the flow's settings.
 
 ## Targets and measured results
 
