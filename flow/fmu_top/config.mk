@@ -135,13 +135,15 @@ export POST_FILLCELL_TCL = $(PROJECT_DIR)/flow/lib/fill_check.tcl
 # ECO round on the routed top: spread of the partition clock pins in ps, the partitions' register
 # offset after the unit's in ps, the latest partition's offset at FF in ps (the plan's 25, less
 # the 5.5 ps by which the flat measurement read it higher in run 21), setup margin in ps,
-# setup margin of input paths in ps (against the flat mean, see eco.tcl), the largest distance of a
-# port register from the mean in ps (the plan's 30, less 1 for the sign-off reading), and the most paths to swap
+# hold margin of input paths with scan_en free in ps, setup margin of input paths in ps (against the
+# flat mean, see eco.tcl), the largest distance of a port register from the mean in ps (the plan's
+# 30, less 1 for the sign-off reading), and the most paths to swap
 export TOP_ECO_TRUNK_TOLERANCE = 4
 export TOP_ECO_TRUNK_OFFSET    = 10
 export TOP_ECO_FF_OFFSET       = 18
 export TOP_ECO_PORT_TOLERANCE  = 29
 export TOP_ECO_SETUP_MARGIN    = 12
+export TOP_ECO_HOLD_MARGIN     = 5
 export TOP_ECO_INPUT_MARGIN    = 30
 export TOP_ECO_PATHS           = 20
 

@@ -9,7 +9,9 @@
 # untouched net (run 15). The round stops when a path has no cell left to swap, or after
 # TOP_ECO_PATHS paths. Input paths then get the same swaps up to TOP_ECO_INPUT_MARGIN, as described
 # below. Between the trunk and the setup swaps, buffers above late port registers go to SLVT until
-# every port register lies within TOP_ECO_PORT_TOLERANCE of the mean, also described below. The round fails if hold at FF ends below zero. The result is written as the
+# every port register lies within TOP_ECO_PORT_TOLERANCE of the mean, also described below. Last, with
+# scan_en free, input paths short of TOP_ECO_HOLD_MARGIN get RVT cells, as described below. The
+# round fails if hold at FF ends below zero. The result is written as the
 # flow's fill stage, so that the flow's final report and GDS merge follow; the database before
 # the round is kept as 6_final_pre_eco.odb.
 
@@ -367,7 +369,13 @@ puts [format "ECO ports: %d buffers swapped to SLVT, port registers from %.1f ps
 # While a port register lies more than the tolerance before the mean at SS or FF, the LVT cells of its
 # own branch go to their RVT twins, one at a time from the top: the repeaters above its clock gate
 # that drive nothing else, then the buffers from the gate down to the leaf. A swap that brings a port
-# register later after the mean than both the tolerance and the latest before it is undone.
+# register later after the mean than both the tolerance and the latest before it is undone, and so is
+# one that brings the earliest port register less than 0.5 ps closer to the mean: a cell above the
+# whole register tree delays the mean with the register. In runs 34 and 35 the four delay cells
+# above the register tree's root went to RVT that way, with the earliest port register 43.1 ps
+# before the mean before and after; at SS they put every unit register about 34 ps later, and flat
+# timing then read the partitions' registers 27.5 to 33.7 ps before the unit's, the latest unit
+# register 638 ps after the clock port, and hold on scan_in[1] 28 ps short of the unit's sign-off.
 proc early_branch { pin } {
   set below [leaf_buffers $pin]
   set above {}
@@ -429,6 +437,12 @@ for { set step 0 } { $step < 12 && $early < -$port_tolerance } { incr step } {
   set old_master [$cell getMaster]
   $cell swapMaster [rvt_twin [$old_master getName]]
   lassign [port_extremes $port_pins] new_late new_pin new_early
+  if { $new_early < $early + 0.5 } {
+    $cell swapMaster $old_master
+    puts [format "ECO early ports: %s to RVT moves the mean with the registers (earliest %.1f ps before it), undone" \
+      [$cell getName] [expr { -$new_early }]]
+    continue
+  }
   if { $new_late > max($port_tolerance, $late) + 0.05 } {
     $cell swapMaster $old_master
     puts [format "ECO early ports: %s to RVT brings a port register %.1f ps after the mean, undone" [$cell getName] $new_late]
@@ -570,6 +584,98 @@ incr swapped $input_swaps
 
 set setup [sta::worst_slack -max -scene WC]
 unset_case_analysis [get_ports scan_en]
+
+# Input hold by threshold, with scan_en free
+# The early-port step slows the branch of the scan_head registers, and every step above times hold
+# with scan_en held at 0, which leaves their scan_in paths untimed: in run 35 scan_in[0] to
+# scan_head[0]/SI read +8.2 ps at FF before the round and -0.1 ps after the early-port step's three
+# RVT swaps on its capture branch. While a path from an input port reads hold below
+# TOP_ECO_HOLD_MARGIN at FF or SS, the LVT and SLVT cells of its data path (the port's buffers, not
+# its register) go to their RVT twins, one at a time from the port. A swap that takes setup through
+# the cell at SS below TOP_ECO_SETUP_MARGIN, where it was above, is undone. The twins share
+# footprint and pins, as above.
+proc rvt_from_any { master_name } {
+  if { ![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master_name -> base] } {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster "${base}_ASAP7_75t_R"]
+  return [expr { $twin eq "NULL" ? "" : $twin }]
+}
+proc setup_through { db_inst } {
+  set pin [get_pins -quiet [$db_inst getName]/Y]
+  if { [llength $pin] == 0 } {
+    return 1e9
+  }
+  set ends [find_timing_paths -through $pin -path_delay max -group_path_count 1 -scene WC]
+  return [expr { [llength $ends] ? [get_property [lindex $ends 0] slack] : 1e9 }]
+}
+set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+set hold_swaps 0
+set hold_tried {}
+for { set step 0 } { $step < 40 } { incr step } {
+  # Names first: a timing update leaves path objects stale
+  set target ""
+  set target_slack 1e9
+  foreach scene {BC WC} {
+    foreach path_end [find_timing_paths -from $inputs -path_delay min -sort_by_slack \
+        -group_path_count 1 -slack_max $hold_margin -scene $scene] {
+      set slack [get_property $path_end slack]
+      if { $slack < $target_slack } {
+        set target_slack $slack
+        set target_scene $scene
+        set target_end [get_full_name [get_property $path_end endpoint]]
+        set target {}
+        foreach point [get_property $path_end points] {
+          set inst [[get_property $point pin] instance]
+          if { $inst eq "NULL" } {
+            continue
+          }
+          set db_inst [sta::sta_to_db_inst $inst]
+          if { $db_inst eq "NULL" || [$db_inst getName] in $target } {
+            continue
+          }
+          set master [$db_inst getMaster]
+          if { [$master isSequential] || [$master isBlock] } {
+            continue
+          }
+          lappend target [$db_inst getName]
+        }
+      }
+    }
+  }
+  if { $target_slack >= $hold_margin } {
+    break
+  }
+  set cell ""
+  foreach name $target {
+    set inst [$block findInst $name]
+    if { $name ni $hold_tried && [rvt_from_any [[$inst getMaster] getName]] ne "" } {
+      set cell $inst
+      break
+    }
+  }
+  if { $cell eq "" } {
+    puts [format "ECO input hold: path to %s at %.1f ps (%s) has no LVT or SLVT cell left to swap" \
+      $target_end $target_slack $target_scene]
+    break
+  }
+  lappend hold_tried [$cell getName]
+  set setup_before [setup_through $cell]
+  set old_master [$cell getMaster]
+  $cell swapMaster [rvt_from_any [$old_master getName]]
+  set setup_after [setup_through $cell]
+  if { $setup_after < $::env(TOP_ECO_SETUP_MARGIN) && $setup_after < $setup_before } {
+    $cell swapMaster $old_master
+    puts [format "ECO input hold: %s to RVT takes setup through it to %.1f ps, undone" [$cell getName] $setup_after]
+    continue
+  }
+  incr hold_swaps
+  puts [format "ECO input hold: path to %s at %.1f ps (%s), %s %s to RVT, setup through it %.1f ps" \
+    $target_end $target_slack $target_scene [$cell getName] [$old_master getName] $setup_after]
+}
+puts [format "ECO input hold: %d cells swapped to RVT, input hold at FF %.1f ps, at SS %.1f ps with scan_en free, against %s ps" \
+  $hold_swaps [get_property [lindex [find_timing_paths -from $inputs -path_delay min -group_path_count 1 -scene BC] 0] slack] \
+  [get_property [lindex [find_timing_paths -from $inputs -path_delay min -group_path_count 1 -scene WC] 0] slack] $hold_margin]
 set hold [sta::worst_slack -min -scene BC]
 
 # Take back input paths' swaps, latest first, while hold with scan_en free is below zero
