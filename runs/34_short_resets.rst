@@ -87,7 +87,7 @@ No input path's swaps were taken back for hold.
 The unit's sign-off passed 28 checks and failed only ``levels``, which reads the partition's failed report: setup +15.5 ps at SS, hold +3.4 ps (at SS; +12.1 ps at FF), 7,303 cells at synthesis, 15,012 cells and 3,014 hold buffers routed.
 Four-state, scan shift on both levels, ``check-vt`` (525 SLVT cells of 78,710, 0.67%) and ``check-vt-bad`` passed.
 
-Flat timing missed the partition's paths in all four instances (setup -3.48 to -5.53 ps at SS on the same ``clr_we`` path, hold -4.75 to -4.80 ps at FF on the same scan hop) and one top path, hold on ``scan_in[1]`` to ``scan_head[1]$_DFF_P_/SI`` at -5.53 ps at FF in ``func`` and ``shift`` and at SS in ``shift``, which the unit's sign-off read at +14.8 ps at FF (its least hold is +3.4 ps at SS, +12.1 ps at FF).
+Flat timing missed the partition's paths in all four instances (setup -3.48 to -5.53 ps at SS on the same ``clr_we`` path, hold -4.75 to -4.80 ps at FF on the same scan hop) and one top path, hold on ``scan_in[1]`` to ``scan_head[1]$_DFF_P_/SI`` at -5.53 ps at SS in ``shift`` (+0.52 ps at SS in ``func``, +11.83 ps at FF in ``shift``), which the unit's sign-off read at +22.8 ps at SS and +14.8 ps at FF (its least hold is +3.4 ps at SS, +12.1 ps at FF). The flat session counted that input budget from a reference 28.1 ps before the unit's at SS in ``shift`` (499.6 against 527.9 ps), where the partitions' registers lay 27.5 to 33.7 ps before the unit's.
 Every port path of every instance was met: least input setup +43.62 ps (``u_slice_sw``), output setup +86.22 ps (``u_slice_se``), input hold +214.77 ps (``u_slice_sw``), output hold +14.02 ps (``u_slice_sw``).
 The top's own least setup is +15.55 ps (``u_spine.west_matched`` to ``u_combine.combined_bitmap[25]``).
 

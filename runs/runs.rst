@@ -390,6 +390,15 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 0
      - 0
      - 224.532 x 178.74, 456.084 x 420.660
+   * - 36
+     - ``fmu_top``, its ECO round and the later steps of ``make signoff`` on 6e1b2bc in run 35's folder
+     - run 35's stop traced to ``scan_in[0]`` to ``scan_head[0]/SI`` under early-port swaps, and four delay cells above the register tree slowed with the mean; the early-port step no longer takes such a cell, and input paths short of 5 ps of hold with ``scan_en`` free get RVT cells (11); ``fmu_top`` SIGNOFF PASS, 29 checks; flat timing met; partition offsets 5.4 to 7.3 ps; insertion 622.1 ps and skew 140.9 ps inside the partitions
+     - +11.1 top, +6.45 flat
+     - 0
+     - +10.2 top (FF), +1.69 flat (FF)
+     - 0
+     - 0
+     - 224.532 x 178.74, 456.084 x 420.660
 
 .. list-table:: Function runs
    :header-rows: 1

@@ -4,35 +4,35 @@ Roselite-FMU is the filter-map unit of a packet broker's ingress pipe.
 It takes one packet key every four cycles of a 1.2 GHz core clock, looks it up against every rule of the filter map that the key's selector names, and returns the OR of the tool-port bitmaps of all matching rules, with the map's pass-all bitmap and, when nothing matched, its collector bitmap.
 It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 rule lanes, each a 64 x 256 SRAM and a compare engine), around a top level, `fmu_top`, that holds the key intake, selector table, result combine, per-selector counters and a register port on a 250 MHz management clock.
 
-<img src="runs/34_fmu_top_routed.png" width="320" alt="fmu_top routed in run 34: four partitions around the spine"> <img src="runs/34_rule_slice_routed.png" width="300" alt="rule_slice routed in run 34">
+<img src="runs/36_fmu_top_routed.png" width="320" alt="fmu_top routed in runs 35 and 36: four partitions around the spine"> <img src="runs/34_rule_slice_routed.png" width="300" alt="rule_slice routed in run 34">
 
-**Status: release 1.0 (commit 05f332e, run 28) is the current release. The RTL has changed since, for short core resets (design plan, section "RTL freeze"), and main's build of it, run 34, does not sign off: the partition misses setup by 6.1 ps and hold by 4.7 ps, flat timing misses those paths in every instance and one top hold path by 5.53 ps, and the flat clock insertion (638.0 ps) and skew across partitions (144.0 ps) miss.** In run 34 the unit's sign-off passes every check but `levels`, which fails on the partition's report: setup +15.5 ps at SS and hold +3.4 ps. A threshold ECO round in the partition's final stage (no cell moves, no wire changes) took run 34's partition to +16.3 ps setup and +1.2 ps hold with both corners loaded, and in run 35 (d167fc2) the partition with it reads SIGNOFF PASS on every check: setup +16.3 ps at SS, hold +1.3 ps at FF. The unit built on that partition routed clean, but its ECO round stopped on its own hold check (-0.1 ps at FF with `scan_en` free, not from its input step), so run 35 has no unit sign-off and main's flow has not been through a whole `make signoff` since run 32. The RTL is frozen (design plan, section "RTL freeze"), with three later changes (runs 15, 21 and 34), and both outlines are fixed in the flow's settings.
+**Status: release 1.0 (commit 05f332e, run 28) is the current release. The RTL has changed since, for short core resets (design plan, section "RTL freeze"), and main's build of it signs off both levels: `rule_slice` SIGNOFF PASS (28 checks, run 35) and `fmu_top` SIGNOFF PASS (29 checks, run 36), with flat timing met at SS and FF in `func` and `shift`. The flat clock insertion (622.1 ps against 595) and skew across partitions (140.9 ps against 100) miss, both inside the partitions' own trees.** The partition's final stage ends with a threshold ECO round (no cell moves, no wire changes), and the unit's ECO round now times its input paths' hold with `scan_en` free (run 36). The RTL is frozen (design plan, section "RTL freeze"), with three later changes (runs 15, 21 and 34), and both outlines are fixed in the flow's settings.
 
 ## Targets and measured results
 
 Figures from the runs recorded in `runs/` (Runs, and each run's record); the commit is the one the run was made on.
-Run 34 is the latest whole build: `make signoff` on 490d120, with the partition routed again on 9e37bb2 and the unit's ECO round and the later steps run again on 31a4e62 (run 34's record). Run 35 (d167fc2) is the partition with the threshold ECO round in its final stage, signed off; its unit stopped in the ECO round (run 35's record).
+Run 34 is the latest whole build from an empty build folder (490d120, continued in the same folder on 9e37bb2 and 31a4e62). Run 35 (d167fc2) built the partition with the threshold round in its final stage, signed it off, and routed the unit on it; run 36 (6e1b2bc) is the unit's ECO round, its sign-off and the project's own checks in run 35's folder (each run's record).
 Release 1.0's figures (run 28) are in the section Release 1.0 and in run 28's record.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +16.3 ps in run 35 with the threshold round (`u_ctrl.age[3]` to the lane 2 SRAM's address), -6.1 ps in run 34 without it (`u_ctrl.clr_we` to `u_group1.wd_q[185]`); top, sign-off, on run 34's partition: +15.5 ps; flat, on run 34's partition, **missed**: -3.48 to -5.53 ps inside the four partitions on the same path, least +15.55 ps inside the top; every port path of every instance met (least input +43.62 ps, `u_slice_sw`, and output +86.22 ps, `u_slice_se`) | 35, d167fc2; 34, 9e37bb2 and 31a4e62 |
-| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 34, 31a4e62 |
-| Hold at SS and FF | no violation | slice, sign-off: +1.3 ps at FF in run 35 (`rs_bitmap[3]` output; +1.7 ps inside), -4.7 ps in run 34 (`u_accum.rs_matched` to `u_group1.key_q[38]/SI`, 3 endpoints), 2,666 hold buffers; top, sign-off, on run 34's partition: met, +3.4 ps at SS and +12.1 ps at FF, 3,014 hold buffers; flat, on run 34's partition, **missed**: -4.75 to -4.80 ps at FF inside the partitions, -5.53 ps at FF on `scan_in[1]` to `scan_head[1]/SI` in the top, least output hold +14.02 ps (`u_slice_sw`) | 35, d167fc2; 34, 9e37bb2 and 31a4e62 |
-| Key-to-bitmap latency | at most 16 cycles | 13 cycles (sign-off goal `bench_latency_cycles`) | 34, 490d120 |
-| Throughput | one key every 4 cycles | 4 cycles per key (sign-off goal `bench_cycles_per_key`, workload) | 34, 490d120 |
-| Outline | partition at most 40,133 um2, unit at most 191,857 um2 | 224.532 x 178.740 um (40,133 um2) and 456.084 x 420.660 um (191,856 um2), fixed in the flow's settings (sign-off goal `die_area_um2`) | 34, 9e37bb2 and 31a4e62 |
-| Clock insertion from the unit pin | at most 595 ps | **missed**: flat at SS with derate and driver 638.0 ps, to a unit register (`u_rule_buffer.sw_wr_en`); trunk 222.6 to 224.1 ps against 255 | 34, 31a4e62 |
-| Skew across partitions | at most 100 ps | **missed**: flat at SS 144.0 ps; partition means 27.5 to 33.7 ps from the top's at SS (against 25) and 8.4 to 9.6 ps at FF | 34, 31a4e62 |
-| Unit port registers from the mean arrival | at most 30 ps (plan; sign-off's bound 41.65 ps) | sign-off: 39.4 ps before the mean at SS (`u_intake.intake_key[83]`), over the plan's 30 | 34, 31a4e62 |
-| SLVT share | at most 32% of cells | routed: slice 0%, top 3.50%, unit 0.67% (525 cells, `make check-vt`) | 34, 9e37bb2 and 31a4e62 |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.571%, top 0.852% (sign-off figures) | 34, 9e37bb2 and 31a4e62 |
-| Partition starting utilization | 52% | 51.98% (`slice-check-floorplan`) | 34, 490d120 |
-| Channel between partitions | at most 12 um | 7.02 um, with all 1,862 free M6 positions open (`make handoff`, not run on run 34) | 32, c64eb89 |
-| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,148, top 7,303 (sign-off figures); routed: 4 x 15,926 + 15,006 = 78,710 standard cells without taps and fill (`make check-vt`) | 34, 9e37bb2 and 31a4e62 |
-| SRAM macros | 50 | 50 (12 per slice, 2 at the top) | 34, 490d120 |
-| Coverage | 90% lines and branches | top 100% lines, 99.13% branches; slice 100% and 100% | 34, fdd151a |
-| Mutants | 26 of 30, 14 of 20 control | top 30 / 19, slice 30 / 20 | 34, fdd151a |
+| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +16.3 ps (`u_ctrl.age[3]` to the lane 2 SRAM's address); top, sign-off: +11.1 ps (`key_valid` to the key gate's enable); flat: +6.45 ps (the same top path), every port path of every instance met (least input +81.57 ps, `u_slice_nw`, and output +38.60 ps, `u_slice_se`) | 35, d167fc2; 36, 6e1b2bc |
+| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 36, 6e1b2bc |
+| Hold at SS and FF | no violation | slice, sign-off: +1.3 ps at FF (`rs_bitmap[3]` output; +1.7 ps inside), 2,666 hold buffers; top, sign-off: +15.8 ps at SS and +10.2 ps at FF (`scan_in[0]` to `scan_head[0]/SI`), 3,045 hold buffers; flat: +1.69 ps at FF (`u_input.in_key[55]` to `u_group1.key_q[55]` in `u_slice_se`), least in the top +8.26 ps, least port hold +28.50 ps (`u_slice_sw` output) | 35, d167fc2; 36, 6e1b2bc |
+| Key-to-bitmap latency | at most 16 cycles | 13 cycles (sign-off goal `bench_latency_cycles`) | 36, 6e1b2bc |
+| Throughput | one key every 4 cycles | 4 cycles per key (sign-off goal `bench_cycles_per_key`, workload) | 36, 6e1b2bc |
+| Outline | partition at most 40,133 um2, unit at most 191,857 um2 | 224.532 x 178.740 um (40,133 um2) and 456.084 x 420.660 um (191,856 um2), fixed in the flow's settings (sign-off goal `die_area_um2`) | 35, d167fc2; 36, 6e1b2bc |
+| Clock insertion from the unit pin | at most 595 ps | **missed**: flat at SS with derate and driver 622.1 ps, to a partition register (`u_slice_nw/u_group0.grp_bitmap_q[6]`), about 398 ps after its partition's pin; trunk 215.2 to 224.5 ps against 255; the top's latest register 598.4 ps | 36, 6e1b2bc |
+| Skew across partitions | at most 100 ps | **missed**: flat at SS 140.9 ps, `u_slice_nw`'s latest register against `u_slice_ne`'s lane 6 SRAM clock pin; partition means 5.4 to 7.3 ps from the top's at SS (against 25) | 36, 6e1b2bc |
+| Unit port registers from the mean arrival | at most 30 ps (plan; sign-off's bound 41.65 ps) | sign-off: 29.2 ps at SS, 34.9 ps after the mean at FF (`u_intake.intake_key[1]`), over the plan's 30 | 36, 6e1b2bc |
+| SLVT share | at most 32% of cells | routed: slice 0%, top 3.47%, unit 0.66% (522 cells, `make check-vt`) | 36, 6e1b2bc |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.571%, top 0.852% (sign-off figures) | 35, d167fc2; 36, 6e1b2bc |
+| Partition starting utilization | 52% | 51.98% (`slice-check-floorplan`) | 35, d167fc2 |
+| Channel between partitions | at most 12 um | 7.02 um, with all 1,862 free M6 positions open (`make handoff`, not run since run 32) | 32, c64eb89 |
+| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,148, top 7,303 (sign-off figures); routed: 4 x 15,926 + 15,037 = 78,741 standard cells without taps and fill (`make check-vt`) | 35, d167fc2; 36, 6e1b2bc |
+| SRAM macros | 50 | 50 (12 per slice, 2 at the top) | 36, 6e1b2bc |
+| Coverage | 90% lines and branches | top 100% lines, 99.13% branches; slice 100% and 100% | 35, d167fc2; 36, 6e1b2bc |
+| Mutants | 26 of 30, 14 of 20 control | top 30 / 19, slice 30 / 20 | 35, d167fc2; 36, 6e1b2bc |
 
 Figures that rest on the SRAMs' typical-only timing view, derated by 10%, are estimates.
 
@@ -65,7 +65,7 @@ You can start the slice's ECO round alone with `make -o slice-final slice-eco`, 
 
 A step that fails is reported and the rest still run, so one pass shows every miss.
 The top's stage log check also fails on a global placement that diverged and went back to a snapshot (GPL-0323, GPL-0324, GPL-0998, GPL-0999), and `check-own-bad` sees it fail on a placement log with such a line.
-In run 34 `make signoff` started from an empty build folder on 490d120 and was continued twice in the same folder (run 34's record): the partition's sign-off failed on slack and record, the unit's on `levels`, and `flat-timing` and `clock-insertion` failed, while four-state, scan shift, `check-vt`, `check-vt-bad`, `check-flat-bad` and `check-own-bad` passed. In run 32, from an empty build folder (2 hours 48 minutes), every step passed but `clock-insertion`. On the release commit 05f332e in run 28 (2 hours 35 minutes) every step passed, as on dc55821 in run 24; run 26, on 88db426 before the address layout was fixed, failed the partition's `record` check.
+In runs 35 and 36 (d167fc2, then 6e1b2bc for the unit's ECO round and the later steps, in one build folder) every step passed but `clock-insertion`: both levels read SIGNOFF PASS, and four-state, scan shift, `check-vt`, `check-vt-bad`, `flat-timing`, `check-flat-bad` and `check-own-bad` passed. In run 34, from an empty build folder on 490d120, the partition's sign-off failed on slack and record, the unit's on `levels`, and `flat-timing` and `clock-insertion` failed. In run 32, from an empty build folder (2 hours 48 minutes), every step passed but `clock-insertion`. On the release commit 05f332e in run 28 (2 hours 35 minutes) every step passed, as on dc55821 in run 24; run 26, on 88db426 before the address layout was fixed, failed the partition's `record` check.
 Every build stage of both levels runs with the address layout fixed (`setarch -R`), since the partition's global-route repair orders work by memory address (run 27's record); the stage hashes include the setting, and make warns and runs with the layout randomized where the kernel refuses it.
 
 ## Hand-off views
@@ -100,7 +100,7 @@ Main's flow and RTL differ from release 1.0's as follows:
 - `make handoff` bounds both models against flat timing (at most 5 ps kinder, at most 30 ps setup or 15 ps hold more pessimistic) and compares the unit's own Liberty with flat timing of its port groups.
 - The unit's grid keeps M6 out of the channel, an obstruction keeps the unit's router off it, and the hand-off check of the unit abstract covers the channel (run 29).
 - The unit's tree stage feeds a clock gate from the register root when the tree builder left its driver more than 90 um away, shortens a gate whose enable comes from an input port, and moves delay cells that every branch below a gate holds above the gate (run 33).
-- The unit's ECO round slows the branch of early port registers, takes a clock gate to SLVT when its enable path has nothing left to swap (run 31), and takes back an input path's swaps when they take hold at FF below zero, each path at once with `scan_en` held at 0 and, at the end, latest first with it free (runs 34 and 35).
+- The unit's ECO round slows the branch of early port registers, but not with a cell above the whole register tree (run 36), takes a clock gate to SLVT when its enable path has nothing left to swap (run 31), takes back an input path's swaps when they take hold at FF below zero with `scan_en` held at 0 (run 34), and at the end, with `scan_en` free, swaps input paths' cells to RVT while their hold at FF or SS is short of 5 ps (run 36) and then takes back input paths' swaps, latest first, while that hold is below zero (run 35).
 - Each lane group's write-data register loads zero from the slice's reset until the clear starts, and the top's result-timing assertions wait until the slices' reset has acted (run 34, design plan, section "RTL freeze").
 - The partition's global route keeps the clock nets on M4 and M5, and its final stage ends with a threshold ECO round (run 34).
 
@@ -110,6 +110,7 @@ Main's flow and RTL differ from release 1.0's as follows:
 | the partition's ECO stage (`slice-eco`) on run 34's partition | 34 | +16.3 ps setup and +5.1 ps hold, but sign-off on it failed electrical (slew and capacitance) and routing (one M3 marker); not taken |
 | the threshold ECO round on run 34's partition | 34 | +16.3 ps setup and +1.2 ps hold with both corners loaded (6 cells to LVT, 3 registers to RVT), now in the partition's final stage |
 | `make signoff` on d167fc2, the partition's earlier stages skipped on unchanged inputs; the unit's ECO round again on bc9feb3 | 35 | `rule_slice` SIGNOFF PASS, 28 checks (setup +16.3 ps, hold +1.3 ps); the unit routed clean, and its ECO round stopped on its hold check at -0.1 ps with `scan_en` free, so the unit has no sign-off |
+| the unit's ECO round and the later steps of `make signoff` on 6e1b2bc, in run 35's folder | 36 | `fmu_top` SIGNOFF PASS, 29 checks (setup +11.1 ps, hold +10.2 ps); four-state, scan shift, `check-vt`, `check-vt-bad`, flat timing (least setup +6.45 ps, hold +1.69 ps), `check-flat-bad` and `check-own-bad` passed; clock insertion failed (622.1 ps, skew 140.9 ps) |
 
 ## Release 1.0
 
@@ -141,20 +142,18 @@ Run 28's manifest is `runs/28_handoff_manifest.csv`; none of the views is commit
 
 ## Open
 
-`signoff/pending` is empty. In run 34 the partition's sign-off fails on slack and record, and the unit's only on `levels`, which reads the partition's report; in run 35 the partition reads SIGNOFF PASS.
+`signoff/pending` is empty. Both levels read SIGNOFF PASS on main's build (runs 35 and 36); of the project's own checks, `clock-insertion` fails.
 
-- The partition's sign-off in run 34: setup -6.1 ps at SS from the clear register through the write-data clear (fanout 454) to `u_group1.wd_q[185]`, and hold -4.7, -2.6 and -2.5 ps at FF on a scan hop (`u_accum.rs_matched` to `u_group1.key_q[38]/SI`) and on `u_input.in_key[53]` and `[52]` to `u_group1.key_q`. Global route read the worst setup at +16.7 ps after its repair, and the partition holds 2,666 hold buffers against 2,165 in run 32; why both moved this far with the short-reset RTL and the clock nets off M6 was not examined. The threshold ECO round now in the partition's final stage mends them: in run 35 the partition reads SIGNOFF PASS with setup +16.3 ps and hold +1.3 ps (`rs_bitmap[3]` output) and +1.7 ps inside (`u_input.in_key[55]` to `u_group1.key_q[55]`). The unit and flat timing have not been run on that partition.
-- The unit's ECO round in run 35 stopped on its own hold check, -0.1 ps at FF with `scan_en` free, after its input step's guard (which times hold with `scan_en` held at 0) had let 93 swaps through; taking back every input path's swaps left the -0.1 ps. Before the round the routed unit read +8.2 ps with `scan_en` free, so the round's clock-tree or setup-path swaps take hold below zero; which path then misses was not examined.
-- Flat hold on `scan_in[1]` to `scan_head[1]/SI` missed by 5.53 ps at FF in `func` and `shift` and at SS in `shift` in run 34, where the unit's sign-off read the same path at +14.8 ps at FF. The flat session counts the input budgets from a reference pin inside a partition; the difference was not examined further.
-- The flat clock targets in run 34: insertion 638.0 ps at SS against 595, to a register of the rule-write buffer, skew across partitions 144.0 ps against 100, and partition means 27.5 to 33.7 ps from the top's against 25. The trunk now meets its limit (222.6 to 224.1 ps against 255; 262.2 to 264.5 in run 32): the key gate is fed from the register root and the trunk's delay cells moved above the gates (run 33). The late register is the unit's own, and whether the ECO round's early-port step, which slowed nine tree cells to RVT, lies above it was not examined. Run 33's record holds the trunk's other cause, its nets from the pin to the roots on M4 beside the free M6 channel.
-- The unit's port registers span 39.4 ps before the mean at SS in run 34 (`u_intake.intake_key[83]`), inside sign-off's 41.65 ps but over the design plan's 30 (31.8 in release 1.0, 33.2 in run 32); the ECO round's own count after its early-port step was 28.8 ps before and 24.6 ps after the mean.
+- The partition's margins rest on the threshold ECO round in its final stage. Without it, run 34's partition missed setup by 6.1 ps at SS from the clear register through the write-data clear (fanout 454) to `u_group1.wd_q[185]`, and hold by 4.7, 2.6 and 2.5 ps at FF on a scan hop (`u_accum.rs_matched` to `u_group1.key_q[38]/SI`) and on `u_input.in_key[53]` and `[52]` to `u_group1.key_q`; global route had read +16.7 ps after its repair. The partition holds 2,666 hold buffers against 2,165 in run 32; why setup and hold moved this far with the short-reset RTL and the clock nets off M6 was not examined. Its least hold is +1.3 ps at FF (`rs_bitmap[3]` output), +1.69 ps in flat timing.
+- The flat clock targets in run 36: insertion 622.1 ps at SS against 595, to a partition register (`u_slice_nw/u_group0.grp_bitmap_q[6]`) about 398 ps after its partition's pin, and skew across partitions 140.9 ps against 100, that register against `u_slice_ne`'s lane 6 SRAM clock pin (481.2 ps). In each instance the lane 6 SRAM is clocked about 53 ps before the first percentile of the partition's registers (484.0 against 537.3 ps in `u_slice_nw`, the next SRAM at 531.0 ps), so the skew figure rests on that one pin; the registers alone span 537.3 to 614.3 ps between their first and last percentiles. The trunk (215.2 to 224.5 ps against 255), the partition offsets (5.4 to 7.3 ps against 25) and every figure at FF meet their limits, and the top's latest register lies at 598.4 ps. In run 32 the same register lay about 352 ps after its pin (616.9 ps with a trunk of 262.2 to 264.5 ps) and the skew was 78.8 ps. The partition's clock nets have been held to M4 and M5 since run 34 (its record); that this lengthened the partition's tree is a guess that no run has tested. In runs 34 and 35 the unit's ECO round had slowed the four delay cells above the unit's register tree, which put every unit register about 34 ps later at SS (638.0 ps and partition offsets of 27.5 to 33.7 ps in run 34); that step no longer takes such a cell (run 36's record).
+- The unit's port registers lie up to 34.9 ps after the mean at FF in run 36 (`u_intake.intake_key[1]`, 29.2 ps at SS), inside sign-off's 41.65 ps but over the design plan's 30 (31.8 in release 1.0); the ECO round found no buffer left to swap above that register.
 - The bench's short-reset tests (run 34's record) have limits. The assertion fault is caught by the assertion alone: with the assertion off, every result matched the bench's model. The lone partition in the bench takes no lookup in flight at its resets, so the interface guide's sentence on lookups in flight at a partition reset is not exercised. The unit sweep assumes a fixed delay from `reg_req` to the core's access, with the front end idle for six cycles first, and an RTL change that moved the send edge outside edges 3 to 16 would need the range widened. The bench requires every result due before the third edge after `rst_n` falls, which the guide allows but does not require. The lone partition sits in reset without a clock in the other runs, so the partition's sign-off reads `rst_n` low for 0.123% to 100% of a run, and it is one of five `rule_slice` instances in the bench that sign-off names.
 - The unit's control mutant 113 (`u_slice_se`'s lookup sequence not cleared by reset) survives; the stray results it makes fall about 140 edges before any key can reach the combine, and mutants run without assertions. That no port can show it is reasoning, not a proof.
 - The global-route databases still differ in bytes between builds with the address layout fixed (runs 24, 27, 28 and 32 gave three versions of the partition's). Every differing byte lies in the block's table of pin access points, in each point's list of the pins that have used it: 4 of its 12,481 points differ, by a repeated or stale entry in that history, while instances, nets, every pin's current access point, all 166,312 route guides, `write_def` and `write_guides` agree (run 33's record). Detailed routing builds pin access again, and the routed databases are bit for bit the same. Why the incremental pin-access rounds of global route's repair touch a few cells more or less from one build to the next was not found. Whether CI's machine lets `setarch -R` set the flag is seen only in CI's log, where make warns if it does not.
 - The east branch of the unit's trunk is one buffer over a 122 um wire. Repeated once, it met the west branch at FF on global-route parasitics but left the west pins 27.6 ps late at SS and the trunk 14.5 ps longer, and global route stopped on setup (run 24's record), so it stays as the tree builder makes it. The ECO round evens the branches at SS with SLVT swaps; the FF offsets stayed within 17.8 ps in run 24 without its register-root step.
 - Global placement of the unit runs at a step coefficient of 1.02 and stops at an overflow of 0.19. The placer blocks each region box for the cells outside it, so unguided cells wired into the boxes pile against their walls and are thrown across in one step below an overflow of about 0.12, where it diverges (run 24's record). Reaching the default target needs another guide design, which has not been tried.
-- The slice's ECO stage (`make slice-eco`) resizes, buffers and reroutes the nets that its edits touch, and is not part of `make signoff`. On run 34's partition (3 cells resized, 21 hold cells) its detailed route left 194 markers by its own count, and sign-off on its database failed electrical (slew 0.4505 ns against 0.32, capacitance 23.46 fF against 23.04) and routing (one M3 spacing marker), so the threshold round replaced it in the flow. The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
+- The slice's ECO stage (`make slice-eco`) resizes, buffers and reroutes the nets that its edits touch, and is not part of `make signoff`. It last ran on run 34's partition at 9e37bb2. On that partition (3 cells resized, 21 hold cells) its detailed route left 194 markers by its own count, and sign-off on its database failed electrical (slew 0.4505 ns against 0.32, capacitance 23.46 fF against 23.04) and routing (one M3 spacing marker), so the threshold round replaced it in the flow. The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
 - The timing models against flat timing: run 32's three rows outside the bounds came from output load tables that left out the wire to the pin, and with the views timed under load (run 33) both tables are within the bounds on run 32's databases, the partition's in 64 of 64 rows and the unit's in 24 of 28, 4 rows having no path on either side. The views of run 33's own build have not been through `make handoff`. The partition table's `shift` output rows still read 17 to 22 ps pessimistic, because flat timing reads the unit's constraint set in one flat session, whose mean arrival covers the partitions' registers (reference pin 572.5 ps), while the abstract run reads the hand-off SDC (554.4 ps); which of the two a chip team should use was not settled. Arcs from `scan_en` to the scan outputs keep the driving cell's load tables, and loads above 40 fF are extrapolated, which no path in the tables reaches. The clock pins' capacitance is fitted to the constraint set's `BUFx4` driver, the FF views carry the earliest output arrival (so setup read from them and hold read from the SS views are optimistic by up to about 10 ps), and the unit's hand-off SDC counts its port delays from register pins inside the unit, which the unit's Liberty alone does not have. Flat timing stays the judge of every port path.
 - The track at each partition's pin edge, 16 nm from the spine, stays covered in the unit's abstract. Every other free M6 track runs open across the unit.
-- The full design comes to 78,710 (4 x 15,926 + 15,006) standard cells after routing in run 34 (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
-- `duplicates` still lists the two SRAM wrappers and their simulation models, which differ only in the macro and its sizes and stay as the frozen RTL has them, port lists and instance patterns that the RTL modules and benches share, the Python checks' common entry code and argument parsers, the hand-off's per-corner view recipes, and settings of the same shape in the two levels' flow files. Since release 1.0 it also lists the unit model's and the abstract's timing sessions (same opening steps), the ECO round's walk up a clock branch (early and late port registers), the Liberty table writer's two table forms, and the port-path trace's clock walk against the tree stage's. Run 33 added three more: the timing views' two output-timing loops (at each clock slew and under each load), the tree stage's walk to a gate's topmost delay cells against the balance's tree walk, and the two collections of the register tree's clock gates in `clock_drive.tcl`. Run 34 added the short-reset tasks' declaration lists in the bench, which have the shape of other declaration lists in the bench and the RTL.
+- The full design comes to 78,741 (4 x 15,926 + 15,037) standard cells after routing in run 36 (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
+- `duplicates` still lists the two SRAM wrappers and their simulation models, which differ only in the macro and its sizes and stay as the frozen RTL has them, port lists and instance patterns that the RTL modules and benches share, the Python checks' common entry code and argument parsers, the hand-off's per-corner view recipes, and settings of the same shape in the two levels' flow files. Since release 1.0 it also lists the unit model's and the abstract's timing sessions (same opening steps), the ECO round's walk up a clock branch (early and late port registers), the Liberty table writer's two table forms, and the port-path trace's clock walk against the tree stage's. Run 33 added three more: the timing views' two output-timing loops (at each clock slew and under each load), the tree stage's walk to a gate's topmost delay cells against the balance's tree walk, and the two collections of the register tree's clock gates in `clock_drive.tcl`. Run 34 added the short-reset tasks' declaration lists in the bench, which have the shape of other declaration lists in the bench and the RTL, and run 36 the unit ECO round's walk over a hold path's cells, which has the shape of the partition threshold round's walk over a setup path.
