@@ -6,33 +6,33 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/36_fmu_top_routed.png" width="320" alt="fmu_top routed in runs 35 and 36: four partitions around the spine"> <img src="runs/34_rule_slice_routed.png" width="300" alt="rule_slice routed in run 34">
 
-**Status: release 1.0 (commit 05f332e, run 28) is the current release. The RTL has changed since, for short core resets (design plan, section "RTL freeze"), and main's build of it signs off both levels: `rule_slice` SIGNOFF PASS (28 checks, run 35) and `fmu_top` SIGNOFF PASS (29 checks, run 36), with flat timing met at SS and FF in `func` and `shift`. The flat clock insertion (622.1 ps against 595) and skew across partitions (140.9 ps against 100) miss, both inside the partitions' own trees.** The partition's final stage ends with a threshold ECO round (no cell moves, no wire changes), and the unit's ECO round now times its input paths' hold with `scan_en` free (run 36). The RTL is frozen (design plan, section "RTL freeze"), with three later changes (runs 15, 21 and 34), and both outlines are fixed in the flow's settings.
+**Status: release 1.0 (commit 05f332e, run 28) is the current release. The RTL has changed since, for short core resets (design plan, section "RTL freeze"), and main's build of it signs off both levels: in run 37, `make signoff` from an empty build folder on 6e1b2bc, `rule_slice` reads SIGNOFF PASS (28 checks) and `fmu_top` SIGNOFF PASS (29 checks), and flat timing is met at SS and FF in `func` and `shift`. The flat clock insertion (622.1 ps against 595) and skew across partitions (140.9 ps against 100) miss, both inside the partitions' own trees.** The partition's final stage ends with a threshold ECO round (no cell moves, no wire changes), and the unit's ECO round now times its input paths' hold with `scan_en` free (run 36's record). The RTL is frozen (design plan, section "RTL freeze"), with three later changes (runs 15, 21 and 34), and both outlines are fixed in the flow's settings.
 
 ## Targets and measured results
 
 Figures from the runs recorded in `runs/` (Runs, and each run's record); the commit is the one the run was made on.
-Run 34 is the latest whole build from an empty build folder (490d120, continued in the same folder on 9e37bb2 and 31a4e62). Run 35 (d167fc2) built the partition with the threshold round in its final stage, signed it off, and routed the unit on it; run 36 (6e1b2bc) is the unit's ECO round, its sign-off and the project's own checks in run 35's folder (each run's record).
+Run 37 is the latest whole build: `make signoff` from an empty build folder on 6e1b2bc. It gave the same final databases and the same figures as runs 35 (d167fc2, the partition with the threshold round in its final stage) and 36 (6e1b2bc, the unit's ECO round and the later steps in run 35's folder), whose records hold the details.
 Release 1.0's figures (run 28) are in the section Release 1.0 and in run 28's record.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +16.3 ps (`u_ctrl.age[3]` to the lane 2 SRAM's address); top, sign-off: +11.1 ps (`key_valid` to the key gate's enable); flat: +6.45 ps (the same top path), every port path of every instance met (least input +81.57 ps, `u_slice_nw`, and output +38.60 ps, `u_slice_se`) | 35, d167fc2; 36, 6e1b2bc |
-| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 36, 6e1b2bc |
-| Hold at SS and FF | no violation | slice, sign-off: +1.3 ps at FF (`rs_bitmap[3]` output; +1.7 ps inside), 2,666 hold buffers; top, sign-off: +15.8 ps at SS and +10.2 ps at FF (`scan_in[0]` to `scan_head[0]/SI`), 3,045 hold buffers; flat: +1.69 ps at FF (`u_input.in_key[55]` to `u_group1.key_q[55]` in `u_slice_se`), least in the top +8.26 ps, least port hold +28.50 ps (`u_slice_sw` output) | 35, d167fc2; 36, 6e1b2bc |
-| Key-to-bitmap latency | at most 16 cycles | 13 cycles (sign-off goal `bench_latency_cycles`) | 36, 6e1b2bc |
-| Throughput | one key every 4 cycles | 4 cycles per key (sign-off goal `bench_cycles_per_key`, workload) | 36, 6e1b2bc |
-| Outline | partition at most 40,133 um2, unit at most 191,857 um2 | 224.532 x 178.740 um (40,133 um2) and 456.084 x 420.660 um (191,856 um2), fixed in the flow's settings (sign-off goal `die_area_um2`) | 35, d167fc2; 36, 6e1b2bc |
-| Clock insertion from the unit pin | at most 595 ps | **missed**: flat at SS with derate and driver 622.1 ps, to a partition register (`u_slice_nw/u_group0.grp_bitmap_q[6]`), about 398 ps after its partition's pin; trunk 215.2 to 224.5 ps against 255; the top's latest register 598.4 ps | 36, 6e1b2bc |
-| Skew across partitions | at most 100 ps | **missed**: flat at SS 140.9 ps, `u_slice_nw`'s latest register against `u_slice_ne`'s lane 6 SRAM clock pin; partition means 5.4 to 7.3 ps from the top's at SS (against 25) | 36, 6e1b2bc |
-| Unit port registers from the mean arrival | at most 30 ps (plan; sign-off's bound 41.65 ps) | sign-off: 29.2 ps at SS, 34.9 ps after the mean at FF (`u_intake.intake_key[1]`), over the plan's 30 | 36, 6e1b2bc |
-| SLVT share | at most 32% of cells | routed: slice 0%, top 3.47%, unit 0.66% (522 cells, `make check-vt`) | 36, 6e1b2bc |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.571%, top 0.852% (sign-off figures) | 35, d167fc2; 36, 6e1b2bc |
-| Partition starting utilization | 52% | 51.98% (`slice-check-floorplan`) | 35, d167fc2 |
+| Core clock setup, slow corner | 1.2 GHz (0.833 ns) | slice, sign-off: +16.3 ps (`u_ctrl.age[3]` to the lane 2 SRAM's address); top, sign-off: +11.1 ps (`key_valid` to the key gate's enable); flat: +6.45 ps (the same top path), every port path of every instance met (least input +81.57 ps, `u_slice_nw`, and output +38.60 ps, `u_slice_se`) | 37, 6e1b2bc |
+| Management clock setup | 250 MHz | top, sign-off: no failing `mgmt_clk` path | 37, 6e1b2bc |
+| Hold at SS and FF | no violation | slice, sign-off: +1.3 ps at FF (`rs_bitmap[3]` output; +1.7 ps inside), 2,666 hold buffers; top, sign-off: +15.8 ps at SS and +10.2 ps at FF (`scan_in[0]` to `scan_head[0]/SI`), 3,045 hold buffers; flat: +1.69 ps at FF (`u_input.in_key[55]` to `u_group1.key_q[55]` in `u_slice_se`), least in the top +8.26 ps, least port hold +28.50 ps (`u_slice_sw` output) | 37, 6e1b2bc |
+| Key-to-bitmap latency | at most 16 cycles | 13 cycles (sign-off goal `bench_latency_cycles`) | 37, 6e1b2bc |
+| Throughput | one key every 4 cycles | 4 cycles per key (sign-off goal `bench_cycles_per_key`, workload) | 37, 6e1b2bc |
+| Outline | partition at most 40,133 um2, unit at most 191,857 um2 | 224.532 x 178.740 um (40,133 um2) and 456.084 x 420.660 um (191,856 um2), fixed in the flow's settings (sign-off goal `die_area_um2`) | 37, 6e1b2bc |
+| Clock insertion from the unit pin | at most 595 ps | **missed**: flat at SS with derate and driver 622.1 ps, to a partition register (`u_slice_nw/u_group0.grp_bitmap_q[6]`), about 398 ps after its partition's pin; trunk 215.2 to 224.5 ps against 255; the top's latest register 598.4 ps | 37, 6e1b2bc |
+| Skew across partitions | at most 100 ps | **missed**: flat at SS 140.9 ps, `u_slice_nw`'s latest register against `u_slice_ne`'s lane 6 SRAM clock pin; partition means 5.4 to 7.3 ps from the top's at SS (against 25) | 37, 6e1b2bc |
+| Unit port registers from the mean arrival | at most 30 ps (plan; sign-off's bound 41.65 ps) | sign-off: 29.2 ps at SS, 34.9 ps after the mean at FF (`u_intake.intake_key[1]`), over the plan's 30 | 37, 6e1b2bc |
+| SLVT share | at most 32% of cells | routed: slice 0%, top 3.47%, unit 0.66% (522 cells, `make check-vt`) | 37, 6e1b2bc |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.571%, top 0.852% (sign-off figures) | 37, 6e1b2bc |
+| Partition starting utilization | 52% | 51.98% (`slice-check-floorplan`) | 37, 6e1b2bc |
 | Channel between partitions | at most 12 um | 7.02 um, with all 1,862 free M6 positions open (`make handoff`, not run since run 32) | 32, c64eb89 |
-| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,148, top 7,303 (sign-off figures); routed: 4 x 15,926 + 15,037 = 78,741 standard cells without taps and fill (`make check-vt`) | 35, d167fc2; 36, 6e1b2bc |
-| SRAM macros | 50 | 50 (12 per slice, 2 at the top) | 36, 6e1b2bc |
-| Coverage | 90% lines and branches | top 100% lines, 99.13% branches; slice 100% and 100% | 35, d167fc2; 36, 6e1b2bc |
-| Mutants | 26 of 30, 14 of 20 control | top 30 / 19, slice 30 / 20 | 35, d167fc2; 36, 6e1b2bc |
+| Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,148, top 7,303 (sign-off figures); routed: 4 x 15,926 + 15,037 = 78,741 standard cells without taps and fill (`make check-vt`) | 37, 6e1b2bc |
+| SRAM macros | 50 | 50 (12 per slice, 2 at the top) | 37, 6e1b2bc |
+| Coverage | 90% lines and branches | top 100% lines, 99.13% branches; slice 100% and 100% | 37, 6e1b2bc |
+| Mutants | 26 of 30, 14 of 20 control | top 30 / 19, slice 30 / 20 | 37, 6e1b2bc |
 
 Figures that rest on the SRAMs' typical-only timing view, derated by 10%, are estimates.
 
@@ -65,7 +65,7 @@ You can start the slice's ECO round alone with `make -o slice-final slice-eco`, 
 
 A step that fails is reported and the rest still run, so one pass shows every miss.
 The top's stage log check also fails on a global placement that diverged and went back to a snapshot (GPL-0323, GPL-0324, GPL-0998, GPL-0999), and `check-own-bad` sees it fail on a placement log with such a line.
-In runs 35 and 36 (d167fc2, then 6e1b2bc for the unit's ECO round and the later steps, in one build folder) every step passed but `clock-insertion`: both levels read SIGNOFF PASS, and four-state, scan shift, `check-vt`, `check-vt-bad`, `flat-timing`, `check-flat-bad` and `check-own-bad` passed. In run 34, from an empty build folder on 490d120, the partition's sign-off failed on slack and record, the unit's on `levels`, and `flat-timing` and `clock-insertion` failed. In run 32, from an empty build folder (2 hours 48 minutes), every step passed but `clock-insertion`. On the release commit 05f332e in run 28 (2 hours 35 minutes) every step passed, as on dc55821 in run 24; run 26, on 88db426 before the address layout was fixed, failed the partition's `record` check.
+In run 37, from an empty build folder on 6e1b2bc (2 hours 55 minutes), every step passed but `clock-insertion`: both levels read SIGNOFF PASS, and four-state, scan shift, `check-vt`, `check-vt-bad`, `flat-timing`, `check-flat-bad` and `check-own-bad` passed; runs 35 and 36 gave the same in one build folder. In run 34, from an empty build folder on 490d120, the partition's sign-off failed on slack and record, the unit's on `levels`, and `flat-timing` and `clock-insertion` failed. In run 32, from an empty build folder (2 hours 48 minutes), every step passed but `clock-insertion`. On the release commit 05f332e in run 28 (2 hours 35 minutes) every step passed, as on dc55821 in run 24; run 26, on 88db426 before the address layout was fixed, failed the partition's `record` check.
 Every build stage of both levels runs with the address layout fixed (`setarch -R`), since the partition's global-route repair orders work by memory address (run 27's record); the stage hashes include the setting, and make warns and runs with the layout randomized where the kernel refuses it.
 
 ## Hand-off views
@@ -111,6 +111,7 @@ Main's flow and RTL differ from release 1.0's as follows:
 | the threshold ECO round on run 34's partition | 34 | +16.3 ps setup and +1.2 ps hold with both corners loaded (6 cells to LVT, 3 registers to RVT), now in the partition's final stage |
 | `make signoff` on d167fc2, the partition's earlier stages skipped on unchanged inputs; the unit's ECO round again on bc9feb3 | 35 | `rule_slice` SIGNOFF PASS, 28 checks (setup +16.3 ps, hold +1.3 ps); the unit routed clean, and its ECO round stopped on its hold check at -0.1 ps with `scan_en` free, so the unit has no sign-off |
 | the unit's ECO round and the later steps of `make signoff` on 6e1b2bc, in run 35's folder | 36 | `fmu_top` SIGNOFF PASS, 29 checks (setup +11.1 ps, hold +10.2 ps); four-state, scan shift, `check-vt`, `check-vt-bad`, flat timing (least setup +6.45 ps, hold +1.69 ps), `check-flat-bad` and `check-own-bad` passed; clock insertion failed (622.1 ps, skew 140.9 ps) |
+| `make signoff`, clean clone of 6e1b2bc, empty build folder | 37 | every step passed but `clock-insertion` (2 hours 55 minutes); both levels SIGNOFF PASS; final databases and every figure those of runs 35 and 36 |
 
 ## Release 1.0
 
@@ -142,11 +143,11 @@ Run 28's manifest is `runs/28_handoff_manifest.csv`; none of the views is commit
 
 ## Open
 
-`signoff/pending` is empty. Both levels read SIGNOFF PASS on main's build (runs 35 and 36); of the project's own checks, `clock-insertion` fails.
+`signoff/pending` is empty. Both levels read SIGNOFF PASS on main's build (run 37); of the project's own checks, `clock-insertion` fails.
 
 - The partition's margins rest on the threshold ECO round in its final stage. Without it, run 34's partition missed setup by 6.1 ps at SS from the clear register through the write-data clear (fanout 454) to `u_group1.wd_q[185]`, and hold by 4.7, 2.6 and 2.5 ps at FF on a scan hop (`u_accum.rs_matched` to `u_group1.key_q[38]/SI`) and on `u_input.in_key[53]` and `[52]` to `u_group1.key_q`; global route had read +16.7 ps after its repair. The partition holds 2,666 hold buffers against 2,165 in run 32; why setup and hold moved this far with the short-reset RTL and the clock nets off M6 was not examined. Its least hold is +1.3 ps at FF (`rs_bitmap[3]` output), +1.69 ps in flat timing.
-- The flat clock targets in run 36: insertion 622.1 ps at SS against 595, to a partition register (`u_slice_nw/u_group0.grp_bitmap_q[6]`) about 398 ps after its partition's pin, and skew across partitions 140.9 ps against 100, that register against `u_slice_ne`'s lane 6 SRAM clock pin (481.2 ps). In each instance the lane 6 SRAM is clocked about 53 ps before the first percentile of the partition's registers (484.0 against 537.3 ps in `u_slice_nw`, the next SRAM at 531.0 ps), so the skew figure rests on that one pin; the registers alone span 537.3 to 614.3 ps between their first and last percentiles. The trunk (215.2 to 224.5 ps against 255), the partition offsets (5.4 to 7.3 ps against 25) and every figure at FF meet their limits, and the top's latest register lies at 598.4 ps. In run 32 the same register lay about 352 ps after its pin (616.9 ps with a trunk of 262.2 to 264.5 ps) and the skew was 78.8 ps. The partition's clock nets have been held to M4 and M5 since run 34 (its record); that this lengthened the partition's tree is a guess that no run has tested. In runs 34 and 35 the unit's ECO round had slowed the four delay cells above the unit's register tree, which put every unit register about 34 ps later at SS (638.0 ps and partition offsets of 27.5 to 33.7 ps in run 34); that step no longer takes such a cell (run 36's record).
-- The unit's port registers lie up to 34.9 ps after the mean at FF in run 36 (`u_intake.intake_key[1]`, 29.2 ps at SS), inside sign-off's 41.65 ps but over the design plan's 30 (31.8 in release 1.0); the ECO round found no buffer left to swap above that register.
+- The flat clock targets in run 37: insertion 622.1 ps at SS against 595, to a partition register (`u_slice_nw/u_group0.grp_bitmap_q[6]`) about 398 ps after its partition's pin, and skew across partitions 140.9 ps against 100, that register against `u_slice_ne`'s lane 6 SRAM clock pin (481.2 ps). In each instance the lane 6 SRAM is clocked about 53 ps before the first percentile of the partition's registers (484.0 against 537.3 ps in `u_slice_nw`, the next SRAM at 531.0 ps), so the skew figure rests on that one pin; the registers alone span 537.3 to 614.3 ps between their first and last percentiles. The trunk (215.2 to 224.5 ps against 255), the partition offsets (5.4 to 7.3 ps against 25) and every figure at FF meet their limits, and the top's latest register lies at 598.4 ps. In run 32 the same register lay about 352 ps after its pin (616.9 ps with a trunk of 262.2 to 264.5 ps) and the skew was 78.8 ps. The partition's clock nets have been held to M4 and M5 since run 34 (its record); that this lengthened the partition's tree is a guess that no run has tested. In runs 34 and 35 the unit's ECO round had slowed the four delay cells above the unit's register tree, which put every unit register about 34 ps later at SS (638.0 ps and partition offsets of 27.5 to 33.7 ps in run 34); that step no longer takes such a cell (run 36's record).
+- The unit's port registers lie up to 34.9 ps after the mean at FF in run 37 (`u_intake.intake_key[1]`, 29.2 ps at SS), inside sign-off's 41.65 ps but over the design plan's 30 (31.8 in release 1.0); the ECO round found no buffer left to swap above that register.
 - The bench's short-reset tests (run 34's record) have limits. The assertion fault is caught by the assertion alone: with the assertion off, every result matched the bench's model. The lone partition in the bench takes no lookup in flight at its resets, so the interface guide's sentence on lookups in flight at a partition reset is not exercised. The unit sweep assumes a fixed delay from `reg_req` to the core's access, with the front end idle for six cycles first, and an RTL change that moved the send edge outside edges 3 to 16 would need the range widened. The bench requires every result due before the third edge after `rst_n` falls, which the guide allows but does not require. The lone partition sits in reset without a clock in the other runs, so the partition's sign-off reads `rst_n` low for 0.123% to 100% of a run, and it is one of five `rule_slice` instances in the bench that sign-off names.
 - The unit's control mutant 113 (`u_slice_se`'s lookup sequence not cleared by reset) survives; the stray results it makes fall about 140 edges before any key can reach the combine, and mutants run without assertions. That no port can show it is reasoning, not a proof.
 - The global-route databases still differ in bytes between builds with the address layout fixed (runs 24, 27, 28 and 32 gave three versions of the partition's). Every differing byte lies in the block's table of pin access points, in each point's list of the pins that have used it: 4 of its 12,481 points differ, by a repeated or stale entry in that history, while instances, nets, every pin's current access point, all 166,312 route guides, `write_def` and `write_guides` agree (run 33's record). Detailed routing builds pin access again, and the routed databases are bit for bit the same. Why the incremental pin-access rounds of global route's repair touch a few cells more or less from one build to the next was not found. Whether CI's machine lets `setarch -R` set the flag is seen only in CI's log, where make warns if it does not.
@@ -155,5 +156,5 @@ Run 28's manifest is `runs/28_handoff_manifest.csv`; none of the views is commit
 - The slice's ECO stage (`make slice-eco`) resizes, buffers and reroutes the nets that its edits touch, and is not part of `make signoff`. It last ran on run 34's partition at 9e37bb2. On that partition (3 cells resized, 21 hold cells) its detailed route left 194 markers by its own count, and sign-off on its database failed electrical (slew 0.4505 ns against 0.32, capacitance 23.46 fF against 23.04) and routing (one M3 spacing marker), so the threshold round replaced it in the flow. The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
 - The timing models against flat timing: run 32's three rows outside the bounds came from output load tables that left out the wire to the pin, and with the views timed under load (run 33) both tables are within the bounds on run 32's databases, the partition's in 64 of 64 rows and the unit's in 24 of 28, 4 rows having no path on either side. The views of run 33's own build have not been through `make handoff`. The partition table's `shift` output rows still read 17 to 22 ps pessimistic, because flat timing reads the unit's constraint set in one flat session, whose mean arrival covers the partitions' registers (reference pin 572.5 ps), while the abstract run reads the hand-off SDC (554.4 ps); which of the two a chip team should use was not settled. Arcs from `scan_en` to the scan outputs keep the driving cell's load tables, and loads above 40 fF are extrapolated, which no path in the tables reaches. The clock pins' capacitance is fitted to the constraint set's `BUFx4` driver, the FF views carry the earliest output arrival (so setup read from them and hold read from the SS views are optimistic by up to about 10 ps), and the unit's hand-off SDC counts its port delays from register pins inside the unit, which the unit's Liberty alone does not have. Flat timing stays the judge of every port path.
 - The track at each partition's pin edge, 16 nm from the spine, stays covered in the unit's abstract. Every other free M6 track runs open across the unit.
-- The full design comes to 78,741 (4 x 15,926 + 15,037) standard cells after routing in run 36 (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
+- The full design comes to 78,741 (4 x 15,926 + 15,037) standard cells after routing in run 37 (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
 - `duplicates` still lists the two SRAM wrappers and their simulation models, which differ only in the macro and its sizes and stay as the frozen RTL has them, port lists and instance patterns that the RTL modules and benches share, the Python checks' common entry code and argument parsers, the hand-off's per-corner view recipes, and settings of the same shape in the two levels' flow files. Since release 1.0 it also lists the unit model's and the abstract's timing sessions (same opening steps), the ECO round's walk up a clock branch (early and late port registers), the Liberty table writer's two table forms, and the port-path trace's clock walk against the tree stage's. Run 33 added three more: the timing views' two output-timing loops (at each clock slew and under each load), the tree stage's walk to a gate's topmost delay cells against the balance's tree walk, and the two collections of the register tree's clock gates in `clock_drive.tcl`. Run 34 added the short-reset tasks' declaration lists in the bench, which have the shape of other declaration lists in the bench and the RTL, and run 36 the unit ECO round's walk over a hold path's cells, which has the shape of the partition threshold round's walk over a setup path.
