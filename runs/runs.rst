@@ -401,7 +401,7 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 224.532 x 178.74, 456.084 x 420.660
    * - 37
      - both, ``make signoff`` from an empty build folder on 6e1b2bc
-     - 2 hours 55 minutes; both levels SIGNOFF PASS (28 and 29 checks); every step passed but ``clock-insertion``; final databases of both levels byte for byte those of runs 35 and 36, and every sign-off, flat timing and clock figure the same
+     - 2 hours 55 minutes; both levels SIGNOFF PASS (28 and 29 checks); every step passed but ``clock-insertion``; final databases of both levels byte for byte those of runs 35 and 36, and every sign-off, flat timing and clock figure the same; ``make handoff`` afterwards failed on the unit's port hold in ``shift`` at FF under its hand-off SDC (-0.95 ps)
      - +16.3 slice, +11.1 top, +6.45 flat
      - 0
      - +1.3 slice (FF), +10.2 top (FF), +1.69 flat (FF)

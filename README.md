@@ -28,7 +28,7 @@ Release 1.0's figures (run 28) are in the section Release 1.0 and in run 28's re
 | SLVT share | at most 32% of cells | routed: slice 0%, top 3.47%, unit 0.66% (522 cells, `make check-vt`) | 37, 6e1b2bc |
 | Static IR drop | 1.0% slice, 1.5% top | slice 0.571%, top 0.852% (sign-off figures) | 37, 6e1b2bc |
 | Partition starting utilization | 52% | 51.98% (`slice-check-floorplan`) | 37, 6e1b2bc |
-| Channel between partitions | at most 12 um | 7.02 um, with all 1,862 free M6 positions open (`make handoff`, not run since run 32) | 32, c64eb89 |
+| Channel between partitions | at most 12 um | 7.02 um, with all 1,862 free M6 positions open (`make handoff` in run 32; not measured since) | 32, c64eb89 |
 | Cells | about 96,000; ceilings 42,000 slice and 24,000 top at synthesis | synthesis: slice 9,148, top 7,303 (sign-off figures); routed: 4 x 15,926 + 15,037 = 78,741 standard cells without taps and fill (`make check-vt`) | 37, 6e1b2bc |
 | SRAM macros | 50 | 50 (12 per slice, 2 at the top) | 37, 6e1b2bc |
 | Coverage | 90% lines and branches | top 100% lines, 99.13% branches; slice 100% and 100% | 37, 6e1b2bc |
@@ -154,7 +154,8 @@ Run 28's manifest is `runs/28_handoff_manifest.csv`; none of the views is commit
 - The east branch of the unit's trunk is one buffer over a 122 um wire. Repeated once, it met the west branch at FF on global-route parasitics but left the west pins 27.6 ps late at SS and the trunk 14.5 ps longer, and global route stopped on setup (run 24's record), so it stays as the tree builder makes it. The ECO round evens the branches at SS with SLVT swaps; the FF offsets stayed within 17.8 ps in run 24 without its register-root step.
 - Global placement of the unit runs at a step coefficient of 1.02 and stops at an overflow of 0.19. The placer blocks each region box for the cells outside it, so unguided cells wired into the boxes pile against their walls and are thrown across in one step below an overflow of about 0.12, where it diverges (run 24's record). Reaching the default target needs another guide design, which has not been tried.
 - The slice's ECO stage (`make slice-eco`) resizes, buffers and reroutes the nets that its edits touch, and is not part of `make signoff`. It last ran on run 34's partition at 9e37bb2. On that partition (3 cells resized, 21 hold cells) its detailed route left 194 markers by its own count, and sign-off on its database failed electrical (slew 0.4505 ns against 0.32, capacitance 23.46 fF against 23.04) and routing (one M3 spacing marker), so the threshold round replaced it in the flow. The top's ECO round only swaps thresholds; a round that resized and rerouted stopped on DRT-1231 (run 15).
-- The timing models against flat timing: run 32's three rows outside the bounds came from output load tables that left out the wire to the pin, and with the views timed under load (run 33) both tables are within the bounds on run 32's databases, the partition's in 64 of 64 rows and the unit's in 24 of 28, 4 rows having no path on either side. The views of run 33's own build have not been through `make handoff`. The partition table's `shift` output rows still read 17 to 22 ps pessimistic, because flat timing reads the unit's constraint set in one flat session, whose mean arrival covers the partitions' registers (reference pin 572.5 ps), while the abstract run reads the hand-off SDC (554.4 ps); which of the two a chip team should use was not settled. Arcs from `scan_en` to the scan outputs keep the driving cell's load tables, and loads above 40 fF are extrapolated, which no path in the tables reaches. The clock pins' capacitance is fitted to the constraint set's `BUFx4` driver, the FF views carry the earliest output arrival (so setup read from them and hold read from the SS views are optimistic by up to about 10 ps), and the unit's hand-off SDC counts its port delays from register pins inside the unit, which the unit's Liberty alone does not have. Flat timing stays the judge of every port path.
+- `make handoff` on run 37's databases fails on flat timing of the unit's ports under its hand-off SDC in `shift` at FF: hold -0.88 ps (`key_data[20]`) and -0.95 ps (`scan_in[0]` to `scan_head[0]/SI`, +10.2 ps at sign-off). That SDC counts its port delays from a pin chosen against a mean of 312.5 ps at FF, where the `func` SDC's mean is 326.2 ps and sign-off's in `shift` 326.5 ps; that its session leaves the gated registers out of the mean because `scan_en` is held at 1 there is reasoning, not checked. Both model tables are within the bounds on run 37's views (64 of 64 and 24 of 28 rows), and no hand-off has been released from main (run 37's record).
+- The timing models against flat timing: run 32's three rows outside the bounds came from output load tables that left out the wire to the pin, and with the views timed under load (run 33) both tables are within the bounds on run 32's databases, the partition's in 64 of 64 rows and the unit's in 24 of 28, 4 rows having no path on either side. The partition table's `shift` output rows still read 17 to 22 ps pessimistic, because flat timing reads the unit's constraint set in one flat session, whose mean arrival covers the partitions' registers (reference pin 572.5 ps), while the abstract run reads the hand-off SDC (554.4 ps); which of the two a chip team should use was not settled. Arcs from `scan_en` to the scan outputs keep the driving cell's load tables, and loads above 40 fF are extrapolated, which no path in the tables reaches. The clock pins' capacitance is fitted to the constraint set's `BUFx4` driver, the FF views carry the earliest output arrival (so setup read from them and hold read from the SS views are optimistic by up to about 10 ps), and the unit's hand-off SDC counts its port delays from register pins inside the unit, which the unit's Liberty alone does not have. Flat timing stays the judge of every port path.
 - The track at each partition's pin edge, 16 nm from the spine, stays covered in the unit's abstract. Every other free M6 track runs open across the unit.
 - The full design comes to 78,741 (4 x 15,926 + 15,037) standard cells after routing in run 37 (`make check-vt`) against the plan's estimate of 96,000; no logic is added to reach a size.
 - `duplicates` still lists the two SRAM wrappers and their simulation models, which differ only in the macro and its sizes and stay as the frozen RTL has them, port lists and instance patterns that the RTL modules and benches share, the Python checks' common entry code and argument parsers, the hand-off's per-corner view recipes, and settings of the same shape in the two levels' flow files. Since release 1.0 it also lists the unit model's and the abstract's timing sessions (same opening steps), the ECO round's walk up a clock branch (early and late port registers), the Liberty table writer's two table forms, and the port-path trace's clock walk against the tree stage's. Run 33 added three more: the timing views' two output-timing loops (at each clock slew and under each load), the tree stage's walk to a gate's topmost delay cells against the balance's tree walk, and the two collections of the register tree's clock gates in `clock_drive.tcl`. Run 34 added the short-reset tasks' declaration lists in the bench, which have the shape of other declaration lists in the bench and the RTL, and run 36 the unit ECO round's walk over a hold path's cells, which has the shape of the partition threshold round's walk over a setup path.
