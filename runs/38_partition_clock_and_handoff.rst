@@ -16,14 +16,14 @@ Since run 34 the partition's global route kept the clock nets on M4 and M5 (9e37
 The SRAMs block M1 to M4, so a clock wire held to M4 and M5 crosses a macro on M5 alone, and only in M5's direction.
 In run 37's partition the net from lane group 0's bitmap gate (``clknet_0_u_group0.or_clk``) routed 257.9 um (150.4 on M4, 105.6 on M5) between loads that the tree's estimate spans with about 130 um, and its repeater's stage read 102.1 ps at SS against 40.0 ps on the estimate; the register behind it, ``u_group0.grp_bitmap_q[6]``, was the partition's latest, 46.7 ps after the register mean (642.8 against 596.0 ps, stand-alone at SS with the routed SPEF).
 
-Run 37's clock-tree database was routed again with the clock nets on M4 to M7 and the tree builder's wire rules at the layer's own spacing on M6 alone (the trial, with the global-route script of c17185a):
+Run 37's clock-tree database was routed again with the clock nets on M4 to M6 and the tree builder's wire rules at the layer's own spacing on M6 alone (the trial, with the global-route script of c17185a):
 
-.. list-table:: Run 37's partition tree routed with the clock nets held to M4 and M5 and on M4 to M7, at SS stand-alone after routing
+.. list-table:: Run 37's partition tree routed with the clock nets held to M4 and M5 and on M4 to M6, at SS stand-alone after routing
    :header-rows: 1
 
    * - Figure
      - M4 and M5 (run 37)
-     - M4 to M7 (trial)
+     - M4 to M6 (trial)
    * - register mean arrival
      - 596.0 ps
      - 588.5 ps

@@ -409,7 +409,7 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 0
      - 224.532 x 178.74, 456.084 x 420.660
    * - 38
-     - ``rule_slice``, its tree stage of run 37 routed again with the clock nets on M4 to M7
+     - ``rule_slice``, its tree stage of run 37 routed again with the clock nets on M4 to M6
      - detailed route, no M6 marker; register mean 588.5 ps, latest register 28.4 ps after it (46.7 in run 37), 2,310 hold buffers
      - +21.3 (route)
      - 0

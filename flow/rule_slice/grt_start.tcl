@@ -10,7 +10,7 @@ puts "Global route: repair margins $::env(SETUP_SLACK_MARGIN) ps setup, $::env(H
 # Clock nets at single spacing on M6
 # The tree's root nets carry the tree builder's double-spacing rule, which no M6 track beside the
 # reserved ones leaves room for. The rule's M6 spacing is set back to the layer's own, as signal
-# wires have it, so that clock nets keep M6 and M7.
+# wires have it, so that clock nets keep M4 to M6.
 set tech [[ord::get_db] getTech]
 set m6 [$tech findLayer M6]
 set relaxed 0

@@ -6,7 +6,7 @@ It is built in ASAP7 as four copies of one hardened partition, `rule_slice` (12 
 
 <img src="runs/38_fmu_top_routed.png" width="320" alt="fmu_top routed in run 38: four partitions around the spine"> <img src="runs/38_rule_slice_routed.png" width="300" alt="rule_slice routed in run 38">
 
-**Status: release 1.0 (commit 05f332e, run 28) is the current release. The RTL has changed since, for short core resets (design plan, section "RTL freeze"). On main's build of it (run 38, `make signoff` begun from an empty build folder on c17185a and continued in its folder on 1b92b4e) `rule_slice` reads SIGNOFF PASS (28 checks) and `fmu_top` SIGNOFF FAIL on one check, electrical: one net's slew (35 pins over 0.32 ns at SS, 86 at FF), which is listed in `signoff/pending`, so the unit is not signed off. Flat timing is met at SS and FF in `func` and `shift`, the skew across partitions meets its target (81.7 ps against 100), and the flat clock insertion misses (603.4 ps against 595, also listed). `make handoff` passes on run 38's databases.** The partition's clock nets route on M4 to M7 again, and its final stage ends with a threshold ECO round (no cell moves, no wire changes) that first speeds the latest register's clock path (run 38's record). The RTL is frozen (design plan, section "RTL freeze"), with three later changes (runs 15, 21 and 34), and both outlines are fixed in the flow's settings.
+**Status: release 1.0 (commit 05f332e, run 28) is the current release. The RTL has changed since, for short core resets (design plan, section "RTL freeze"). On main's build of it (run 38, `make signoff` begun from an empty build folder on c17185a and continued in its folder on 1b92b4e) `rule_slice` reads SIGNOFF PASS (28 checks) and `fmu_top` SIGNOFF FAIL on one check, electrical: one net's slew (35 pins over 0.32 ns at SS, 86 at FF), which is listed in `signoff/pending`, so the unit is not signed off. Flat timing is met at SS and FF in `func` and `shift`, the skew across partitions meets its target (81.7 ps against 100), and the flat clock insertion misses (603.4 ps against 595, also listed). `make handoff` passes on run 38's databases.** The partition's clock nets route on M4 to M6 again, and its final stage ends with a threshold ECO round (no cell moves, no wire changes) that first speeds the latest register's clock path (run 38's record). The RTL is frozen (design plan, section "RTL freeze"), with three later changes (runs 15, 21 and 34), and both outlines are fixed in the flow's settings.
 
 ## Targets and measured results
 
@@ -102,7 +102,7 @@ Main's flow and RTL differ from release 1.0's as follows:
 - The unit's tree stage feeds a clock gate from the register root when the tree builder left its driver more than 90 um away, shortens a gate whose enable comes from an input port, and moves delay cells that every branch below a gate holds above the gate (run 33).
 - The unit's ECO round slows the branch of early port registers, but not with a cell above the whole register tree (run 36), takes a clock gate to SLVT when its enable path has nothing left to swap (run 31), takes back an input path's swaps when they take hold at FF below zero with `scan_en` held at 0 (run 34), and at the end, with `scan_en` free, swaps input paths' cells to RVT while their hold at FF or SS is short of 5 ps (run 36) and then takes back input paths' swaps, latest first, while that hold is below zero (run 35).
 - Each lane group's write-data register loads zero from the slice's reset until the clear starts, and the top's result-timing assertions wait until the slices' reset has acted (run 34, design plan, section "RTL freeze").
-- The partition's clock nets route on M4 to M7, the tree builder's double-spacing rule set to single spacing on M6 alone, where no track beside the reserved ones leaves room for it (run 38; from 9e37bb2 up to 1752d48 they were held to M4 and M5).
+- The partition's clock nets route on M4 to M6, the tree builder's double-spacing rule set to single spacing on M6 alone, where no track beside the reserved ones leaves room for it (run 38; from 9e37bb2 up to 1752d48 they were held to M4 and M5).
 - Each partition SRAM's clock takes up to 10 delay cells to hold its lead over the register mean to 35 ps, and the tree stage stops if one still leads by more (run 38).
 - The partition's final stage ends with a threshold ECO round (run 34), which first takes the latest register's clock path to LVT while that register lies more than 30 ps after the register mean at SS (run 38).
 - The hand-off SDCs are written in an OpenROAD session on each level's final database, where the constraint set's helper leaves the macros' clock pins out of the mean, and the hand-off's flat timing runs under them, so that both model tables count the unit's port budgets from the same reference pin (run 38).
@@ -115,7 +115,7 @@ Main's flow and RTL differ from release 1.0's as follows:
 | `make signoff` on d167fc2, the partition's earlier stages skipped on unchanged inputs; the unit's ECO round again on bc9feb3 | 35 | `rule_slice` SIGNOFF PASS, 28 checks (setup +16.3 ps, hold +1.3 ps); the unit routed clean, and its ECO round stopped on its hold check at -0.1 ps with `scan_en` free, so the unit has no sign-off |
 | the unit's ECO round and the later steps of `make signoff` on 6e1b2bc, in run 35's folder | 36 | `fmu_top` SIGNOFF PASS, 29 checks (setup +11.1 ps, hold +10.2 ps); four-state, scan shift, `check-vt`, `check-vt-bad`, flat timing (least setup +6.45 ps, hold +1.69 ps), `check-flat-bad` and `check-own-bad` passed; clock insertion failed (622.1 ps, skew 140.9 ps) |
 | `make signoff`, clean clone of 6e1b2bc, empty build folder | 37 | every step passed but `clock-insertion` (2 hours 55 minutes); both levels SIGNOFF PASS; final databases and every figure those of runs 35 and 36 |
-| the partition's tree routed again with the clock nets on M4 to M7, on run 37's tree stage | 38 | clean route, no M6 marker; latest register 28.4 ps after the mean (46.7 held to M4 and M5), setup +21.3 ps and hold +6.5 ps before the final stage's round (-6.1 and -4.7 ps) |
+| the partition's tree routed again with the clock nets on M4 to M6, on run 37's tree stage | 38 | clean route, no M6 marker; latest register 28.4 ps after the mean (46.7 held to M4 and M5), setup +21.3 ps and hold +6.5 ps before the final stage's round (-6.1 and -4.7 ps) |
 | `make handoff` on run 37's databases with the hand-off SDCs written on the final databases, and then with the hand-off's flat timing under them | 38 | the unit's `shift` port hold passed and the partition table's `shift` output setup rows read 9.0 to 10.9 ps kinder (outside); with both sides under the hand-off SDC every row within the bounds and `make handoff` passed |
 | `make signoff`, clean clone, empty build folder, on c17185a; continued in its folder on 1b92b4e from the partition's final stage | 38 | `rule_slice` SIGNOFF PASS, 28 checks (setup +24.2 ps, hold +1.5 ps); `fmu_top` SIGNOFF FAIL on electrical (one net's slew); four-state, scan shift, `check-vt`, flat timing (least setup +17.03 ps, hold +4.30 ps) passed; clock insertion 603.4 ps (missed), skew 81.7 ps; `make handoff` and `make handoff-bad` passed |
 
