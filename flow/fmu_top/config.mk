@@ -125,6 +125,7 @@ export TOP_GRT_SETUP_FLOOR     = -40
 export TOP_GRT_HOLD_FLOOR      = -10
 export TOP_GRT_HOLD_MARGIN     = 25
 export TOP_MAX_WIRE_LENGTH     = 100
+export TOP_MAX_FANOUT          = 100
 export TOP_GRT_OFFSET_TOLERANCE = 10
 export TOP_GRT_PORT_TOLERANCE = 30
 export TOP_GRT_TRIM_LIMIT     = 8

@@ -9,7 +9,9 @@
 # untouched net (run 15). The round stops when a path has no cell left to swap, or after
 # TOP_ECO_PATHS paths. Input paths then get the same swaps up to TOP_ECO_INPUT_MARGIN, as described
 # below. Between the trunk and the setup swaps, buffers above late port registers go to SLVT until
-# every port register lies within TOP_ECO_PORT_TOLERANCE of the mean, also described below. Last, with
+# every port register lies within TOP_ECO_PORT_TOLERANCE of the mean, and the branches of port
+# registers more than that before the mean are slowed, before and again after the setup swaps, all
+# described below. Last, with
 # scan_en free, input paths short of TOP_ECO_HOLD_MARGIN get RVT cells, as described below. The
 # round fails if hold at FF ends below zero. The result is written as the
 # flow's fill stage, so that the flow's final report and GDS merge follow; the database before
@@ -404,58 +406,64 @@ proc early_branch { pin } {
   return [concat [lreverse $above] [lreverse $below]]
 }
 
-set early_swaps 0
 set early_tried {}
-lassign [port_extremes $port_pins] late late_pin early
-for { set step 0 } { $step < 12 && $early < -$port_tolerance } { incr step } {
-  set early_pin ""
-  set earliest 1e9
-  foreach corner {WC BC} {
-    set mean [mean_clock_arrival clk $corner]
-    foreach pin $port_pins {
-      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-      set offset [expr { [sta::time_sta_ui [dict get $times clk $corner]] - $mean }]
-      if { $offset < $earliest } {
-        set earliest $offset
-        set early_pin $pin
+proc slow_early_ports { label } {
+  global port_pins port_tolerance early_tried
+  set early_swaps 0
+  lassign [port_extremes $port_pins] late late_pin early
+  for { set step 0 } { $step < 12 && $early < -$port_tolerance } { incr step } {
+    set early_pin ""
+    set earliest 1e9
+    foreach corner {WC BC} {
+      set mean [mean_clock_arrival clk $corner]
+      foreach pin $port_pins {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        set offset [expr { [sta::time_sta_ui [dict get $times clk $corner]] - $mean }]
+        if { $offset < $earliest } {
+          set earliest $offset
+          set early_pin $pin
+        }
       }
     }
-  }
-  set cell ""
-  foreach inst [early_branch $early_pin] {
-    if { [$inst getName] ni $early_tried && [rvt_twin [[$inst getMaster] getName]] ne "" } {
-      set cell $inst
+    set cell ""
+    foreach inst [early_branch $early_pin] {
+      if { [$inst getName] ni $early_tried && [rvt_twin [[$inst getMaster] getName]] ne "" } {
+        set cell $inst
+        break
+      }
+    }
+    if { $cell eq "" } {
+      puts [format "ECO early ports%s: no LVT cell left on the branch of %s, %.1f ps before the mean" \
+        $label [get_full_name $early_pin] [expr { -$early }]]
       break
     }
+    lappend early_tried [$cell getName]
+    set old_master [$cell getMaster]
+    $cell swapMaster [rvt_twin [$old_master getName]]
+    lassign [port_extremes $port_pins] new_late new_pin new_early
+    if { $new_early < $early + 0.5 } {
+      $cell swapMaster $old_master
+      puts [format "ECO early ports%s: %s to RVT moves the mean with the registers (earliest %.1f ps before it), undone" \
+        $label [$cell getName] [expr { -$new_early }]]
+      continue
+    }
+    if { $new_late > max($port_tolerance, $late) + 0.05 } {
+      $cell swapMaster $old_master
+      puts [format "ECO early ports%s: %s to RVT brings a port register %.1f ps after the mean, undone" \
+        $label [$cell getName] $new_late]
+      continue
+    }
+    incr early_swaps
+    set late $new_late
+    set early $new_early
+    puts [format "ECO early ports%s after %s to RVT: earliest %.1f ps before the mean, latest %.1f ps after it" \
+      $label [$cell getName] [expr { -$early }] $late]
   }
-  if { $cell eq "" } {
-    puts [format "ECO early ports: no LVT cell left on the branch of %s, %.1f ps before the mean" \
-      [get_full_name $early_pin] [expr { -$early }]]
-    break
-  }
-  lappend early_tried [$cell getName]
-  set old_master [$cell getMaster]
-  $cell swapMaster [rvt_twin [$old_master getName]]
-  lassign [port_extremes $port_pins] new_late new_pin new_early
-  if { $new_early < $early + 0.5 } {
-    $cell swapMaster $old_master
-    puts [format "ECO early ports: %s to RVT moves the mean with the registers (earliest %.1f ps before it), undone" \
-      [$cell getName] [expr { -$new_early }]]
-    continue
-  }
-  if { $new_late > max($port_tolerance, $late) + 0.05 } {
-    $cell swapMaster $old_master
-    puts [format "ECO early ports: %s to RVT brings a port register %.1f ps after the mean, undone" [$cell getName] $new_late]
-    continue
-  }
-  incr early_swaps
-  set late $new_late
-  set early $new_early
-  puts [format "ECO early ports after %s to RVT: earliest %.1f ps before the mean, latest %.1f ps after it" \
-    [$cell getName] [expr { -$early }] $late]
+  puts [format "ECO early ports%s: %d cells swapped to RVT, port registers from %.1f ps before to %.1f ps after the mean against %s ps" \
+    $label $early_swaps [expr { -$early }] $late $port_tolerance]
+  return $early_swaps
 }
-puts [format "ECO early ports: %d cells swapped to RVT, port registers from %.1f ps before to %.1f ps after the mean against %s ps" \
-  $early_swaps [expr { -$early }] $late $port_tolerance]
+set early_swaps [slow_early_ports ""]
 
 # Swap every LVT or RVT cell on a path to its SLVT twin; returns the names swapped
 proc swap_path { path_end } {
@@ -521,6 +529,14 @@ for { set round 0 } { $round < $::env(TOP_ECO_PATHS) } { incr round } {
   puts [format "ECO: path to %s at %.1f ps, %d cells swapped to SLVT: %s" \
     [get_full_name [get_property $path_end endpoint]] $slack [llength $names] [join $names " "]]
 }
+
+# Port registers again after the setup swaps
+# A clock gate taken to SLVT clocks its registers earlier. In run 38 the key intake's gate
+# (u_intake.u_key_gate.u_icg), swapped for its enable path at -1.4 ps, brought the u_intake key
+# registers from 19.1 to 39.0 ps before the mean at SS, past this round's tolerance and the
+# 34.9 ps of run 37. Their branch is slowed again as above; a cell above the gate also gives
+# the gate's enable path the time back.
+incr early_swaps [slow_early_ports " after the setup swaps"]
 
 # Inputs against the flat mean
 # Sign-off counts the unit's input budgets from the mean arrival of the unit's own registers, and

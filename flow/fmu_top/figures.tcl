@@ -160,8 +160,8 @@ proc report_figures { name } {
   }
   lassign [worst_clock_slew] slew slew_pin
   lappend lines [format "%s: worst register clock slew %.1f ps at %s, SS and FF" $name $slew $slew_pin]
-  lappend lines [format "%s: %d slew, %d capacitance violations against the Liberty limits" $name \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  lappend lines [format "%s: %d slew, %d capacitance violations against the Liberty limits, %d nets over the fanout limit" \
+    $name [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
   set cells 0
   set hold_buffers 0
   foreach inst [$block getInsts] {

@@ -6,6 +6,16 @@
 # shift paths, because the case analysis is removed again below.
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
+
+# No net drives more than TOP_MAX_FANOUT pins
+# In run 38 one BUFx24 (place4894) drove 165 pins from the OR of the partitions'
+# match flags. Global route read its slew under the repair's target, and after
+# routing 35 of its pins at SS and 86 at FF lay over sign-off's 0.32 ns; no
+# threshold of the buffer brought it under. The next largest net drove 100 pins.
+# The limit is set in each repair session (here, repair.tcl and the global
+# route's repair), and the stage reports count the nets over it.
+set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
+repair_design -verbose
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 unset_case_analysis [get_ports scan_en]
 
