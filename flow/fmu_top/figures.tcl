@@ -32,6 +32,31 @@ proc slice_arrival { corner } {
 # Registers on the unit's clk port paths, found through the netlist
 # Inputs are followed forward and outputs back through combinational cells;
 # scan_en, the clocks, the partitions and the SRAMs end the search.
+# Signal nets with more than TOP_MAX_FANOUT loads (input pins and output ports)
+proc nets_over_fanout { block } {
+  set over 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "OUTPUT" } {
+        incr loads
+      }
+    }
+    if { $loads > $::env(TOP_MAX_FANOUT) } {
+      incr over
+    }
+  }
+  return $over
+}
+
 proc port_register_pins {} {
   set block [ord::get_db_block]
   set found {}
@@ -160,8 +185,9 @@ proc report_figures { name } {
   }
   lassign [worst_clock_slew] slew slew_pin
   lappend lines [format "%s: worst register clock slew %.1f ps at %s, SS and FF" $name $slew $slew_pin]
-  lappend lines [format "%s: %d slew, %d capacitance violations against the Liberty limits, %d nets over the fanout limit" \
-    $name [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  lappend lines [format "%s: %d slew, %d capacitance violations against the Liberty limits, %d nets over %s loads" \
+    $name [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [nets_over_fanout $block] \
+    $::env(TOP_MAX_FANOUT)]
   set cells 0
   set hold_buffers 0
   foreach inst [$block getInsts] {

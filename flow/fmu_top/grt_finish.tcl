@@ -30,7 +30,6 @@ set design_args [list -verbose -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)]
 append_env_var design_args CAP_MARGIN -cap_margin 1
 append_env_var design_args SLEW_MARGIN -slew_margin 1
 append_env_var design_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
-set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
 log_cmd repair_design {*}$design_args
 # Hold is repaired to TOP_GRT_HOLD_MARGIN here: the worst hold path at FF lost
 # 16 to 17 ps between global route and extraction in run 14 (+10.0 to -6.4 ps on
@@ -39,11 +38,6 @@ set tree_hold_margin $::env(HOLD_SLACK_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
 source $::env(TOP_DIR)/repair.tcl
 set ::env(HOLD_SLACK_MARGIN) $tree_hold_margin
-# Timing repair may take out a buffer that split a net for the fanout limit
-if { [sta::max_fanout_violation_count] > 0 } {
-  puts "Global route: [sta::max_fanout_violation_count] nets over the fanout limit after timing repair"
-  log_cmd repair_design {*}$design_args
-}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt

@@ -1,8 +1,5 @@
 # Setup and hold repair
 
-# No net drives more than TOP_MAX_FANOUT pins (see repair_place.tcl)
-set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
-
 # Repair setup with scan_en held at 0, as sign-off times func. Left free, its
 # input delay counts from the tree's mean arrival, so its paths to mgmt_clk
 # registers can never meet the crossing bound, and no sign-off mode times them.

@@ -12,8 +12,13 @@ estimate_parasitics -placement
 # match flags. Global route read its slew under the repair's target, and after
 # routing 35 of its pins at SS and 86 at FF lay over sign-off's 0.32 ns; no
 # threshold of the buffer brought it under. The next largest net drove 100 pins.
-# The limit is set in each repair session (here, repair.tcl and the global
-# route's repair), and the stage reports count the nets over it.
+# The limit is set in this session alone, whose constraints no stage writes:
+# stage SDCs that carried it (written after the tree and global route) crashed
+# OpenSTA's fanout check (signal 11 in CheckFanouts) in the final stage's
+# session on the routed SPEF. Later timing repair leaves the split in place,
+# since it takes out no buffer whose removal would give a net more loads than
+# the repair's default limit, and the stage reports count the nets over
+# TOP_MAX_FANOUT.
 set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
 repair_design -verbose
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
