@@ -8,11 +8,11 @@ fmu_top,core_area_um2,191856
 fmu_top,die_area_um2,191856
 fmu_top,excepted_endpoints,1908
 fmu_top,exceptions,7
-fmu_top,hold_slack_ns,0.01018
+fmu_top,hold_slack_ns,0.008211
 fmu_top,max_delays_ns,0.833
 fmu_top,period_ns,0.833
 fmu_top,power_mw,424.375
-fmu_top,setup_slack_ns,0.011092
+fmu_top,setup_slack_ns,0.030361
 fmu_top,synth_cells,7303
 fmu_top,timed_endpoints,14235
 fmu_top,wire_length_um,385665
