@@ -110,7 +110,7 @@ The unit is timed with ``rule_slice_SS.lib`` or ``rule_slice_FF.lib`` in place o
 The rows *input* and *output* take every port path of an instance, the rows *func_input* and *func_output* the same without the scan ports.
 In ``shift`` both timings hold each scan flop's SE pin at 1 in place of the ``scan_en`` port, because OpenSTA passes no clock through a clock gate whose SE is held at 1.
 
-The table below is the file as written from run 38's hand-off views, in ps:
+The table below is the file as written from run 39's hand-off views, in ps:
 
 .. code-block:: text
 
@@ -120,74 +120,74 @@ The table below is the file as written from run 38's hand-off views, in ps:
    more pessimistic.
 
    Mode  Instance   Ports       Check Corner      Flat     Model     Diff  Result
-   func  u_slice_nw input       setup SS         64.89     66.68    +1.79  ok
-   func  u_slice_nw input       hold  FF        101.23    102.48    +1.25  ok
-   func  u_slice_nw output      setup SS        288.56    288.20    -0.36  ok
-   func  u_slice_nw output      hold  FF         24.40     24.92    +0.52  ok
-   func  u_slice_nw func_input  setup SS         64.89     66.68    +1.79  ok
-   func  u_slice_nw func_input  hold  FF        101.23    102.48    +1.25  ok
-   func  u_slice_nw func_output setup SS        288.56    288.20    -0.36  ok
-   func  u_slice_nw func_output hold  FF         24.40     24.92    +0.52  ok
-   func  u_slice_ne input       setup SS        123.62    125.38    +1.76  ok
-   func  u_slice_ne input       hold  FF        120.41    120.92    +0.51  ok
-   func  u_slice_ne output      setup SS         24.66     24.46    -0.20  ok
-   func  u_slice_ne output      hold  FF         43.59     44.33    +0.74  ok
-   func  u_slice_ne func_input  setup SS        123.62    125.38    +1.76  ok
-   func  u_slice_ne func_input  hold  FF        120.41    120.92    +0.51  ok
-   func  u_slice_ne func_output setup SS         24.66     24.46    -0.20  ok
-   func  u_slice_ne func_output hold  FF         43.59     44.33    +0.74  ok
-   func  u_slice_sw input       setup SS         69.91     71.44    +1.53  ok
-   func  u_slice_sw input       hold  FF        102.56    103.93    +1.37  ok
-   func  u_slice_sw output      setup SS        420.54    420.17    -0.37  ok
-   func  u_slice_sw output      hold  FF         25.23     25.62    +0.39  ok
-   func  u_slice_sw func_input  setup SS         69.91     71.44    +1.53  ok
-   func  u_slice_sw func_input  hold  FF        102.56    103.93    +1.37  ok
-   func  u_slice_sw func_output setup SS        420.54    420.17    -0.37  ok
-   func  u_slice_sw func_output hold  FF         25.23     25.62    +0.39  ok
-   func  u_slice_se input       setup SS        123.77    125.55    +1.78  ok
-   func  u_slice_se input       hold  FF        118.31    119.00    +0.69  ok
-   func  u_slice_se output      setup SS         22.74     22.40    -0.34  ok
-   func  u_slice_se output      hold  FF         42.31     42.97    +0.66  ok
-   func  u_slice_se func_input  setup SS        123.77    125.55    +1.78  ok
-   func  u_slice_se func_input  hold  FF        118.31    119.00    +0.69  ok
-   func  u_slice_se func_output setup SS         22.74     22.40    -0.34  ok
-   func  u_slice_se func_output hold  FF         42.31     42.97    +0.66  ok
-   shift u_slice_nw input       setup SS       9231.89   9233.68    +1.79  ok
-   shift u_slice_nw input       hold  FF        101.23    102.48    +1.25  ok
-   shift u_slice_nw output      setup SS       5523.24   5521.69    -1.55  ok
-   shift u_slice_nw output      hold  FF         24.40     24.92    +0.52  ok
-   shift u_slice_nw func_input  setup SS       9231.89   9233.68    +1.79  ok
-   shift u_slice_nw func_input  hold  FF        101.23    102.48    +1.25  ok
-   shift u_slice_nw func_output setup SS       9455.56   9455.20    -0.36  ok
-   shift u_slice_nw func_output hold  FF         24.40     24.92    +0.52  ok
-   shift u_slice_ne input       setup SS       9290.62   9292.39    +1.77  ok
-   shift u_slice_ne input       hold  FF        120.41    120.92    +0.51  ok
-   shift u_slice_ne output      setup SS       5681.32   5677.06    -4.26  ok
-   shift u_slice_ne output      hold  FF         43.59     44.33    +0.74  ok
-   shift u_slice_ne func_input  setup SS       9290.62   9292.39    +1.77  ok
-   shift u_slice_ne func_input  hold  FF        120.41    120.92    +0.51  ok
-   shift u_slice_ne func_output setup SS       9191.66   9191.46    -0.20  ok
-   shift u_slice_ne func_output hold  FF         43.59     44.33    +0.74  ok
-   shift u_slice_sw input       setup SS       9236.91   9238.44    +1.53  ok
-   shift u_slice_sw input       hold  FF        102.56    103.93    +1.37  ok
-   shift u_slice_sw output      setup SS       5527.34   5525.93    -1.41  ok
-   shift u_slice_sw output      hold  FF         25.23     25.62    +0.39  ok
-   shift u_slice_sw func_input  setup SS       9236.91   9238.44    +1.53  ok
-   shift u_slice_sw func_input  hold  FF        102.56    103.93    +1.37  ok
-   shift u_slice_sw func_output setup SS       9587.54   9587.17    -0.37  ok
-   shift u_slice_sw func_output hold  FF         25.23     25.62    +0.39  ok
-   shift u_slice_se input       setup SS       9290.77   9292.55    +1.78  ok
-   shift u_slice_se input       hold  FF        118.31    119.00    +0.69  ok
-   shift u_slice_se output      setup SS       5682.27   5678.20    -4.07  ok
-   shift u_slice_se output      hold  FF         42.31     42.97    +0.66  ok
-   shift u_slice_se func_input  setup SS       9290.77   9292.55    +1.78  ok
-   shift u_slice_se func_input  hold  FF        118.31    119.00    +0.69  ok
-   shift u_slice_se func_output setup SS       9189.75   9189.40    -0.35  ok
-   shift u_slice_se func_output hold  FF         42.31     42.97    +0.66  ok
+   func  u_slice_nw input       setup SS         50.52     51.99    +1.47  ok
+   func  u_slice_nw input       hold  FF        108.09    109.22    +1.13  ok
+   func  u_slice_nw output      setup SS        294.28    293.88    -0.40  ok
+   func  u_slice_nw output      hold  FF         26.14     26.72    +0.58  ok
+   func  u_slice_nw func_input  setup SS         50.52     51.99    +1.47  ok
+   func  u_slice_nw func_input  hold  FF        108.09    109.22    +1.13  ok
+   func  u_slice_nw func_output setup SS        294.28    293.88    -0.40  ok
+   func  u_slice_nw func_output hold  FF         26.14     26.72    +0.58  ok
+   func  u_slice_ne input       setup SS        115.30    117.09    +1.79  ok
+   func  u_slice_ne input       hold  FF        122.48    122.76    +0.28  ok
+   func  u_slice_ne output      setup SS         65.58     65.37    -0.21  ok
+   func  u_slice_ne output      hold  FF         43.20     43.95    +0.75  ok
+   func  u_slice_ne func_input  setup SS        115.30    117.09    +1.79  ok
+   func  u_slice_ne func_input  hold  FF        122.48    122.76    +0.28  ok
+   func  u_slice_ne func_output setup SS         65.58     65.37    -0.21  ok
+   func  u_slice_ne func_output hold  FF         43.20     43.95    +0.75  ok
+   func  u_slice_sw input       setup SS         79.29     79.71    +0.42  ok
+   func  u_slice_sw input       hold  FF        108.21    109.60    +1.39  ok
+   func  u_slice_sw output      setup SS        412.51    412.05    -0.46  ok
+   func  u_slice_sw output      hold  FF         27.53     27.93    +0.40  ok
+   func  u_slice_sw func_input  setup SS         79.29     79.71    +0.42  ok
+   func  u_slice_sw func_input  hold  FF        108.21    109.60    +1.39  ok
+   func  u_slice_sw func_output setup SS        412.51    412.05    -0.46  ok
+   func  u_slice_sw func_output hold  FF         27.53     27.93    +0.40  ok
+   func  u_slice_se input       setup SS        116.81    118.62    +1.81  ok
+   func  u_slice_se input       hold  FF        119.88    120.57    +0.69  ok
+   func  u_slice_se output      setup SS         61.16     60.74    -0.42  ok
+   func  u_slice_se output      hold  FF         43.01     43.65    +0.64  ok
+   func  u_slice_se func_input  setup SS        116.81    118.62    +1.81  ok
+   func  u_slice_se func_input  hold  FF        119.88    120.57    +0.69  ok
+   func  u_slice_se func_output setup SS         61.16     60.74    -0.42  ok
+   func  u_slice_se func_output hold  FF         43.01     43.65    +0.64  ok
+   shift u_slice_nw input       setup SS       9217.52   9218.99    +1.47  ok
+   shift u_slice_nw input       hold  FF        108.09    109.22    +1.13  ok
+   shift u_slice_nw output      setup SS       5531.31   5529.71    -1.60  ok
+   shift u_slice_nw output      hold  FF         26.14     26.72    +0.58  ok
+   shift u_slice_nw func_input  setup SS       9217.52   9218.99    +1.47  ok
+   shift u_slice_nw func_input  hold  FF        108.09    109.22    +1.13  ok
+   shift u_slice_nw func_output setup SS       9461.28   9460.88    -0.40  ok
+   shift u_slice_nw func_output hold  FF         26.14     26.72    +0.58  ok
+   shift u_slice_ne input       setup SS       9282.30   9284.09    +1.79  ok
+   shift u_slice_ne input       hold  FF        122.48    122.76    +0.28  ok
+   shift u_slice_ne output      setup SS       5689.85   5685.63    -4.22  ok
+   shift u_slice_ne output      hold  FF         43.20     43.95    +0.75  ok
+   shift u_slice_ne func_input  setup SS       9282.30   9284.09    +1.79  ok
+   shift u_slice_ne func_input  hold  FF        122.48    122.76    +0.28  ok
+   shift u_slice_ne func_output setup SS       9232.58   9232.37    -0.21  ok
+   shift u_slice_ne func_output hold  FF         43.20     43.95    +0.75  ok
+   shift u_slice_sw input       setup SS       9246.29   9246.71    +0.42  ok
+   shift u_slice_sw input       hold  FF        108.21    109.60    +1.39  ok
+   shift u_slice_sw output      setup SS       5534.64   5533.17    -1.47  ok
+   shift u_slice_sw output      hold  FF         27.53     27.93    +0.40  ok
+   shift u_slice_sw func_input  setup SS       9246.29   9246.71    +0.42  ok
+   shift u_slice_sw func_input  hold  FF        108.21    109.60    +1.39  ok
+   shift u_slice_sw func_output setup SS       9579.51   9579.05    -0.46  ok
+   shift u_slice_sw func_output hold  FF         27.53     27.93    +0.40  ok
+   shift u_slice_se input       setup SS       9283.81   9285.62    +1.81  ok
+   shift u_slice_se input       hold  FF        119.88    120.57    +0.69  ok
+   shift u_slice_se output      setup SS       5689.53   5685.58    -3.95  ok
+   shift u_slice_se output      hold  FF         43.01     43.65    +0.64  ok
+   shift u_slice_se func_input  setup SS       9283.81   9285.62    +1.81  ok
+   shift u_slice_se func_input  hold  FF        119.88    120.57    +0.69  ok
+   shift u_slice_se func_output setup SS       9228.16   9227.74    -0.42  ok
+   shift u_slice_se func_output hold  FF         43.01     43.65    +0.64  ok
 
    64 of 64 rows within the bounds, 0 outside, 0 without a path in either timing.
 
-In run 38 the partition model is within the bounds in all 64 rows, from 4.3 ps more pessimistic to 1.8 ps kinder than flat timing.
+In run 39 the partition model is within the bounds in all 64 rows, from 4.2 ps more pessimistic to 1.8 ps kinder than flat timing.
 Run 32's one row outside (``shift`` output setup of ``u_slice_sw``, 8.5 ps kinder) came from an output load table that held only the driving cell's change of delay with load, not the wire to the pin (run 33).
 Release 1.0's views read kinder in every row, input setup by 19 to 83 ps; run 31's record gives each cause and what the views do now.
 
@@ -234,7 +234,7 @@ Every port delay of the hand-off SDC counts from a register clock pin inside the
 The model's run therefore drops each reference pin and moves the delay by that pin's clock arrival in flat timing of the same mode and corner, later for an input and earlier for an output.
 Timed on the unit's netlist with the partition's Liberty in ``func`` at SS, the SDC rewritten in this way gave every group's slack within 0.01 ps of the original SDC's. The other modes and corners were not compared in this way.
 
-The table below is the file as written from run 38's hand-off views, in ps:
+The table below is the file as written from run 39's hand-off views, in ps:
 
 .. code-block:: text
 
@@ -244,34 +244,34 @@ The table below is the file as written from run 38's hand-off views, in ps:
    30 ps (setup) or 15 ps (hold) more pessimistic.
 
    Mode  Ports    Check Corner      Flat     Model     Diff  Result
-   func  key_in   setup SS         30.05     21.73    -8.32  ok
-   func  reg_in   setup SS       1742.94   1744.48    +1.54  ok
-   func  scan_in  setup SS         88.24     89.32    +1.08  ok
-   func  reset_in setup SS        688.71    688.76    +0.05  ok
-   func  res_out  setup SS        152.67    152.71    +0.04  ok
-   func  reg_out  setup SS       2009.80   2009.23    -0.57  ok
+   func  key_in   setup SS         39.36     40.37    +1.01  ok
+   func  reg_in   setup SS       1739.70   1742.09    +2.39  ok
+   func  scan_in  setup SS         81.64     73.93    -7.71  ok
+   func  reset_in setup SS        648.55    648.59    +0.04  ok
+   func  res_out  setup SS        168.36    168.32    -0.04  ok
+   func  reg_out  setup SS       2005.16   2003.69    -1.47  ok
    func  scan_out setup SS          none      none           no path
-   func  key_in   hold  FF         30.50     32.11    +1.61  ok
-   func  reg_in   hold  FF         22.39     22.50    +0.11  ok
-   func  scan_in  hold  FF         17.62     17.87    +0.25  ok
+   func  key_in   hold  FF         17.21     17.31    +0.10  ok
+   func  reg_in   hold  FF         21.18     21.19    +0.01  ok
+   func  scan_in  hold  FF         24.48     25.58    +1.10  ok
    func  reset_in hold  FF          none      none           no path
-   func  res_out  hold  FF         47.61     48.04    +0.43  ok
-   func  reg_out  hold  FF         80.16     80.91    +0.75  ok
+   func  res_out  hold  FF         46.10     46.50    +0.40  ok
+   func  reg_out  hold  FF         77.49     78.18    +0.69  ok
    func  scan_out hold  FF          none      none           no path
-   shift key_in   setup SS       9193.79   9185.48    -8.31  ok
-   shift reg_in   setup SS       7761.03   7762.58    +1.55  ok
-   shift scan_in  setup SS       5626.99   5628.06    +1.07  ok
-   shift reset_in setup SS        688.71    688.76    +0.05  ok
-   shift res_out  setup SS       9322.92   9322.97    +0.05  ok
-   shift reg_out  setup SS       7991.71   7991.13    -0.58  ok
-   shift scan_out setup SS       5471.48   5470.86    -0.62  ok
-   shift key_in   hold  FF         34.32     35.93    +1.61  ok
-   shift reg_in   hold  FF         12.64     12.75    +0.11  ok
-   shift scan_in  hold  FF         21.44     21.69    +0.25  ok
+   shift key_in   setup SS       9203.84   9204.84    +1.00  ok
+   shift reg_in   setup SS       7757.17   7759.56    +2.39  ok
+   shift scan_in  setup SS       5621.12   5613.40    -7.72  ok
+   shift reset_in setup SS        648.55    648.59    +0.04  ok
+   shift res_out  setup SS       9337.88   9337.85    -0.03  ok
+   shift reg_out  setup SS       7987.68   7986.22    -1.46  ok
+   shift scan_out setup SS       5461.28   5459.71    -1.57  ok
+   shift key_in   hold  FF         22.50     22.60    +0.10  ok
+   shift reg_in   hold  FF         11.24     11.25    +0.01  ok
+   shift scan_in  hold  FF         14.54     17.32    +2.78  ok
    shift reset_in hold  FF          none      none           no path
-   shift res_out  hold  FF         43.79     44.22    +0.43  ok
-   shift reg_out  hold  FF         89.91     90.66    +0.75  ok
-   shift scan_out hold  FF         56.89     57.14    +0.25  ok
+   shift res_out  hold  FF         40.81     41.21    +0.40  ok
+   shift reg_out  hold  FF         87.42     88.12    +0.70  ok
+   shift scan_out hold  FF         53.93     54.14    +0.21  ok
 
    24 of 28 rows within the bounds, 0 outside, 4 without a path in either timing.
      not judged: func scan_out setup SS, no path in flat timing or on the model
@@ -279,7 +279,7 @@ The table below is the file as written from run 38's hand-off views, in ps:
      not judged: func scan_out hold FF, no path in flat timing or on the model
      not judged: shift reset_in hold FF, no path in flat timing or on the model
 
-In run 38 the unit model is within the bounds in 24 of the 28 rows, and 4 rows have no path on either side.
+In run 39 the unit model is within the bounds in 24 of the 28 rows, from 7.7 ps more pessimistic to 2.8 ps kinder than flat timing, and 4 rows have no path on either side.
 Run 32's two rows outside (``reg_out`` setup at SS, 6.9 ps kinder) came from the same cause as the partition's row (run 33).
 Release 1.0's unit model was outside the bounds in 22 of 28 rows (reset 176 ps kinder, ``scan_out`` timed in ``func``).
 
@@ -296,7 +296,7 @@ In ``shift`` OpenSTA passes no clock through a clock gate whose scan enable is h
 The files source no helper from the installed sign-off command, so any SDC reader takes them.
 The derivation of every number is in *Partition constraint set*.
 
-The reference pins of the hand-off SDCs written from run 38's databases are:
+The reference pins of the hand-off SDCs written from run 39's databases are:
 
 .. list-table::
    :header-rows: 1
@@ -315,12 +315,12 @@ The reference pins of the hand-off SDCs written from run 38's databases are:
      -
    * - ``fmu_top``
      - ``func``
-     - ``u_context.g_entry[1].word[33]$_DFF_P_/CLK``
-     - ``u_reg_frontend.g_stage[0].word[15]$_DFF_P_/CLK``
+     - ``u_spine.west_bitmap[44]$_DFF_P_/CLK``
+     - ``u_reg_frontend.g_stage[6].word[1]$_DFF_P_/CLK``
    * - ``fmu_top``
      - ``shift``
-     - ``u_reg_core.state[0]$_DFF_P_/CLK``
-     - ``u_reg_frontend.u_acknowledge_sync.q$_DFF_P_/CLK``
+     - ``u_reset_sync.stage1$_DFF_P_/CLK``
+     - ``u_reg_frontend.block_count[0]$_SDFFE_PN0P_/CLK``
 
 Each file picks its reference pin with both corners loaded, where sign-off picks one a corner, so a port budget there can count from a pin a few ps off the mean at one corner.
 

@@ -426,6 +426,24 @@ Slack is at the slow corner with the constraint set of its level, in ps; a dash 
      - 0
      - 0
      - 224.532 x 178.74, 456.084 x 420.660
+   * - 39
+     - ``fmu_top``, trial on run 38's partition views on 8cdb151 (fanout limit of 100 in every repair session)
+     - global route without overflow, -6.4 ps setup (run 38: -32.8); detailed route 0 violations, -11.5 ps before the ECO round, no slew violation in the flow's session; the final stage's figures session crashed in OpenSTA's fanout check; the ECO round ended at +30.4 and +8.2 ps, port registers 25.4 ps before the mean
+     - +30.4 (ECO round)
+     - 0
+     - +8.2 (FF, ECO round)
+     - 0
+     - 0
+     - 456.084 x 420.660
+   * - 39
+     - both, ``make signoff`` from an empty build folder on 854cd7f; the unit's sign-off again on 9308259
+     - 2 hours 58 minutes; ``rule_slice`` SIGNOFF PASS (28 checks), database byte for byte run 38's; ``fmu_top`` failed electrical and record on two stale files only, and read SIGNOFF PASS (29 checks) on 9308259; four-state, scan shift, ``check-vt`` and flat timing passed; insertion 603.5 ps (missed), skew across partitions 81.1 ps; ``make handoff`` (64 of 64 and 24 of 28 rows, 4 without a path) and ``make handoff-bad`` passed
+     - +24.2 slice, +30.4 top, +30.36 flat
+     - 0
+     - +1.5 slice (FF), +8.2 top (FF), +4.30 flat (FF)
+     - 0
+     - 0
+     - 224.532 x 178.74, 456.084 x 420.660
 
 .. list-table:: Function runs
    :header-rows: 1
